@@ -1,0 +1,402 @@
+Interface of mfp
+================
+
+The block answers gather requests for the AV1 projected motion field. For
+each 8x8 block that the motion vector predictor asks about, it returns the
+saved motion vector that the sequential projection of the AV1 Bitstream and
+Decoding Process Specification (section 7.9, motion field estimation process)
+leaves at that position last. Saved motion arrives on a stream, one column
+record at a time, and the frame setup arrives on a register ring.
+
+Everything in this document is seen at the ports. Cycle counts are in
+``vclk`` cycles unless a ``ring_clk`` cycle is named.
+
+Ports
+-----
+
+All ports except the ring ports are sampled and driven on the rising edge of
+``vclk``. Ring ports use the rising edge of ``ring_clk``.
+
+================== ===== ===== ===== ==================================================
+Port               Dir   Width Edge  Function
+================== ===== ===== ===== ==================================================
+``vclk``           in    1     south video clock, 1.0 GHz (scan shift clock in mode ``shift``)
+``vrst_n``         in    1     south ``vclk`` domain reset, active low, asynchronous at the pin
+``ms_tdata``       in    128   west  four saved-motion entries, entry 0 in bits 31:0
+``ms_tvalid``      in    1     west  stream beat valid
+``ms_tready``      out   1     west  stream beat ready
+``ms_tlast``       in    1     west  last beat of a record
+``ms_tuser``       in    17    west  record tag, on every beat
+``req_valid``      in    1     east  request valid
+``req_ready``      out   1     east  request ready
+``req_row``        in    10    east  destination row in 8x8 units
+``req_col``        in    10    east  destination column in 8x8 units
+``req_first``      in    1     east  first request of a frame
+``rsp_valid``      out   1     east  response valid
+``rsp_ready``      in    1     east  response ready
+``rsp_data``       out   32    east  response word
+``ring_clk``       in    1     north ring clock, 100 MHz, asynchronous to ``vclk``
+``ring_rst_n``     in    1     north ring domain reset, active low, asynchronous at the pin
+``ring_in_valid``  in    1     north ring byte valid from the previous node
+``ring_in_data``   in    8     north ring byte from the previous node
+``ring_out_valid`` out   1     north ring byte valid to the next node
+``ring_out_data``  out   8     north ring byte to the next node
+``scan_en``        in    1     south scan shift enable
+``scan_mode``      in    1     south test mode, selects ``vclk`` for the ring domain
+``scan_in``        in    12    south scan chain inputs
+``scan_out``       out   12    south scan chain outputs
+================== ===== ===== ===== ==================================================
+
+Every handshake follows AXI4-Stream rules. A transfer takes place on a rising
+edge at which valid and ready are both high. A source must hold valid and its
+data until the transfer. ``req_ready`` and ``ms_tready`` are register outputs
+and never depend combinationally on an input. ``rsp_valid`` and ``rsp_data``
+are register outputs.
+
+In functional mode ``scan_en`` and ``scan_mode`` must be 0 and ``scan_in`` is
+ignored. The ``scan_out`` values are not specified in functional mode.
+
+Geometry
+--------
+
+Positions are in 8x8 units. A frame is ``W8`` units wide and ``H8`` units high
+(1 to 1024 and 1 to 544). A band is eight rows of units (64 pixels), and a
+column is eight columns of units (one 64 x 64 superblock column). Band ``b``
+holds rows ``8b`` to ``8b+7``, and column ``c`` holds unit columns ``8c`` to
+``8c+7``. The frame has ``NB = ceil(H8/8)`` bands and ``NC = ceil(W8/8)``
+columns.
+
+Saved-motion entries
+--------------------
+
+=========== ===========================================================
+Bits        Field
+=========== ===========================================================
+31:29       reference frame of the saved vector (0: not saved, 1 to 7: LAST to ALTREF)
+28          reserved, ignored
+27:14       row component, signed, 1/8 pel
+13:0        column component, signed, 1/8 pel
+=========== ===========================================================
+
+An entry is treated as not saved when its reference frame is 0, or when either
+component lies outside -4095 to 4095. The standard's storage process never
+saves such a vector (REFMVS_LIMIT), so this changes no result for a legal
+stream.
+
+Stream records
+--------------
+
+Saved motion is sent as column records. A record holds one column of one band
+of the reference frames' saved motion, for every reference slot that the
+frame's setup enables.
+
+The tag on ``ms_tuser`` is carried on every beat of a record:
+
+======= ==============================================================
+Bits    Field
+======= ==============================================================
+1:0     reference slot of this beat (0 to 2)
+8:2     column ``c`` (0 to 127)
+15:9    band ``b`` (0 to 67)
+16      set on every beat of the first record of a frame
+======= ==============================================================
+
+A record carries, for each enabled slot in ascending order, 16 beats. Beat
+``k`` of a slot holds the entries of rows ``8b + k/2``, columns
+``8c + 4(k mod 2)`` to ``8c + 4(k mod 2) + 3``, entry 0 of the beat in bits
+31:0. In other words, entry ``e`` (0 to 63) of a slot is unit row ``8b + e/8``
+and unit column ``8c + (e mod 8)``, and beat ``k`` holds entries ``4k`` to
+``4k+3``. ``ms_tlast`` is set on the last beat of the record. Positions outside
+the frame are sent as entries with reference frame 0. A frame with no enabled
+slot has no records.
+
+Record order
+~~~~~~~~~~~~
+
+Records are sent in the order in which the requests will need them, and the
+block serves any order that keeps these rules:
+
+* The records needed by a request arrive before records that only later
+  requests need.
+* With one tile column and 64 x 64 superblocks, records go band by band,
+  left to right. With several tile columns, each band of a tile is sent from
+  the column left of the tile to the column right of it, so the columns on
+  either side of a tile edge are sent twice.
+* With 128 x 128 superblocks, each superblock's records are sent together:
+  for its upper band and then its lower band, the columns from one left of the
+  superblock to one right of it (up to eight records).
+* Columns that no request will touch (all intra, say) are still sent. The
+  block retires them unread.
+* Every frame's first record has ``ms_tuser[16]`` set, and the frame's other
+  records have it clear.
+
+Record check
+~~~~~~~~~~~~
+
+A record ends at the beat with ``ms_tlast`` set. The block checks each record
+against its own tags only, never against a setup, because the stream may
+already carry the next frame. A record is well formed when all of these hold:
+
+* every beat has the band, column and bit 16 of the record's first beat;
+* the beats form runs of exactly 16 beats of one slot, the slots of the runs
+  are strictly ascending and none is 3;
+* ``ms_tlast`` is set on the last beat of the last run and on no other beat.
+
+A malformed record still takes a place in the ring, with the tag of its first
+beat and an error mark, so that a request that needs it is answered with
+status 3 and the records around it are unaffected. Each malformed record
+increments the dropped-record count in the ``STREAM_STATUS`` register.
+
+The slots that a well-formed record carries are stored with it. When a
+request needs the record, a slot set that differs from the enables of the
+active setup counts as a dropped record (status 3). This catches the tail of a
+record that was cut by a ``vrst_n`` reset and passes the record check.
+
+Ring capacity
+~~~~~~~~~~~~~
+
+The block holds eight records. ``ms_tready`` is low at the start of a record
+while all eight places are taken, and within a record it may be low for any
+number of cycles. A record's place is freed when the block retires the record.
+
+Requests
+--------
+
+A request names a destination unit by ``req_row`` and ``req_col``. With
+``req_first`` set it also starts a frame.
+
+The response word:
+
+======= =================== =====================================================
+Bits    Field (hit = 1)     Field (hit = 0)
+======= =================== =====================================================
+31      1                   0
+30:26   reference offset    status code
+25:13   row component       0
+12:0    column component    0
+======= =================== =====================================================
+
+On a hit, the components are those of the saved vector of the winning source
+entry, as 13-bit signed values (exact, because the magnitude is at most 4095).
+The reference offset is the setup's distance from the winning slot's reference
+to the reference frame of that saved vector (``REF_DIST`` below), 1 to 31.
+
+=========== ===========================================================
+Status      Meaning
+=========== ===========================================================
+0           no vector is projected to this position
+1           no frame is active (no frame start since ``vrst_n``)
+2           the position lies outside the frame (``req_row >= H8`` or ``req_col >= W8``)
+3           a needed record was dropped by the record check, or carries other slots than the active setup enables
+4           a needed record is not in the ring when the search ends
+=========== ===========================================================
+
+Where several apply, the lowest code from 1 to 4 is given. Status 2 and 4 set
+the request order error bit of ``STREAM_STATUS``.
+
+Responses are returned in request order.
+
+Projection
+----------
+
+For each enabled slot ``s`` the setup gives the projection sign ``SIGN`` (+1
+or -1), the signed distance ``CUR_DIST`` from the slot's reference to the
+current frame, and the signed distances ``REF_DIST[1..7]`` from the slot's
+reference to each of its own reference frames. These are the standard's
+``dstSign``, ``dstOffset`` and ``refOffset`` of section 7.9.2.
+
+A source entry at unit row ``y`` and unit column ``x`` of slot ``s``, with
+reference frame ``f`` and components ``(mvr, mvc)``, is projected when it is
+saved (see above) and ``1 <= REF_DIST[f] <= 31``. Then, with ``d =
+REF_DIST[f]`` and ``n = Clip3(-31, 31, CUR_DIST)``:
+
+* ``p = Clip3(-16383, 16383, Round2Signed(mv * n * Div_Mult[d], 14))`` for
+  each component, with ``Div_Mult`` the reciprocal table of section 7.9.3;
+* ``o = p >= 0 ? p >> 6 : -((-p) >> 6)``;
+* the landing row is ``y + SIGN * o_r``, valid when it lies in ``0 .. H8-1``
+  and in the source's own band;
+* the landing column is ``x + SIGN * o_c``, valid when it lies in
+  ``0 .. W8-1`` and in ``8(x/8) - 8 .. 8(x/8) + 15``.
+
+An entry lands when both are valid. The response to a request at a position is
+the last entry to land there in this order: slots 0, 1, 2; within a slot,
+source rows in ascending order; within a row, source columns in ascending
+order. This is the order of the standard's sequential projection.
+
+Frame setup and frame start
+---------------------------
+
+The ring node holds one setup that the host writes. Writing ``COMMIT`` hands
+the setup to the ``vclk`` domain, which holds one pending and one active
+setup:
+
+#. The ring node raises its commit request. While it is high, the setup
+   registers hold their values and further writes to them are ignored.
+#. When the pending setup is empty, the ``vclk`` domain captures the setup.
+   Four cycles later it checks that the request is still high. If so, the
+   pending setup becomes valid and the commit is acknowledged; if not, the
+   capture is discarded and the commit is lost.
+#. The ring node drops the request once it sees the acknowledge, and the
+   commit is complete when the acknowledge has fallen again. ``RING_STATUS``
+   bit 0 is high from the ``COMMIT`` write until then.
+
+A ``COMMIT`` write while bit 0 is high is refused and sets ``RING_STATUS`` bit
+1. The setup for a frame is therefore committed while the previous frame runs,
+and a second commit waits until the first has become active.
+
+A request with ``req_first`` set starts a frame. It waits until the requests
+ahead of it are answered and a pending setup is valid, makes that setup
+active, and empties the window. If the setup enables any slot, the block then
+retires records until the first record of the next frame (``ms_tuser[16]``
+set) is at the head of the ring, waiting for it if necessary. The request is
+then served like any other. With no slot enabled, the ring is left alone and
+every request of the frame is answered with status 0.
+
+The predictor must send one ``req_first`` request for every committed setup,
+in the same order, even for a frame in which it needs no vector; it may
+discard that response. A frame whose setup is committed but never started
+would otherwise leave later frames one setup and one record set behind.
+
+Records are matched to a frame by count: the block numbers frames by their
+first records, and a frame start takes the frame after the last one started
+(after ``vrst_n``, the first that arrives).
+
+Window and record search
+------------------------
+
+The block serves a request from a window of three records, projected into
+landing codes. A request at unit row ``y`` and unit column ``x`` lies in band
+``b = y/8`` and column ``c = x/8``, and needs the records ``(b, c-1)``,
+``(b, c)`` and ``(b, c+1)`` of the active frame that lie inside the frame.
+With no slot enabled it needs none. A request is never answered from a window
+that lacks one of the records that it needs.
+
+When the window lacks a needed record, the request waits until the requests
+ahead of it have been answered, and then the block repeats these steps until
+the window holds every needed record or the search ends:
+
+#. If a needed record that is not in the window is held in the ring, it is
+   loaded into the window, in place of a window record that the request does
+   not need. Loading takes ``192/LANES + LOAD_DEPTH`` cycles.
+#. Otherwise the record at the head of the ring (the oldest held) is retired
+   when any of these holds:
+
+   * it belongs to an earlier frame, or it is not a frame's first record and
+     no frame has been aligned to it yet;
+   * a later-arrived record of the active frame has the same band and column;
+   * it is not needed and not kept (below), and a needed record has arrived
+     after it;
+   * it is not needed and not kept, lies in the request's band (or band pair,
+     with 128 x 128 superblocks), and lies left of the request's needed
+     columns.
+
+#. Otherwise the block waits for the next record to arrive.
+
+The search ends, and the request is answered with status 3 or 4, when a
+needed record is held with an error mark or another slot set (status 3), or
+when a needed record is missing and either all eight places hold records that
+cannot be retired, or the first record of a later frame has arrived
+(status 4).
+
+With 128 x 128 superblocks (``FRAME_CTRL`` bit 0), the records of the
+request's superblock region are kept: both bands of the superblock pair, and
+the columns from one left of the superblock to one right of it. This serves
+any decode order inside the superblock.
+
+Latency and throughput
+----------------------
+
+A request whose records are all in the window is answered five cycles after
+it is accepted: ``rsp_valid`` rises at the fifth rising edge after the edge at
+which the request was accepted, when ``rsp_ready`` has been high. Requests are
+accepted at one per cycle while their records are in the window and
+``rsp_ready`` is high. The block holds up to eight responses when
+``rsp_ready`` is low, and ``req_ready`` falls when no more can be taken.
+
+A request that needs a load waits for the requests ahead to drain, for the
+search, and for each load of ``192/LANES + LOAD_DEPTH`` cycles. The first
+request in a new column normally needs one load, and the first request of a
+band, a tile or a frame two or three.
+
+Register ring
+-------------
+
+The register ring carries 3-byte packets on ``ring_in_valid`` and
+``ring_in_data``. A packet is three bytes on consecutive valid cycles. A cycle
+with valid low ends a packet early, and the next valid byte starts a new one.
+
+===== ====================================================================
+Byte  Contents
+===== ====================================================================
+0     bit 7: 1 for a write, 0 for a read; bits 6:0: node identifier
+1     register address
+2     data: the value to write, or for a read the value returned
+===== ====================================================================
+
+The node passes every byte to ``ring_out_valid`` and ``ring_out_data`` one
+``ring_clk`` cycle after it arrives. For a packet that names its identifier
+(``NODE_ID``, 0x15), a write updates the register, and a read replaces byte 2
+with the register's value. Addresses that hold no register read as 0, and
+writes to them are ignored.
+
+============== ============== ==== =======================================================================================================================
+Address        Register       Type Contents
+============== ============== ==== =======================================================================================================================
+0x00           FRAME_W_LO     RW   ``W8 - 1``, bits 7:0
+0x01           FRAME_W_HI     RW   ``W8 - 1``, bits 9:8 in bits 1:0
+0x02           FRAME_H_LO     RW   ``H8 - 1``, bits 7:0
+0x03           FRAME_H_HI     RW   ``H8 - 1``, bits 9:8 in bits 1:0
+0x04           FRAME_CTRL     RW   bit 0: 128 x 128 superblocks
+0x08           COMMIT         W    any write commits the setup
+0x09           RING_STATUS    RW   bit 0: commit in progress (read only); bit 1: commit refused; bit 2: setup write ignored; writing 1 clears bits 1 and 2
+0x0A           STREAM_STATUS  R    bits 3:0: dropped records, held at 15; bit 4: request order error
+0x10 + 16s     SLOT_CTRL[s]   RW   bit 0: slot enabled; bit 1: projection sign is -1
+0x11 + 16s     CUR_DIST[s]    RW   signed distance to the current frame
+0x11 + 16s + f REF_DIST[s][f] RW   signed distance to reference frame ``f`` (1 to 7)
+============== ============== ==== =======================================================================================================================
+
+``s`` is the slot, 0 to 2, so slot 1's registers start at 0x20. Register bits
+that are not named read as 0. All setup registers reset to 0. ``STREAM_STATUS``
+is kept in the ``vclk`` domain, cleared by ``vrst_n``, and read through
+synchronizers, so a read can lag an event by up to four ``ring_clk`` cycles.
+
+Resets
+------
+
+Each reset is synchronized into its own domain and then acts synchronously.
+
+========== ============================= ==============================================
+Reset      Minimum low time              Effect
+========== ============================= ==============================================
+vrst_n     4 ``vclk`` cycles             empties the window, the ring, the input buffer and the response queue; drops the pending and active setups; clears ``STREAM_STATUS``
+ring_rst_n 4 ``ring_clk`` cycles         clears the ring node: setup, ``RING_STATUS`` and the commit request
+========== ============================= ==============================================
+
+While a domain's internal reset is active its ready and valid outputs are
+low, so no port accepts a transfer while the logic behind it is in reset. The
+internal reset follows the pin through a two-stage synchronizer and one
+distribution register: it is active from the third rising edge after the pin
+falls to the third rising edge after the pin rises. ``req_ready`` and
+``ms_tready`` rise at the fourth rising edge after the pin rises, so the first
+transfer can take place at the fifth. The ring node takes a packet's first
+byte from the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises.
+
+A ``vrst_n`` reset alone leaves the ring node's registers as they are. A
+commit in progress completes after the reset, and its setup becomes pending.
+A request or stream beat that was accepted before the reset is lost, as is the
+record in progress; the rest of a cut record that arrives afterwards is
+checked like any record (see the record check).
+
+A ``ring_rst_n`` reset alone clears the ring node. A commit whose capture has
+not been acknowledged is lost completely; one that was acknowledged stands, and
+the frame in progress continues.
+
+Both resets together clear everything. No order between them is required.
+
+Test mode
+---------
+
+In mode ``shift`` both ``scan_mode`` and ``scan_en`` are 1 and ``vclk``
+carries the 100 MHz shift clock, which also clocks the ring domain. The
+twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their order and
+length are given by the layout (see the scan report of the flow).

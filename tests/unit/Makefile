@@ -1,0 +1,39 @@
+RTL := ../../rtl
+BUILD ?= ../../build/unit
+VERILATOR ?= verilator
+
+# the clock gate wrapper holds a cell of the kit, so its simulation model is added here
+CLOCK_GATE ?= $(RTL)/mfp_clock_gate.sv
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+VFLAGS := --binary --timing --threads 1 -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+BENCHES := mfp_lane mfp_window mfp_pick
+
+mfp_lane_SOURCES := $(RTL)/mfp_lane.sv
+mfp_window_SOURCES := $(RTL)/mfp_window.sv
+mfp_pick_SOURCES := $(RTL)/mfp_window.sv $(RTL)/mfp_pick.sv
+
+.PHONY: all build
+all: build
+	@passed=0; failed=0; \
+	for bench in $(BENCHES); do \
+	  log=$(BUILD)/$$bench/run.log; \
+	  $(BUILD)/$$bench/tb > $$log 2>&1; status=$$?; \
+	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1); \
+	  echo "$$bench: $${line:-no result} (exit $$status)"; \
+	  if [ -z "$$line" ]; then failed=$$((failed + 1)); continue; fi; \
+	  set -- $$line; passed=$$((passed + $$1)); failed=$$((failed + $$3)); \
+	  if [ $$status -ne 0 ] && [ $$3 -eq 0 ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+build: $(foreach bench,$(BENCHES),$(BUILD)/$(bench)/tb)
+
+.SECONDEXPANSION:
+$(BUILD)/%/tb: %_tb.sv $$($$*_SOURCES) $(CLOCK_GATE)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VFLAGS) --Mdir $(@D) --top-module $*_tb -o tb \
+	  $(CELL_MODELS) $(CLOCK_GATE) $($*_SOURCES) $< > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }

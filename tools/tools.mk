@@ -1,0 +1,81 @@
+# synthesis and equivalence
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_BUILD = build/synth
+SYNTH_NETLIST = $(SYNTH_BUILD)/mfp.v
+PLACED_NETLIST = build/flow/place/mfp_placed.v
+LANES ?= default
+EQ_WALL_S ?= 3600
+
+# rtl in the order of design.json, else of the folder
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+MACRO_LIB = $(ASAP7_LIB)/fakeregfile_128x64.lib
+comma := ,
+EQ_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),'$(lib)'))
+
+.PHONY: synth eqcheck eqcheck-placed
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard design.json) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+	mkdir -p $(SYNTH_BUILD)
+	rm -rf $(SYNTH_BUILD)/stages
+	gatesyn tools/synth.tcl $(SYNTH_BUILD) $(LANES) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_BUILD)/synth.log; exit 1; }
+	grep -h "FLOW-040\|ERROR" $(SYNTH_BUILD)/synth.log
+
+# eqcheck refuses links and inputs in its own folder: it runs in the real folder, inputs one below
+EQ_SYNTH = $(realpath build)/synth/eq_synth
+EQ_PLACED = $(realpath build)/synth/eq_placed
+
+define eq_reference
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp -r $(SYNTH_BUILD)/stages $(1)/in/stages
+	gatesyn ref --top mfp $(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),--lib $(lib)) $(2) \
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.found $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+endef
+
+# an x that the rtl leaves open may take any value in the netlist
+define eq_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/mfp.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'mfp'" \
+	  "verilog_design2_top: 'mfp'" \
+	  "liberty_files: [$(EQ_LIBS)]" \
+	  "mode: replace" \
+	  "golden_x: $$(grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.found && echo dont_care || echo free)" \
+	  "coarse_cells: true" \
+	  "clock: ['vclk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: 4" \
+	  "budget_wall_s: $(EQ_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  $(2) > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml
+endef
+
+eqcheck: $(SYNTH_NETLIST)
+	$(call eq_reference,$(EQ_SYNTH))
+	cp $(SYNTH_NETLIST) $(EQ_SYNTH)/in/mfp.v
+	$(call eq_job,$(EQ_SYNTH))
+
+# the chains are not part of the function: scan_en is held off and scan_out leaves both designs
+eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call eq_reference,$(EQ_PLACED),--remove-port scan_out)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  head = re.search(r"module\s+mfp\s*\(([^;]*?)\);", text); \
+	  ports = ", ".join(p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"); \
+	  text = text[:head.start(1)] + ports + text[head.end(1):]; \
+	  text = re.sub(r"\boutput(\s*\[11:0\]\s*scan_out\s*;)", r"wire\1", text, count=1); \
+	  open(sys.argv[2], "w").write(text)' $(PLACED_NETLIST) $(EQ_PLACED)/in/mfp.v
+	$(call eq_job,$(EQ_PLACED),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_R']")

@@ -1,0 +1,81 @@
+include tools/tools.mk
+include tools/flow.mk
+
+FLOW_BUILD = build/flow
+FLOW_THREADS = 8
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mfp/base
+NETLIST = build/synth/mfp.v
+SDC = constraints/mfp.sdc
+
+FLOORPLAN_INPUTS = Makefile tools/flow.mk flow/config.mk $(NETLIST) $(wildcard constraints/*.sdc) \
+	flow/outline.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl flow/check_stage.tcl
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan/inputs.sha256 \
+	flow/pin_place.tcl flow/scan_stitch.tcl flow/write_placed.tcl flow/report_place.tcl
+
+.PHONY: floorplan place check-floorplan check-floorplan-negative early image FORCE
+
+FORCE:
+
+# stages are redone when the content of their inputs changes
+%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/floorplan/inputs.sha256: | $(NETLIST)
+$(FLOW_BUILD)/place/inputs.sha256: STAGE_INPUTS = $(PLACE_INPUTS)
+$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256
+
+floorplan: $(FLOW_BUILD)/floorplan/mfp_floorplan.odb
+
+# the scan swap makes the flops anew, and constraints written after it would lose the
+# exceptions on their pins, so the later steps read the project's own file
+$(FLOW_BUILD)/floorplan/mfp_floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha256
+	mkdir -p $(FLOW_RESULTS)
+	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-2_1_floorplan
+	echo "source $(abspath $(SDC))" > $(FLOW_RESULTS)/2_1_floorplan.sdc
+	$(FLOW_MAKE) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	MFP_CHECK_DB=2_floorplan.odb $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=2_5_check
+	MFP_VIEWS=2_floorplan $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/write_placed.tcl RUN_LOG_NAME_STEM=2_6_views
+	cp $(FLOW_RESULTS)/2_floorplan.def $(@D)/mfp_floorplan.def
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+
+place: $(FLOW_BUILD)/place/mfp_placed.def
+
+$(FLOW_BUILD)/place/mfp_placed.def: $(FLOW_BUILD)/place/inputs.sha256 $(FLOW_BUILD)/floorplan/mfp_floorplan.odb
+	$(FLOW_MAKE) do-place
+	MFP_CHECK_DB=3_place.odb $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=3_6_check
+	MFP_VIEWS=3_place $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/write_placed.tcl RUN_LOG_NAME_STEM=3_7_views
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_8_report
+	cp $(FLOW_RESULTS)/3_place.odb $(@D)/mfp_placed.odb
+	cp $(FLOW_RESULTS)/3_place.v $(@D)/mfp_placed.v
+	cp $(FLOW_RESULTS)/3_2_place_iop.tcl $(@D)/mfp_pins.tcl
+	cp $(FLOW_RESULTS)/3_place.def $@
+
+check-floorplan: place
+	MFP_FLOORPLAN_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def \
+	MFP_PLACED_DEF=$(CURDIR)/$(FLOW_BUILD)/place/mfp_placed.def \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# the check must reject a macro turned to face east
+check-floorplan-negative: place
+	mkdir -p $(FLOW_BUILD)/check
+	sed -f tests/cases/macro_facing_east.sed $(FLOW_BUILD)/place/mfp_placed.def > $(FLOW_BUILD)/check/macro_facing_east.def
+	if MFP_FLOORPLAN_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def \
+	   MFP_PLACED_DEF=$(CURDIR)/$(FLOW_BUILD)/check/macro_facing_east.def \
+	   $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_negative \
+	   > $(FLOW_BUILD)/check/macro_facing_east.log 2>&1; then \
+	  echo "the floorplan check passed a macro facing east"; exit 1; fi
+	grep "orientation" $(FLOW_BUILD)/check/macro_facing_east.log
+
+early: place
+	signoff run signoff/mfp.toml --early $(FLOW_BUILD)/place/mfp_placed.def
+
+image: $(FLOW_BUILD)/place/mfp_placed.png
+
+$(FLOW_BUILD)/place/mfp_placed.png: $(FLOW_BUILD)/place/mfp_placed.def flow/image.tcl
+	MFP_IMAGE_DEF=$(CURDIR)/$< MFP_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	$(FLOW_MAKE_OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image

@@ -1,0 +1,1 @@
+0,/ fakeregfile_128x64 + \(FIXED\|PLACED\) \((.*)\) N ;/s// fakeregfile_128x64 + \1 \2 FN ;/

@@ -15,3 +15,6 @@ set_clock_groups -physically_exclusive -group [get_clocks ring_clk] -group [get_
 # scan enable, south
 set_input_delay {*}$vclk_edge -max [expr {$vclk_period / 2}] [get_ports scan_en]
 set_input_delay {*}$vclk_edge -min 0 [get_ports scan_en]
+
+# scan_en is 0 whenever ring_clk clocks the ring domain, and in shift vclk_test clocks it instead
+set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -69,10 +69,14 @@ set ring_reset_sync [get_pins {u_ring_reset_sync.capture*/D}]
 set_max_delay -ignore_clock_latency $vclk_period -from [get_ports vrst_n] -to $vclk_reset_sync
 # the synchronizer takes any arrival of vrst_n, so there is no hold requirement
 set_false_path -hold -from [get_ports vrst_n] -to $vclk_reset_sync
+# the bound above times vrst_n; a launch edge of zero lets the timer count its synchronizer as a constrained endpoint
+set_input_delay 0 -clock vclk [get_ports vrst_n]
 # ring_rst_n is asynchronous at the pin and only feeds its two-flop synchronizer; bound it like vrst_n
 set_max_delay -ignore_clock_latency $vclk_period -from [get_ports ring_rst_n] -to $ring_reset_sync
 # the synchronizer takes any arrival of ring_rst_n, so there is no hold requirement
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
+# the bound above times ring_rst_n; a launch edge of zero lets the timer count its synchronizer as a constrained endpoint
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 # crossings between vclk and ring_clk
 set request_sync [get_pins {u_cfg_cdc.u_request_sync.capture*/D}]

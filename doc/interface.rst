@@ -145,7 +145,8 @@ already carry the next frame. A record is well formed when all of these hold:
 A malformed record still takes a place in the ring, with the tag of its first
 beat and an error mark, so that a request that needs it is answered with
 status 3 and the records around it are unaffected. Each malformed record
-increments the dropped-record count in the ``STREAM_STATUS`` register.
+increments the dropped-record count in the ``STREAM_STATUS`` register. A
+record whose slot set differs from the active setup is not counted there.
 
 The slots that a well-formed record carries are stored with it. When a
 request needs the record, a slot set that differs from the enables of the
@@ -245,7 +246,7 @@ A ``COMMIT`` write while bit 0 is high is refused and sets ``RING_STATUS`` bit
 and a second commit waits until the first has become active.
 
 A request with ``req_first`` set starts a frame. It waits until the requests
-ahead of it are answered and a pending setup is valid, makes that setup
+ahead of it have left the pipeline and a pending setup is valid, makes that setup
 active, and empties the window. If the setup enables any slot, the block then
 retires records until the first record of the next frame (``ms_tuser[16]``
 set) is at the head of the ring, waiting for it if necessary. The request is
@@ -272,31 +273,44 @@ With no slot enabled it needs none. A request is never answered from a window
 that lacks one of the records that it needs.
 
 When the window lacks a needed record, the request waits until the requests
-ahead of it have been answered, and then the block repeats these steps until
-the window holds every needed record or the search ends:
+ahead of it have left the pipeline (their responses may still wait in the
+response queue). The block then repeats these steps, in this order, until the
+window holds every needed record or the search ends:
 
+#. If a needed record is held with an error mark, or with another slot set
+   than the active setup enables, the search ends with status 3.
+#. If a needed record is missing, and a held record of the active frame lies
+   in the request's band (band pair, with 128 x 128 superblocks) right of the
+   needed and kept columns, or the first record of a later frame is held, the
+   search ends with status 4. In a legal record order such a record arrives
+   only after the needed one.
 #. If a needed record that is not in the window is held in the ring, it is
    loaded into the window, in place of a window record that the request does
    not need. Loading takes ``192/LANES + LOAD_DEPTH`` cycles.
 #. Otherwise the record at the head of the ring (the oldest held) is retired
    when any of these holds:
 
-   * it belongs to an earlier frame, or it is not a frame's first record and
-     no frame has been aligned to it yet;
    * a later-arrived record of the active frame has the same band and column;
    * it is not needed and not kept (below), and a needed record has arrived
      after it;
-   * it is not needed and not kept, lies in the request's band (or band pair,
-     with 128 x 128 superblocks), and lies left of the request's needed
-     columns.
+   * it is not needed and not kept, lies in the request's band (band pair),
+     and lies left of the needed and kept columns;
+   * it is not needed and not kept, and all eight places are taken.
 
+#. Otherwise, if all eight places are taken, the search ends with status 4.
 #. Otherwise the block waits for the next record to arrive.
 
-The search ends, and the request is answered with status 3 or 4, when a
-needed record is held with an error mark or another slot set (status 3), or
-when a needed record is missing and either all eight places hold records that
-cannot be retired, or the first record of a later frame has arrived
-(status 4).
+A record counts as held, and as arrived, once its last beat has been written.
+Records of an earlier frame, and records ahead of a frame's first record, are
+retired at the frame start (section Frame setup and frame start), so a search
+never meets them. An error-marked or mismatched record is never loaded into
+the window, so every request that needs it searches again and gets status 3.
+
+A request that goes back to a band that the stream has left breaks the record
+order. It is answered with status 4 once the ring is full, and the records
+retired on the way are lost to the rest of the frame, whose requests may then
+get status 4 as well. A request that goes back within its band meets rule 2
+and leaves the ring as it is.
 
 With 128 x 128 superblocks (``FRAME_CTRL`` bit 0), the records of the
 request's superblock region are kept: both bands of the superblock pair, and
@@ -314,7 +328,9 @@ accepted at one per cycle while their records are in the window and
 ``rsp_ready`` is low, and ``req_ready`` falls when no more can be taken.
 
 A request that needs a load waits for the requests ahead to drain, for the
-search, and for each load of ``192/LANES + LOAD_DEPTH`` cycles. The first
+search, and for each load of ``192/LANES + LOAD_DEPTH`` cycles, where
+``LOAD_DEPTH`` is 5. Each search step takes two cycles and each retired record
+three. The first
 request in a new column normally needs one load, and the first request of a
 band, a tile or a frame two or three.
 

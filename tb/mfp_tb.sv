@@ -1,0 +1,1983 @@
+module mfp_tb;
+  import mfp_model_pkg::*;
+  import mfp_tb_pkg::*;
+
+  logic         vclk = 1'b0;
+  logic         vrst_n = 1'b0;
+  logic [127:0] ms_tdata = '0;
+  logic         ms_tvalid = 1'b0;
+  logic         ms_tready;
+  logic         ms_tlast = 1'b0;
+  logic [16:0]  ms_tuser = '0;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [9:0]   req_row = '0;
+  logic [9:0]   req_col = '0;
+  logic         req_first = 1'b0;
+  logic         rsp_valid;
+  logic         rsp_ready = 1'b0;
+  logic [31:0]  rsp_data;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [11:0]  scan_in = '0;
+  logic [11:0]  scan_out;
+
+  mfp dut (
+    .vclk           (vclk),
+    .vrst_n         (vrst_n),
+    .ms_tdata       (ms_tdata),
+    .ms_tvalid      (ms_tvalid),
+    .ms_tready      (ms_tready),
+    .ms_tlast       (ms_tlast),
+    .ms_tuser       (ms_tuser),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_row        (req_row),
+    .req_col        (req_col),
+    .req_first      (req_first),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // settings
+
+  string test_name = "workload";
+  int    seed = 1;
+  real   vclk_period = 1.0;
+  real   ring_half = 5.0;
+  string scenario = "start";
+  int    errors = 0;
+  int    checks = 0;
+  bit    trace = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.1f ns edge %0d [%s] %s", $realtime, vedge, scenario, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    checks++;
+    if (!condition) fail(message);
+  endfunction
+
+  // edge counts and the specification's reset timing
+
+  longint vedge = 0;
+  longint redge = 0;
+  logic   v_sync1 = 1'b1;
+  logic   v_sync2 = 1'b1;
+  logic   v_dist = 1'b1;
+  logic   v_gate = 1'b1;
+  logic   r_sync1 = 1'b1;
+  logic   r_sync2 = 1'b1;
+  logic   r_dist = 1'b1;
+  logic   r_gate = 1'b1;
+  logic   v_dist_seen = 1'b1;
+  bit     v_armed = 0;
+  bit     r_armed = 0;
+  longint vrst_rise_edge = -100;
+  longint ring_rise_edge = -100;
+  longint progress_edge = 0;
+
+  always @(posedge vclk) begin
+    vedge <= vedge + 1;
+    v_sync1 <= vrst_n;
+    v_sync2 <= v_sync1;
+    v_dist <= v_sync2;
+    v_gate <= v_dist;
+  end
+
+  always @(posedge ring_clk) begin
+    redge <= redge + 1;
+    r_sync1 <= ring_rst_n;
+    r_sync2 <= r_sync1;
+    r_dist <= r_sync2;
+    r_gate <= r_dist;
+  end
+
+  // request driver state
+
+  request_t req_q [$];
+  request_t req_now;
+  bit       req_busy = 0;
+  bit       req_drop = 0;
+  int       req_wait = 0;
+  int       req_gap_pct = 0;
+  bit       req_hold = 0;
+  bit       watch_first_request = 0;
+  longint   first_request_edge = -1;
+  request_t fly_req [$];
+  longint   fly_acc [$];
+  int       accepted_requests = 0;
+  int       max_in_flight = 0;
+
+  // stream driver state
+
+  beat_t    ms_q [$];
+  beat_t    ms_now;
+  bit       ms_busy = 0;
+  bit       ms_drop = 0;
+  int       ms_wait = 0;
+  int       ms_gap_pct = 0;
+  longint   ms_stop_at = -1;
+  longint   beats_accepted = 0;
+  bit       watch_first_beat = 0;
+  longint   first_beat_edge = -1;
+  longint   record_arrival [int];
+
+  // response monitor state
+
+  int          rsp_ready_pct = 100;
+  bit          rsp_bursty = 0;
+  int          rsp_burst = 0;
+  bit          rsp_level = 1;
+  bit          rsp_seen = 0;
+  longint      rsp_present = 0;
+  logic [31:0] rsp_seen_data = '0;
+  bit          rsp_low_at [1024] = '{default: 1'b0};
+  int          responses = 0;
+  int          lost_requests = 0;
+  bit          last_choice = 0;
+
+  request_t    prev_req;
+  longint      prev_present = 0;
+  bit          prev_valid = 0;
+  request_t    answered_req;
+  bit          answered_valid = 0;
+
+  // figures
+
+  bit     stats_on = 0;
+  longint eligible_cycles = 0;
+  longint eligible_taken = 0;
+  int     worst_latency = -1;
+  int     uncontended = 0;
+  int     load_wait_max = -1;
+  int     load_samples = 0;
+
+  frame_c frame_table [int];
+  int     frame_serial = 0;
+
+  // ring driver and monitor state
+
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] data;
+    logic       mark;
+  } ring_byte_t;
+
+  ring_byte_t ring_q [$];
+  logic       ring_prev_valid = 1'b0;
+  logic [7:0] ring_prev_data = '0;
+  longint     ring_start_edge = -1;
+  int         ring_index = 0;
+  bit         ring_open = 0;
+  logic [7:0] ring_byte0 = '0;
+  logic [7:0] ring_byte1 = '0;
+  int         ring_result_count = 0;
+  int         ring_result_value = 0;
+  int         ring_result_addr = 0;
+  realtime    ring_mark_time = 0;
+  logic [7:0] shadow [256];
+  int         reg_addr [$];
+  int         reg_value [$];
+  bit         commit_done = 1;
+
+  // subsets of needed records
+
+  function automatic bit needs_within(request_t a, request_t b);
+    if (a.frame != b.frame) return 0;
+    if (a.needs_none) return 1;
+    if (b.needs_none) return 0;
+    return a.band == b.band && a.col_low >= b.col_low && a.col_high <= b.col_high;
+  endfunction
+
+  function automatic bit ready_high(longint from_edge, longint to_edge);
+    if (from_edge < 0) from_edge = 0;
+    if (to_edge - from_edge >= 1000) return 0;
+    for (longint e = from_edge; e <= to_edge; e++)
+      if (rsp_low_at[int'(e % 1024)]) return 0;
+    return 1;
+  endfunction
+
+  // vclk side, once per cycle at the falling edge
+
+  always @(negedge vclk) begin
+    vclk_step();
+  end
+
+  task automatic vclk_step();
+    bit quiet;
+    quiet = !v_dist || !v_gate;
+    if (quiet) v_armed = 1;
+    if (v_armed && quiet) begin
+      if (req_ready !== 1'b0 || ms_tready !== 1'b0 || rsp_valid !== 1'b0)
+        fail($sformatf("ready or valid not low in reset: req_ready %b ms_tready %b rsp_valid %b",
+                       req_ready, ms_tready, rsp_valid));
+      if (v_dist_seen && !v_dist) reset_scoreboard();
+    end
+    v_dist_seen = v_dist;
+    if (!v_armed) return;
+    if (vrst_n === 1'b1 && vedge == vrst_rise_edge + 4) begin
+      check(req_ready === 1'b1, "req_ready did not rise at the fourth edge after vrst_n rose");
+      check(ms_tready === 1'b1, "ms_tready did not rise at the fourth edge after vrst_n rose");
+    end
+    rsp_ready = next_rsp_ready();
+    rsp_low_at[int'((vedge + 1) % 1024)] = !rsp_ready;
+    drive_requests(quiet);
+    drive_stream(quiet);
+    watch_responses(quiet);
+  endtask
+
+  task automatic reset_scoreboard();
+    lost_requests += fly_req.size();
+    fly_req.delete();
+    fly_acc.delete();
+    rsp_seen = 0;
+    prev_valid = 0;
+    answered_valid = 0;
+  endtask
+
+  task automatic drive_requests(bit quiet);
+    bit eligible;
+    if (req_drop) begin
+      req_busy = 0;
+      req_drop = 0;
+    end
+    if (!req_busy && !req_hold && req_q.size() > 0) begin
+      if (req_wait > 0) begin
+        req_wait--;
+      end else begin
+        req_now = req_q.pop_front();
+        req_busy = 1;
+      end
+    end
+    req_valid = req_busy;
+    if (req_busy) begin
+      req_row = req_now.row;
+      req_col = req_now.col;
+      req_first = req_now.first;
+    end else begin
+      req_row = 10'(rand32());
+      req_col = 10'(rand32());
+      req_first = rand32() % 2;
+    end
+
+    // request rate: the offered request and those ahead need only what the last answer had
+    if (stats_on && req_busy && rsp_ready && answered_valid && !req_now.first) begin
+      eligible = !word_is_error(answered_req.expected) && !word_is_error(req_now.expected) &&
+                 needs_within(req_now, answered_req);
+      foreach (fly_req[i]) if (fly_req[i].first || !needs_within(fly_req[i], answered_req)) eligible = 0;
+      if (eligible) begin
+        eligible_cycles++;
+        if (req_ready === 1'b1) eligible_taken++;
+      end
+    end
+
+    if (req_busy && req_ready === 1'b1 && !quiet) begin
+      fly_req.push_back(req_now);
+      fly_acc.push_back(vedge + 1);
+      accepted_requests++;
+      if (fly_req.size() > max_in_flight) max_in_flight = fly_req.size();
+      progress_edge = vedge;
+      if (watch_first_request) begin
+        first_request_edge = vedge + 1;
+        watch_first_request = 0;
+      end
+      req_busy = 0;
+      req_wait = 0;
+      while (req_wait < 20 && chance(req_gap_pct)) req_wait++;
+    end
+  endtask
+
+  task automatic drive_stream(bit quiet);
+    if (ms_drop) begin
+      ms_busy = 0;
+      ms_drop = 0;
+    end
+    if (!ms_busy && ms_q.size() > 0 && (ms_stop_at < 0 || beats_accepted < ms_stop_at)) begin
+      if (ms_wait > 0) begin
+        ms_wait--;
+      end else begin
+        ms_now = ms_q.pop_front();
+        ms_busy = 1;
+      end
+    end
+    ms_tvalid = ms_busy;
+    if (ms_busy) begin
+      ms_tdata = ms_now.data;
+      ms_tuser = ms_now.user;
+      ms_tlast = ms_now.last;
+    end else begin
+      ms_tdata = {rand32(), rand32(), rand32(), rand32()};
+      ms_tuser = 17'(rand32());
+      ms_tlast = rand32() % 2;
+    end
+    if (ms_busy && ms_tready === 1'b1 && !quiet) begin
+      beats_accepted++;
+      progress_edge = vedge;
+      if (ms_now.last) record_arrival[int'(ms_now.record)] = vedge + 1;
+      if (watch_first_beat) begin
+        first_beat_edge = vedge + 1;
+        watch_first_beat = 0;
+      end
+      ms_busy = 0;
+      ms_wait = 0;
+      while (ms_wait < 12 && chance(ms_gap_pct)) ms_wait++;
+    end
+  endtask
+
+  function automatic bit next_rsp_ready();
+    if (!rsp_bursty) return chance(rsp_ready_pct);
+    if (rsp_burst == 0) begin
+      rsp_level = !rsp_level;
+      rsp_burst = rsp_level ? urange(1, 24) : urange(1, 40);
+    end
+    rsp_burst--;
+    return rsp_level;
+  endfunction
+
+  task automatic watch_responses(bit quiet);
+    if (rsp_valid === 1'b1 && !quiet) begin
+      if (!rsp_seen) begin
+        rsp_seen = 1;
+        rsp_present = vedge;
+        rsp_seen_data = rsp_data;
+      end else if (rsp_data !== rsp_seen_data) begin
+        fail($sformatf("rsp_data changed from %08h to %08h while waiting for rsp_ready", rsp_seen_data, rsp_data));
+      end
+      if (rsp_ready) begin
+        take_response(rsp_data, rsp_present);
+        rsp_seen = 0;
+      end
+    end else begin
+      if (rsp_seen && !quiet) fail("rsp_valid fell before the transfer");
+      rsp_seen = 0;
+    end
+  endtask
+
+  task automatic take_response(logic [31:0] word, longint present);
+    request_t request;
+    longint accepted;
+    int latency;
+    bit prev_clean;
+    bit calm;
+    int new_column;
+    int new_count;
+    frame_c frame;
+
+    responses++;
+    progress_edge = vedge;
+    if (fly_req.size() == 0) begin
+      fail($sformatf("response %08h without an accepted request", word));
+      return;
+    end
+    request = fly_req.pop_front();
+    accepted = fly_acc.pop_front();
+    latency = int'(present - accepted);
+
+    checks++;
+    if (trace)
+      $display("%0.1f ns [%s] row %0d col %0d first %0d accepted %0d presented %0d: %08h, expected %08h",
+               $realtime, scenario, request.row, request.col, request.first, accepted, present, word, request.expected);
+    if (word === request.expected) begin
+      last_choice = 0;
+    end else if (request.either && word === request.alternative) begin
+      last_choice = 1;
+    end else begin
+      fail($sformatf("request row %0d col %0d first %0d accepted at edge %0d: expected %08h%s, got %08h",
+                     request.row, request.col, request.first, accepted, request.expected,
+                     request.either ? $sformatf(" or %08h", request.alternative) : "", word));
+    end
+
+    // uncontended: nothing new needed, not held behind the previous answer, rsp_ready high
+    prev_clean = prev_valid && !request.first && prev_req.frame == request.frame &&
+                 !word_is_error(prev_req.expected) && !word_is_error(request.expected);
+    calm = ready_high(accepted - 8, present) && prev_present <= accepted + 4;
+    if (prev_clean && calm && needs_within(request, prev_req)) begin
+      uncontended++;
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > 5)
+        fail($sformatf("uncontended request row %0d col %0d accepted at edge %0d answered after %0d cycles",
+                       request.row, request.col, accepted, latency));
+    end
+
+    // one load: one needed column that the previous request did not need, already held
+    if (prev_clean && calm && !request.needs_none && !prev_req.needs_none && request.band == prev_req.band) begin
+      new_count = 0;
+      new_column = -1;
+      for (int c = int'(request.col_low); c <= int'(request.col_high); c++)
+        if (c < int'(prev_req.col_low) || c > int'(prev_req.col_high)) begin
+          new_count++;
+          new_column = c;
+        end
+      if (new_count == 1 && frame_table.exists(int'(request.frame))) begin
+        frame = frame_table[int'(request.frame)];
+        if (frame.record_of.exists(int'(request.band) * 128 + new_column) &&
+            record_arrival.exists(frame.record_of[int'(request.band) * 128 + new_column]) &&
+            record_arrival[frame.record_of[int'(request.band) * 128 + new_column]] < accepted) begin
+          load_samples++;
+          if (latency - 5 > load_wait_max) load_wait_max = latency - 5;
+        end
+      end
+    end
+
+    prev_req = request;
+    prev_present = present;
+    prev_valid = 1;
+    answered_req = request;
+    answered_valid = 1;
+  endtask
+
+  // ring side, once per ring cycle at the falling edge
+
+  always @(negedge ring_clk) begin
+    ring_step();
+  end
+
+  task automatic ring_step();
+    bit quiet;
+    bit active;
+    ring_byte_t next;
+    quiet = !r_dist || !r_gate;
+    active = r_gate;
+    if (quiet) r_armed = 1;
+
+    if (r_armed) begin
+      if (!active) begin
+        ring_open = 0;
+      end else if (ring_prev_valid) begin
+        ring_index = (ring_open && ring_index < 2) ? ring_index + 1 : 0;
+        ring_open = 1;
+        if (ring_index == 0) ring_byte0 = ring_prev_data;
+        if (ring_index == 1) ring_byte1 = ring_prev_data;
+      end else begin
+        ring_open = 0;
+      end
+
+      if (quiet) begin
+        if (ring_out_valid !== 1'b0) fail("ring_out_valid not low in ring reset");
+      end else if (ring_out_valid !== ring_prev_valid) begin
+        fail($sformatf("ring_out_valid %b, expected %b one ring cycle after the input", ring_out_valid, ring_prev_valid));
+      end else if (ring_prev_valid) begin
+        if (ring_open && ring_index == 2 && ring_byte0 == {1'b0, 7'(NODE_ID)}) begin
+          ring_result_value = int'(ring_out_data);
+          ring_result_addr = int'(ring_byte1);
+          ring_result_count++;
+          progress_edge = vedge;
+        end else if (ring_out_data !== ring_prev_data) begin
+          fail($sformatf("ring byte %02h passed as %02h", ring_prev_data, ring_out_data));
+        end
+      end
+    end
+
+    next = '0;
+    next.data = 8'(rand32());
+    // bytes wait while the node is in reset, the first one is then sampled at the fourth edge
+    if (ring_q.size() > 0 && redge >= ring_start_edge && r_dist) next = ring_q.pop_front();
+    if (next.mark) ring_mark_time = $realtime;
+    ring_in_valid = next.valid;
+    ring_in_data = next.data;
+    ring_prev_valid = next.valid;
+    ring_prev_data = next.data;
+  endtask
+
+  // ring transactions
+
+  task automatic ring_push(logic valid, int data, bit mark = 0);
+    ring_byte_t b;
+    b.valid = valid;
+    b.data = 8'(data);
+    b.mark = mark;
+    ring_q.push_back(b);
+  endtask
+
+  task automatic ring_idle(int count);
+    repeat (count) ring_push(0, rand32());
+  endtask
+
+  task automatic ring_packet(bit write, int node, int addr, int data);
+    ring_push(1, {write, 7'(node)});
+    ring_push(1, addr);
+    ring_push(1, data);
+    ring_idle(1);
+  endtask
+
+  task automatic ring_write(int addr, int data);
+    ring_packet(1, NODE_ID, addr, data);
+    shadow[addr] = 8'(data);
+  endtask
+
+  task automatic ring_drain();
+    int t;
+    t = 0;
+    while (ring_q.size() > 0) begin
+      @(posedge ring_clk);
+      t++;
+      if (t > 20000) begin
+        fail("ring queue does not drain");
+        end_test();
+      end
+    end
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_read(int addr, output int value);
+    int results_before;
+    int t;
+    results_before = ring_result_count;
+    ring_packet(0, NODE_ID, addr, rand32());
+    t = 0;
+    while (ring_result_count == results_before) begin
+      @(posedge ring_clk);
+      t++;
+      if (t > 2000) begin
+        fail($sformatf("no read result for address %02h", addr));
+        end_test();
+      end
+    end
+    if (ring_result_addr != addr) fail($sformatf("read result for address %02h, expected %02h", ring_result_addr, addr));
+    value = ring_result_value;
+  endtask
+
+  task automatic ring_expect(int addr, int expected, string what);
+    int value;
+    ring_read(addr, value);
+    check(value == expected, $sformatf("%s: register %02h reads %02h, expected %02h", what, addr, value, expected));
+  endtask
+
+  task automatic setup_registers(frame_setup_t s);
+    int w;
+    int h;
+    reg_addr.delete();
+    reg_value.delete();
+    w = int'(s.w8) - 1;
+    h = int'(s.h8) - 1;
+    reg_addr.push_back(ADDR_FRAME_W_LO);
+    reg_value.push_back(w & 'hff);
+    reg_addr.push_back(ADDR_FRAME_W_HI);
+    reg_value.push_back(w >> 8);
+    reg_addr.push_back(ADDR_FRAME_H_LO);
+    reg_value.push_back(h & 'hff);
+    reg_addr.push_back(ADDR_FRAME_H_HI);
+    reg_value.push_back(h >> 8);
+    reg_addr.push_back(ADDR_FRAME_CTRL);
+    reg_value.push_back(int'(s.sb128));
+    for (int k = 0; k < 3; k++) begin
+      reg_addr.push_back('h10 + 16 * k);
+      reg_value.push_back({s.slot[k].negative, s.slot[k].enable});
+      reg_addr.push_back('h11 + 16 * k);
+      reg_value.push_back(int'(s.slot[k].cur_dist));
+      for (int f = 1; f <= 7; f++) begin
+        reg_addr.push_back('h11 + 16 * k + f);
+        reg_value.push_back(int'(s.slot[k].ref_dist[f]));
+      end
+    end
+  endtask
+
+  task automatic write_setup(frame_setup_t s);
+    setup_registers(s);
+    foreach (reg_addr[i])
+      if (shadow[reg_addr[i]] != 8'(reg_value[i])) ring_write(reg_addr[i], reg_value[i]);
+  endtask
+
+  task automatic clear_shadow();
+    foreach (shadow[i]) shadow[i] = '0;
+  endtask
+
+  task automatic wait_commit_done(int limit_ring_cycles, output bit done);
+    int value;
+    int spent;
+    done = 0;
+    spent = 0;
+    while (!done && spent < limit_ring_cycles) begin
+      ring_read(ADDR_RING_STATUS, value);
+      if ((value & 1) == 0) done = 1;
+      else begin
+        repeat (8) @(posedge ring_clk);
+        spent += 16;
+      end
+    end
+    if (done) check((value & 'h6) == 0, $sformatf("RING_STATUS %02h after a commit", value));
+  endtask
+
+  task automatic commit_frames(frame_c frames [$]);
+    bit done;
+    commit_done = 0;
+    foreach (frames[i]) begin
+      write_setup(frames[i].setup);
+      ring_write(ADDR_COMMIT, 0);
+      wait_commit_done(20000, done);
+      if (!done) fail($sformatf("commit of frame %0d does not complete", frames[i].serial));
+    end
+    commit_done = 1;
+  endtask
+
+  // frames
+
+  function automatic frame_c new_frame(int w8, int h8, bit sb128, logic [2:0] enables, int motion, int distance);
+    frame_c f;
+    frame_serial++;
+    f = new(frame_serial, w8, h8, sb128, enables);
+    f.random_distances(distance);
+    f.random_motion(motion);
+    f.compute();
+    frame_table[frame_serial] = f;
+    return f;
+  endfunction
+
+  task automatic queue_stream(frame_c f);
+    foreach (f.beats[i]) ms_q.push_back(f.beats[i]);
+  endtask
+
+  task automatic queue_requests(frame_c f);
+    foreach (f.requests[i]) req_q.push_back(f.requests[i]);
+  endtask
+
+  task automatic queue_request(request_t r);
+    req_q.push_back(r);
+  endtask
+
+  task automatic wait_answered(int limit);
+    int t;
+    t = 0;
+    while (req_q.size() > 0 || req_busy || fly_req.size() > 0) begin
+      @(posedge vclk);
+      t++;
+      if (t > limit) begin
+        fail($sformatf("%0d requests queued and %0d accepted are unanswered after %0d cycles",
+                       req_q.size() + int'(req_busy), fly_req.size(), limit));
+        end_test();
+      end
+    end
+  endtask
+
+  task automatic launch_frames(frame_c frames [$], bit with_stream = 1);
+    foreach (frames[i]) begin
+      if (with_stream) queue_stream(frames[i]);
+      queue_requests(frames[i]);
+    end
+    commit_done = 0;
+    fork
+      commit_frames(frames);
+    join_none
+    #1;
+  endtask
+
+  task automatic wait_commits();
+    int t;
+    t = 0;
+    while (!commit_done) begin
+      @(posedge vclk);
+      t++;
+      if (t > 100000) begin
+        fail("commits do not finish");
+        end_test();
+      end
+    end
+  endtask
+
+  task automatic run_frames(frame_c frames [$]);
+    int planned;
+    planned = 0;
+    foreach (frames[i]) planned += frames[i].requests.size();
+    launch_frames(frames);
+    wait_answered(20000 + 20 * planned);
+    wait_commits();
+    $display("[%s] %0d frames, %0d requests answered, %0d errors so far", scenario, frames.size(), planned, errors);
+  endtask
+
+  // resets
+
+  task automatic vrst_pulse(real low_ns);
+    vrst_n = 1'b0;
+    #(low_ns);
+    vrst_n = 1'b1;
+    vrst_rise_edge = vedge;
+  endtask
+
+  task automatic ring_pulse(real low_ns);
+    ring_rst_n = 1'b0;
+    clear_shadow();
+    #(low_ns);
+    ring_rst_n = 1'b1;
+    ring_rise_edge = redge;
+  endtask
+
+  // pin changes land between clock edges
+  task automatic vclk_offset();
+    @(posedge vclk);
+    #(vclk_period * (0.15 + 0.7 * real'(urange(0, 999)) / 1000.0));
+  endtask
+
+  task automatic ring_offset();
+    @(posedge ring_clk);
+    #(2.0 * ring_half * (0.15 + 0.7 * real'(urange(0, 999)) / 1000.0));
+  endtask
+
+  task automatic flush_traffic();
+    req_q.delete();
+    req_drop = 1;
+    ms_q.delete();
+    ms_drop = 1;
+    ms_stop_at = -1;
+  endtask
+
+  task automatic expect_first_accesses(bit request, bit beat);
+    int t;
+    t = 0;
+    while (((request && first_request_edge < 0) || (beat && first_beat_edge < 0)) && t < 200) begin
+      @(posedge vclk);
+      t++;
+    end
+    if (request) check(first_request_edge == vrst_rise_edge + 5,
+                       $sformatf("first request after vrst_n accepted at edge %0d, expected %0d",
+                                 first_request_edge, vrst_rise_edge + 5));
+    if (beat) check(first_beat_edge == vrst_rise_edge + 5,
+                    $sformatf("first stream beat after vrst_n accepted at edge %0d, expected %0d",
+                              first_beat_edge, vrst_rise_edge + 5));
+  endtask
+
+  task automatic start_watching(bit request, bit beat);
+    first_request_edge = -1;
+    first_beat_edge = -1;
+    watch_first_request = request;
+    watch_first_beat = beat;
+  endtask
+
+  // a read packet whose first byte is sampled at the fourth ring edge after ring_rst_n rose
+  task automatic first_ring_read(int addr, int expected);
+    int value;
+    ring_start_edge = ring_rise_edge + 3;
+    ring_read(addr, value);
+    check(value == expected, $sformatf("first read after ring_rst_n: %02h reads %02h, expected %02h", addr, value, expected));
+    ring_start_edge = -1;
+  endtask
+
+  // a request presented from the cycle after the internal reset became active
+  task automatic access_in_reset(int row, int col);
+    #(3.6 * vclk_period);
+    start_watching(1, 0);
+    status_one_request(row, col);
+  endtask
+
+  task automatic status_one_request(int row, int col);
+    request_t r;
+    r = '0;
+    r.row = 10'(row);
+    r.col = 10'(col);
+    r.first = 0;
+    r.expected = status_word(1);
+    r.needs_none = 1;
+    req_q.push_back(r);
+  endtask
+
+  task automatic end_test();
+    $display("summary: test %s seed %0d, %0d requests accepted, %0d responses, %0d lost to vrst_n, %0d beats, %0d checks, %0d errors",
+             test_name, seed, accepted_requests, responses, lost_requests, beats_accepted, checks, errors);
+    $display("latency: worst uncontended %0d cycles over %0d requests, longest wait for one load %0d over %0d, at most %0d requests in flight",
+             worst_latency, uncontended, load_wait_max, load_samples, max_in_flight);
+    if (errors == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+
+  initial begin
+    forever begin
+      #(20000.0);
+      if (v_armed && vedge - progress_edge > 30000) begin
+        fail($sformatf("no transfer since edge %0d", progress_edge));
+        end_test();
+      end
+    end
+  end
+
+  // workload: sustained requests over whole frames, all slots enabled
+
+  task automatic test_workload();
+    frame_c frames [$];
+    frame_c f;
+    scenario = "workload";
+    ms_gap_pct = 3;
+    req_gap_pct = 0;
+    rsp_ready_pct = 100;
+    for (int i = 0; i < 2; i++) begin
+      f = new_frame(64, 32, 0, 3'b111, MOTION_SMOOTH, DIST_TYPICAL);
+      f.build_stream();
+      f.plan_sb64(0, 0, 0);
+      frames.push_back(f);
+    end
+    stats_on = 1;
+    run_frames(frames);
+    stats_on = 0;
+    check(eligible_cycles > 0, "no cycle qualified for the request rate");
+    check(load_samples > 0, "no request qualified for the load wait");
+    $display("FIGURE request_rate_pct %0d", eligible_cycles > 0 ? int'((eligible_taken * 100) / eligible_cycles) : 0);
+    $display("FIGURE worst_latency_cycles %0d", worst_latency);
+    $display("FIGURE load_cycles %0d", load_wait_max);
+  endtask
+
+  // record order: skipped columns, tiles, narrow, odd and largest sizes
+
+  task automatic test_order();
+    frame_c frames [$];
+    frame_c f;
+    scenario = "order";
+    ms_gap_pct = 10;
+    req_gap_pct = 10;
+    rsp_ready_pct = 90;
+
+    // first superblock intra, then column 1 followed by column 9, last two of the frame intra
+    f = new_frame(96, 16, 0, 3'b101, MOTION_RANDOM, DIST_RANDOM);
+    f.skip[0] = 1;
+    for (int c = 2; c <= 8; c++) f.skip[c] = 1;
+    f.skip[11] = 1;
+    f.skip[128 + 3] = 1;
+    f.skip[128 + 4] = 1;
+    f.skip[128 + 10] = 1;
+    f.skip[128 + 11] = 1;
+    f.build_stream();
+    f.plan_sb64(5, 0, 1);
+    frames.push_back(f);
+
+    // two tile columns, every band and tile edge visited
+    f = new_frame(80, 20, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    f.tile_start.push_back(5);
+    f.build_stream();
+    f.plan_sb64(4, 0, 1);
+    frames.push_back(f);
+
+    // 64 pixels wide
+    f = new_frame(8, 24, 0, 3'b010, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(8, 0, 1);
+    frames.push_back(f);
+
+    // partial columns and bands, random skips
+    f = new_frame(21, 13, 0, 3'b011, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(6, 20, 1);
+    frames.push_back(f);
+
+    // three tiles, skips at tile edges
+    f = new_frame(72, 16, 0, 3'b110, MOTION_RANDOM, DIST_TYPICAL);
+    f.tile_start.push_back(3);
+    f.tile_start.push_back(6);
+    f.skip[2] = 1;
+    f.skip[3] = 1;
+    f.skip[128 + 6] = 1;
+    f.skip[128 + 8] = 1;
+    f.build_stream();
+    f.plan_sb64(3, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    // largest width and height
+    scenario = "order-largest";
+    ms_gap_pct = 0;
+    req_gap_pct = 0;
+    rsp_ready_pct = 100;
+    f = new_frame(1024, 8, 0, 3'b100, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(1, 0, 1);
+    frames.push_back(f);
+    f = new_frame(8, 544, 0, 3'b001, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(1, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    // six intra superblocks at the end of a band leave five unread records behind the window
+    scenario = "order-band-tail";
+    ms_gap_pct = 5;
+    req_gap_pct = 5;
+    rsp_ready_pct = 95;
+    f = new_frame(96, 16, 0, 3'b001, MOTION_RANDOM, DIST_TYPICAL);
+    for (int c = 6; c < 12; c++) f.skip[c] = 1;
+    f.build_stream();
+    f.plan_sb64(3, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+  endtask
+
+  // 128 x 128 superblocks
+
+  task automatic test_sb128();
+    frame_c frames [$];
+    frame_c f;
+    scenario = "sb128";
+    ms_gap_pct = 8;
+    req_gap_pct = 10;
+    rsp_ready_pct = 90;
+
+    f = new_frame(48, 32, 1, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.plan_sb128(QUAD_RASTER, 4, 0);
+    frames.push_back(f);
+
+    // PARTITION_VERT_A: top left, bottom left, then the right half
+    f = new_frame(48, 32, 1, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.plan_sb128(QUAD_VERT_A, 4, 0);
+    frames.push_back(f);
+
+    // any order inside the superblock, odd band and column counts
+    f = new_frame(40, 24, 1, 3'b011, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb128(QUAD_MIXED, 3, 0);
+    frames.push_back(f);
+
+    // skipped quadrants, the first superblock's among them
+    f = new_frame(64, 32, 1, 3'b101, MOTION_RANDOM, DIST_RANDOM);
+    f.skip[0] = 1;
+    f.skip[1] = 1;
+    f.skip[128 + 5] = 1;
+    f.skip[3 * 128 + 7] = 1;
+    f.build_stream();
+    f.plan_sb128(QUAD_RANDOM, 3, 10);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    // two tile columns: eight records of a superblock at each band pair change
+    scenario = "sb128-tiles";
+    f = new_frame(64, 20, 1, 3'b101, MOTION_RANDOM, DIST_TYPICAL);
+    f.tile_start.push_back(4);
+    f.build_stream();
+    f.plan_sb128(QUAD_RANDOM, 3, 0);
+    frames.push_back(f);
+    run_frames(frames);
+  endtask
+
+  // back-to-back requests across every column change, random rsp_ready
+
+  task automatic test_backpressure();
+    frame_c frames [$];
+    frame_c f;
+    scenario = "backpressure-steady";
+    ms_gap_pct = 20;
+    req_gap_pct = 0;
+    rsp_ready_pct = 50;
+    f = new_frame(48, 16, 0, 3'b011, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.plan_sb64(3, 0, 1);
+    frames.push_back(f);
+    f = new_frame(40, 24, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.plan_sb64(1, 0, 0);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    scenario = "backpressure-bursts";
+    rsp_bursty = 1;
+    req_gap_pct = 25;
+    ms_gap_pct = 5;
+    f = new_frame(48, 16, 0, 3'b111, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(20, 0, 1);
+    frames.push_back(f);
+    f = new_frame(32, 32, 1, 3'b110, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.plan_sb128(QUAD_RANDOM, 4, 0);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    scenario = "backpressure-slow-stream";
+    rsp_bursty = 0;
+    rsp_ready_pct = 85;
+    req_gap_pct = 0;
+    ms_gap_pct = 60;
+    f = new_frame(40, 16, 0, 3'b100, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.plan_sb64(6, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+  endtask
+
+  // consecutive frames with other slot sets, the stream running ahead
+
+  task automatic add_outside(frame_c f, int count);
+    int row;
+    int col;
+    for (int i = 0; i < count; i++) begin
+      if (chance(50)) begin
+        row = urange(8 * f.nb, 1023);
+        col = urange(0, 1023);
+      end else begin
+        row = urange(0, 1023);
+        col = urange(8 * f.nc + 8, 1023);
+      end
+      if (col > 1023) col = 1023;
+      f.add_request(row, col);
+    end
+  endtask
+
+  task automatic test_frames();
+    frame_c frames [$];
+    frame_c f;
+    logic [2:0] sets [$] = '{3'b111, 3'b010, 3'b000, 3'b101, 3'b100, 3'b000, 3'b000, 3'b011, 3'b110, 3'b001, 3'b111};
+    int widths [$] = '{24, 16, 24, 8, 32, 24, 16, 24, 16, 40, 24};
+    int heights [$] = '{16, 16, 16, 24, 8, 16, 8, 24, 16, 8, 16};
+    scenario = "frames";
+    ms_gap_pct = 2;
+    req_gap_pct = 15;
+    rsp_ready_pct = 90;
+    foreach (sets[i]) begin
+      f = new_frame(widths[i], heights[i], 0, sets[i], MOTION_RANDOM, DIST_RANDOM);
+      f.build_stream();
+      if (i == 1 || i == 8) begin
+        // a frame that needs no vector still gets its frame start
+        f.add_request(urange(0, f.h8 - 1), urange(0, f.w8 - 1));
+      end else begin
+        f.plan_sb64(5, 0, 1);
+        add_outside(f, 2);
+      end
+      frames.push_back(f);
+    end
+    run_frames(frames);
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 'h10, "requests outside the frame");
+  endtask
+
+  // values: distances and components at and beyond their limits, ties, overwrites
+
+  task automatic aim_landing(frame_c f, int s, int y, int x, int row_units, int col_units);
+    // with CUR_DIST 1 and REF_DIST 1 the projection is the vector itself
+    if (f.setup.slot[s].negative) begin
+      row_units = -row_units;
+      col_units = -col_units;
+    end
+    f.saved[saved_index(f.setup, s, y, x)] =
+        make_entry(1, 64 * row_units + (row_units >= 0 ? urange(0, 63) : -urange(0, 63)),
+                      64 * col_units + (col_units >= 0 ? urange(0, 63) : -urange(0, 63)));
+  endtask
+
+  task automatic aim_edges(frame_c f);
+    for (int s = 0; s < 3; s++) begin
+      f.setup.slot[s].negative = rand32() % 2;
+      f.setup.slot[s].cur_dist = 8'(1);
+      f.setup.slot[s].ref_dist[1] = 8'(1);
+    end
+    for (int s = 0; s < 3; s++)
+      for (int y = 0; y < f.h8; y++)
+        for (int x = 0; x < f.w8; x++)
+          aim_landing(f, s, y, x,
+                      pick('{8 * (y / 8), 8 * (y / 8) - 1, 8 * (y / 8) + 7, 8 * (y / 8) + 8, f.h8 - 1, f.h8, y}) - y,
+                      pick('{8 * (x / 8) - 8, 8 * (x / 8) - 9, 8 * (x / 8) + 15, 8 * (x / 8) + 16, f.w8 - 1, f.w8, 0, -1}) - x);
+    f.compute();
+  endtask
+
+  task automatic test_values();
+    frame_c frames [$];
+    frame_c f;
+    int curs [$] = '{45, -100, 32, -32, 31, -31, 127, -128, 0};
+    scenario = "values";
+    ms_gap_pct = 5;
+    req_gap_pct = 5;
+    rsp_ready_pct = 95;
+
+    f = new_frame(24, 16, 0, 3'b111, MOTION_EXTREME, DIST_EXTREME);
+    f.plan_sb64(-1, 0, 0);
+    f.build_stream();
+    frames.push_back(f);
+
+    for (int i = 0; i < 3; i++) begin
+      f = new_frame(24, 16, 0, 3'b111, MOTION_RANDOM, DIST_RANDOM);
+      for (int s = 0; s < 3; s++) begin
+        f.setup.slot[s].cur_dist = 8'(curs[3 * i + s]);
+        f.setup.slot[s].negative = (i + s) % 2;
+        f.setup.slot[s].ref_dist[1] = 8'(0);
+        f.setup.slot[s].ref_dist[2] = 8'(1);
+        f.setup.slot[s].ref_dist[3] = 8'(31);
+        f.setup.slot[s].ref_dist[4] = 8'(32);
+        f.setup.slot[s].ref_dist[5] = 8'(-1);
+        f.setup.slot[s].ref_dist[6] = 8'(urange(2, 30));
+        f.setup.slot[s].ref_dist[7] = 8'(i == 2 ? 64 : 17);
+      end
+      f.compute();
+      f.plan_sb64(-1, 0, 0);
+      f.build_stream();
+      frames.push_back(f);
+    end
+
+    // ties inside a slot and overwrites across slots
+    f = new_frame(24, 16, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    for (int s = 0; s < 3; s++) begin
+      f.setup.slot[s].negative = 0;
+      f.setup.slot[s].cur_dist = 8'(1);
+      f.setup.slot[s].ref_dist[1] = 8'(1);
+    end
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 24; x++) begin
+        // slot 0 converges on two targets per band, slot 1 on one, slot 2 partly
+        aim_landing(f, 0, y, x, (8 * (y / 8) + 3) - y, ((x < 12) ? 5 : 17) - x);
+        if (x % 3 != 0) aim_landing(f, 1, y, x, (8 * (y / 8) + 3) - y, 17 - x);
+        if (x % 2 == 0) aim_landing(f, 2, y, x, 0, 0);
+      end
+    f.compute();
+    f.plan_sb64(-1, 0, 0);
+    f.build_stream();
+    frames.push_back(f);
+
+    // landings on and just beyond the edges of the band, the column range and the frame
+    f = new_frame(29, 21, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    aim_edges(f);
+    f.plan_sb64(-1, 0, 0);
+    f.build_stream();
+    frames.push_back(f);
+
+    // sign of every component, limits of the saved range, reserved bit
+    f = new_frame(24, 16, 0, 3'b101, MOTION_EXTREME, DIST_TYPICAL);
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 24; x++) begin
+        f.saved[saved_index(f.setup, 0, y, x)] =
+            make_entry(urange(1, 7), pick('{4095, -4095, 4096, -4096, 0, 8191, -8192}), pick('{4095, -4095, 4096, -4096, 0, -1}));
+        f.saved[saved_index(f.setup, 2, y, x)] = make_entry(urange(0, 7), urange(-64, 64), urange(-600, 600));
+      end
+    f.setup.slot[0].cur_dist = 8'(1);
+    f.setup.slot[0].negative = 1;
+    for (int k = 1; k <= 7; k++) f.setup.slot[0].ref_dist[k] = 8'(31);
+    f.compute();
+    f.plan_sb64(-1, 0, 0);
+    f.build_stream();
+    frames.push_back(f);
+    foreach (frames[i]) $display("[%s] frame %0d: %0d of %0d positions hit", scenario, frames[i].serial, frames[i].hits(), frames[i].w8 * frames[i].h8);
+    value_coverage(frames);
+    run_frames(frames);
+  endtask
+
+  // the expected words must contain the cases that the scenario is about
+  task automatic value_coverage(frame_c frames [$]);
+    int offset_one;
+    int offset_max;
+    int limit_row;
+    int limit_col;
+    int negative_row;
+    int negative_col;
+    logic [31:0] word;
+    offset_one = 0;
+    offset_max = 0;
+    limit_row = 0;
+    limit_col = 0;
+    negative_row = 0;
+    negative_col = 0;
+    foreach (frames[i])
+      foreach (frames[i].requests[k]) begin
+        word = frames[i].requests[k].expected;
+        if (!word[31]) continue;
+        if (word[30:26] == 1) offset_one++;
+        if (word[30:26] == 31) offset_max++;
+        if (word[25:13] == 13'd4095 || word[25:13] == 13'h1001) limit_row++;
+        if (word[12:0] == 13'd4095 || word[12:0] == 13'h1001) limit_col++;
+        if (word[25]) negative_row++;
+        if (word[12]) negative_col++;
+      end
+    $display("[%s] expected hits: offset 1 %0d, offset 31 %0d, row at 4095 %0d, column at 4095 %0d, negative row %0d, negative column %0d",
+             scenario, offset_one, offset_max, limit_row, limit_col, negative_row, negative_col);
+    check(offset_one > 0 && offset_max > 0 && limit_row > 0 && limit_col > 0 && negative_row > 0 && negative_col > 0,
+          "value scenarios miss a case");
+  endtask
+
+  // record check, status codes and STREAM_STATUS
+
+  task automatic bad_record(frame_c f, int band, int column, int rule);
+    beat_t b;
+    logic [3:0] slots;
+    bit well_formed;
+    f.record_beats(band, column, f.record_count == 0, f.enables());
+    case (rule)
+      1: f.scratch[5].user[15:9] = f.scratch[5].user[15:9] + 1;
+      2: f.scratch[20].user[8:2] = f.scratch[20].user[8:2] ^ 7'h01;
+      3: f.scratch[9].user[16] = ~f.scratch[9].user[16];
+      4: f.scratch.delete(3);
+      5: begin
+        b = f.scratch[10];
+        f.scratch.insert(10, b);
+      end
+      6: begin
+        // first run moved behind the second
+        for (int k = 0; k < 16; k++) begin
+          b = f.scratch.pop_front();
+          b.last = 0;
+          f.scratch.push_back(b);
+        end
+        foreach (f.scratch[i]) f.scratch[i].last = (i == f.scratch.size() - 1);
+      end
+      7: for (int k = 16; k < 32; k++) f.scratch[k].user[1:0] = 2'd3;
+      8: f.scratch[7].last = 1'b1;
+      default: ;
+    endcase
+    if (rule != 8) begin
+      well_formed = record_well_formed(f.scratch, slots);
+      check(!well_formed, $sformatf("bench: rule %0d record is well formed", rule));
+    end
+    f.push_scratch(1);
+  endtask
+
+  task automatic test_errors();
+    frame_c frames [$];
+    frame_c f;
+    scenario = "errors-no-frame";
+    ms_gap_pct = 5;
+    req_gap_pct = 10;
+    rsp_ready_pct = 90;
+    status_one_request(0, 0);
+    status_one_request(3, 7);
+    status_one_request(517, 1000);
+    wait_answered(1000);
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 0, "status 1 sets no error");
+
+    // one malformed record per rule, the end of band 1 among them
+    scenario = "errors-record-check";
+    f = new_frame(64, 24, 0, 3'b011, MOTION_RANDOM, DIST_TYPICAL);
+    for (int b2 = 0; b2 < 3; b2++)
+      for (int c = 0; c < 8; c++) begin
+        case (b2 * 8 + c)
+          2: bad_record(f, b2, c, 1);
+          5: bad_record(f, b2, c, 2);
+          8: bad_record(f, b2, c, 3);
+          11: bad_record(f, b2, c, 4);
+          15: bad_record(f, b2, c, 5);
+          18: bad_record(f, b2, c, 6);
+          21: bad_record(f, b2, c, 7);
+          default: f.add_record(b2, c);
+        endcase
+      end
+    f.plan_sb64(3, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 7, "seven malformed records");
+
+    // malformed first record, missing ms_tlast, ms_tlast inside a run, a request outside the frame
+    scenario = "errors-first-and-last";
+    f = new_frame(32, 16, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    bad_record(f, 0, 0, 3);
+    f.add_record(0, 1);
+    f.record_beats(0, 2, 0, f.enables());
+    f.scratch[f.scratch.size() - 1].last = 1'b0;
+    f.push_scratch(1);
+    f.record_beats(0, 2, 0, f.enables());
+    f.push_scratch(1);
+    f.add_record(0, 3);
+    f.add_record(1, 0);
+    bad_record(f, 1, 1, 8);
+    f.add_record(1, 2);
+    f.add_record(1, 3);
+    f.plan_sb64(4, 0, 1);
+    f.add_request(1000, 5);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 'h10 | 11, "eleven malformed records and a request outside the frame");
+
+    // out-of-order requests: an earlier band, and after the last record with the next frame behind
+    scenario = "errors-order";
+    f = new_frame(64, 24, 0, 3'b001, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    for (int c = 0; c < 8; c++) f.visit_block(0, c, 2, 0);
+    for (int c = 0; c < 4; c++) f.visit_block(1, c, 2, 0);
+    f.add_status_request(urange(0, 7), urange(40, 47), 4);
+    for (int c = 4; c < 8; c++) f.visit_block(1, c, 2, 0);
+    for (int c = 0; c < 8; c++) f.visit_block(2, c, 2, 1);
+    f.add_status_request(urange(0, 7), urange(0, 7), 4);
+    frames.push_back(f);
+
+    // slot set that differs from the setup, and enough malformed records to saturate the count
+    f = new_frame(32, 16, 0, 3'b101, MOTION_RANDOM, DIST_TYPICAL);
+    f.add_record(0, 0);
+    f.record_beats(0, 1, 0, 4'b0001);
+    f.push_scratch(1);
+    bad_record(f, 0, 2, 1);
+    bad_record(f, 0, 3, 2);
+    bad_record(f, 1, 0, 4);
+    bad_record(f, 1, 1, 5);
+    f.add_record(1, 2);
+    bad_record(f, 1, 3, 6);
+    f.plan_sb64(3, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 'h10 | 15, "dropped-record count held at 15");
+
+    // vrst_n clears STREAM_STATUS, and no frame is active after it
+    scenario = "errors-after-vrst";
+    vclk_offset();
+    vrst_pulse(6.0 * vclk_period);
+    repeat (10) @(posedge vclk);
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 0, "STREAM_STATUS after vrst_n");
+    status_one_request(8, 8);
+    wait_answered(1000);
+    f = new_frame(24, 16, 0, 3'b110, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(4, 0, 1);
+    add_outside(f, 3);
+    frames.push_back(f);
+    run_frames(frames);
+  endtask
+
+  // ring node registers, framing, pass-through and commit rules
+
+  function automatic int register_mask(int addr);
+    if (addr == ADDR_FRAME_W_LO || addr == ADDR_FRAME_H_LO) return 'hff;
+    if (addr == ADDR_FRAME_W_HI || addr == ADDR_FRAME_H_HI) return 'h03;
+    if (addr == ADDR_FRAME_CTRL) return 'h01;
+    for (int k = 0; k < 3; k++) begin
+      if (addr == 'h10 + 16 * k) return 'h03;
+      if (addr >= 'h11 + 16 * k && addr <= 'h18 + 16 * k) return 'hff;
+    end
+    return 0;
+  endfunction
+
+  task automatic test_ring();
+    frame_c frames [$];
+    frame_c fa;
+    frame_c fb;
+    int written [256];
+    bit done;
+    scenario = "ring-reset-values";
+    for (int a = 0; a < 'h40; a++) ring_expect(a, 0, "after reset");
+    ring_expect('h7f, 0, "unused address");
+    ring_expect('hff, 0, "unused address");
+
+    scenario = "ring-readback";
+    for (int a = 0; a < 'h40; a++) begin
+      if (a == ADDR_COMMIT || a == ADDR_RING_STATUS) continue;
+      written[a] = urange(0, 255);
+      ring_write(a, written[a]);
+    end
+    ring_write('h80, 'h5a);
+    ring_write('hc3, 'ha5);
+    for (int a = 0; a < 'h40; a++) begin
+      if (a == ADDR_COMMIT || a == ADDR_RING_STATUS || a == ADDR_STREAM_STATUS) continue;
+      ring_expect(a, written[a] & register_mask(a), "readback");
+    end
+    ring_expect(ADDR_STREAM_STATUS, 0, "STREAM_STATUS is read only");
+    ring_expect('h80, 0, "unused address");
+    ring_write(ADDR_RING_STATUS, 'h01);
+    ring_expect(ADDR_RING_STATUS, 0, "commit bit is read only");
+
+    scenario = "ring-other-nodes";
+    ring_packet(1, 'h14, ADDR_FRAME_W_LO, 'h11);
+    ring_packet(1, 'h16, ADDR_FRAME_H_LO, 'h22);
+    ring_packet(1, 'h55, 'h10, 'h03);
+    ring_packet(0, 'h14, ADDR_FRAME_W_LO, 'h33);
+    ring_expect(ADDR_FRAME_W_LO, written[ADDR_FRAME_W_LO], "write to another node");
+    ring_expect(ADDR_FRAME_H_LO, written[ADDR_FRAME_H_LO], "write to another node");
+    ring_expect('h10, written['h10] & 3, "write to another node");
+    ring_expect(ADDR_FRAME_CTRL, written[ADDR_FRAME_CTRL] & 1, "write to another node");
+
+    scenario = "ring-short-packets";
+    ring_push(1, 'h80 | NODE_ID);
+    ring_push(1, ADDR_FRAME_W_LO);
+    ring_idle(1);
+    ring_push(1, 'h77);
+    ring_idle(2);
+    ring_push(1, 'h80 | NODE_ID);
+    ring_idle(1);
+    ring_expect(ADDR_FRAME_W_LO, written[ADDR_FRAME_W_LO], "packet cut short");
+    ring_write(ADDR_FRAME_W_LO, 'h3c);
+    ring_expect(ADDR_FRAME_W_LO, 'h3c, "packet after short ones");
+    ring_drain();
+
+    // a commit waits while the pending setup is full: writes are ignored, a second COMMIT refused
+    scenario = "ring-commit-rules";
+    clear_shadow();
+    for (int a = 0; a < 'h40; a++) if (register_mask(a) != 0) shadow[a] = 8'(written[a] & register_mask(a));
+    shadow[ADDR_FRAME_W_LO] = 'h3c;
+    fa = new_frame(16, 16, 0, 3'b011, MOTION_RANDOM, DIST_TYPICAL);
+    fb = new_frame(24, 8, 0, 3'b110, MOTION_RANDOM, DIST_TYPICAL);
+    fa.build_stream();
+    fa.plan_sb64(6, 0, 1);
+    fb.build_stream();
+    fb.plan_sb64(6, 0, 1);
+    write_setup(fa.setup);
+    ring_write(ADDR_COMMIT, 0);
+    wait_commit_done(2000, done);
+    check(done, "first commit does not complete");
+    write_setup(fb.setup);
+    ring_write(ADDR_COMMIT, 'h5a);
+    repeat (40) @(posedge ring_clk);
+    ring_expect(ADDR_RING_STATUS, 'h01, "second commit waits for the pending setup");
+    ring_write('h11 + 16 * 2, int'(fb.setup.slot[2].cur_dist) ^ 'h55);
+    shadow['h11 + 16 * 2] = fb.setup.slot[2].cur_dist;
+    ring_expect('h11 + 16 * 2, int'(fb.setup.slot[2].cur_dist), "setup write during a commit");
+    ring_expect(ADDR_RING_STATUS, 'h05, "setup write ignored");
+    ring_write(ADDR_COMMIT, 0);
+    ring_expect(ADDR_RING_STATUS, 'h07, "commit refused");
+    ring_write(ADDR_RING_STATUS, 'h06);
+    ring_expect(ADDR_RING_STATUS, 'h01, "status bits cleared by writing ones");
+    queue_stream(fa);
+    queue_stream(fb);
+    queue_requests(fa);
+    wait_answered(50000);
+    wait_commit_done(4000, done);
+    check(done, "second commit does not complete after the frame start");
+    queue_requests(fb);
+    wait_answered(50000);
+    $display("[%s] two frames answered, %0d errors so far", scenario, errors);
+
+    // normal traffic with ring reads in between
+    scenario = "ring-status-reads";
+    frames.push_back(new_frame(24, 16, 0, 3'b111, MOTION_RANDOM, DIST_RANDOM));
+    frames[0].build_stream();
+    frames[0].plan_sb64(4, 0, 1);
+    run_frames(frames);
+    ring_expect(ADDR_RING_STATUS, 0, "idle");
+    ring_expect(ADDR_STREAM_STATUS, 0, "no error");
+  endtask
+
+  // commit handshake against resets
+
+  task automatic paired_frames(output frame_c fa, output frame_c fb);
+    fb = new_frame(6, 5, 0, 3'b001, MOTION_RANDOM, DIST_RANDOM);
+    fa = new_frame(8, 8, 0, 3'b001, MOTION_RANDOM, DIST_RANDOM);
+    foreach (fa.saved[i]) fa.saved[i] = '0;
+    for (int y = 0; y < 5; y++)
+      for (int x = 0; x < 6; x++)
+        fa.saved[saved_index(fa.setup, 0, y, x)] = fb.saved[saved_index(fb.setup, 0, y, x)];
+    // every register of A differs from reset
+    fa.setup.sb128 = 1;
+    fa.setup.slot[0].negative = 1;
+    if (fa.setup.slot[0].cur_dist == 0) fa.setup.slot[0].cur_dist = 8'(3);
+    for (int f = 1; f <= 7; f++) if (fa.setup.slot[0].ref_dist[f] == 0) fa.setup.slot[0].ref_dist[f] = 8'(f);
+    for (int s = 1; s < 3; s++) begin
+      fa.setup.slot[s].negative = 1;
+      fa.setup.slot[s].cur_dist = 8'(urange(1, 100));
+      for (int f = 1; f <= 7; f++) fa.setup.slot[s].ref_dist[f] = 8'(urange(1, 100));
+    end
+    fb.setup.slot[0].negative = 0;
+    fa.compute();
+    fb.compute();
+    fa.build_stream();
+  endtask
+
+  // after a reset around the commit of A: the frame runs with A whole or, once B is committed, with B
+  task automatic resolve_commit(frame_c fa, frame_c fb, string where);
+    request_t r;
+    frame_c chosen;
+    int t;
+    bit done;
+    bit committed_b;
+    bit b_used;
+    wait_commit_done(2000, done);
+    check(done, $sformatf("%s: commit in progress does not complete", where));
+    queue_stream(fa);
+    r = fa.make_request(6, 7, fa.expect_at(6, 7));
+    r.alternative = fb.expect_at(6, 7);
+    r.either = 1;
+    queue_request(r);
+    t = 0;
+    while (fly_req.size() + req_q.size() + int'(req_busy) > 0 && t < 600) begin
+      @(posedge vclk);
+      t++;
+    end
+    committed_b = 0;
+    if (t >= 600) begin
+      write_setup(fb.setup);
+      ring_write(ADDR_COMMIT, 0);
+      committed_b = 1;
+    end
+    wait_answered(20000);
+    b_used = last_choice;
+    check(!b_used || committed_b, $sformatf("%s: answered with setup B before B was committed", where));
+    chosen = b_used ? fb : fa;
+    chosen.started = 1;
+    for (int y = 0; y < 8; y++)
+      for (int x = 0; x < 8; x++)
+        if (chance(60)) chosen.add_request(y, x);
+    foreach (chosen.requests[i]) queue_request(chosen.requests[i]);
+    wait_answered(20000);
+    wait_commit_done(2000, done);
+    check(done, $sformatf("%s: commit of B does not complete", where));
+    if (b_used) $display("[%s] %s: commit lost, setup B used", scenario, where);
+    else $display("[%s] %s: setup A whole", scenario, where);
+  endtask
+
+  task automatic test_commit_reset();
+    frame_c fa;
+    frame_c fb;
+    realtime start;
+    real offset;
+    ms_gap_pct = 0;
+    req_gap_pct = 0;
+    rsp_ready_pct = 100;
+
+    // ring_rst_n acting at each ring edge of the handshake
+    scenario = "commit-ring-reset";
+    for (int k = -2; k <= 9; k++) begin
+      paired_frames(fa, fb);
+      write_setup(fa.setup);
+      ring_drain();
+      ring_push(0, 0, 1);
+      ring_idle(5);
+      ring_packet(1, NODE_ID, ADDR_COMMIT, 0);
+      shadow[ADDR_COMMIT] = 0;
+      while (ring_q.size() > 9) @(posedge vclk);
+      start = ring_mark_time + 2.0 * ring_half * 8.5;
+      offset = 2.0 * ring_half * (real'(k) - 3.0 + 0.1 + 0.8 * real'(urange(0, 999)) / 1000.0);
+      if (trace) $display("%0.1f ns [%s] commit sampled at %0.1f ns, ring_rst_n falls at %0.1f ns", $realtime, scenario, start, start + offset);
+      #(start + offset - $realtime);
+      ring_pulse(2.0 * ring_half * real'(urange(4, 6)));
+      ring_drain();
+      resolve_commit(fa, fb, $sformatf("ring reset acting at handshake ring cycle %0d", k));
+    end
+
+    // vrst_n acting at each vclk edge of the capture and at points of the ring crossing
+    scenario = "commit-vrst";
+    for (int j = -3; j <= 22; j++) begin
+      paired_frames(fa, fb);
+      write_setup(fa.setup);
+      ring_drain();
+      ring_push(0, 0, 1);
+      ring_idle(5);
+      ring_packet(1, NODE_ID, ADDR_COMMIT, 0);
+      while (ring_q.size() > 9) @(posedge vclk);
+      start = ring_mark_time + 2.0 * ring_half * 8.5;
+      offset = (j <= 12) ? vclk_period * (real'(j) - 3.0 + 0.2 + 0.6 * real'(urange(0, 999)) / 1000.0)
+                         : 2.0 * ring_half * real'(j - 11) * 0.9;
+      #(start + offset - $realtime);
+      vrst_pulse(vclk_period * real'(urange(4, 7)));
+      ring_drain();
+      repeat (20) @(posedge vclk);
+      resolve_commit(fa, fb, $sformatf("vrst_n acting %0.1f ns after the commit", offset + 3.0 * vclk_period));
+    end
+
+    // the request rises while vrst_n is low, ring_rst_n lands around the capture
+    scenario = "commit-vrst-then-ring";
+    for (int j = 0; j < 12; j++) begin
+      paired_frames(fa, fb);
+      vclk_offset();
+      vrst_n = 1'b0;
+      write_setup(fa.setup);
+      ring_write(ADDR_COMMIT, 0);
+      ring_drain();
+      repeat (6) @(posedge ring_clk);
+      vclk_offset();
+      offset = -36.0 + 3.5 * real'(j) + real'(urange(0, 999)) / 1000.0;
+      fork
+        begin
+          #(40.0);
+          vrst_n = 1'b1;
+          vrst_rise_edge = vedge;
+        end
+        begin
+          #(40.0 + offset);
+          ring_pulse(2.0 * ring_half * 4.2);
+        end
+      join
+      repeat (20) @(posedge vclk);
+      ring_drain();
+      resolve_commit(fa, fb, $sformatf("ring_rst_n falling %0.1f ns after vrst_n rose", offset));
+    end
+  endtask
+
+  // each reset alone and both together in mid-traffic, the first access after each
+
+  task automatic midframe_traffic(output frame_c f, input int w8, input int h8, input logic [2:0] enables);
+    f = new_frame(w8, h8, 0, enables, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(6, 0, 1);
+  endtask
+
+  task automatic test_resets();
+    frame_c frames [$];
+    frame_c f;
+    frame_c g;
+    bit done;
+    int stop;
+    int base;
+    ms_gap_pct = 10;
+    req_gap_pct = 10;
+    rsp_ready_pct = 80;
+
+    for (int round = 0; round < 2; round++) begin
+      // vrst_n alone
+      scenario = "reset-vrst-alone";
+      midframe_traffic(f, 40, 24, 3'b111);
+      frames.delete();
+      frames.push_back(f);
+      base = responses;
+      launch_frames(frames);
+      wait_commits();
+      while (responses < base + f.requests.size() / (2 + round)) @(posedge vclk);
+      vclk_offset();
+      flush_traffic();
+      vrst_n = 1'b0;
+      #(vclk_period * real'(urange(4, 12)) + 0.3);
+      g = new_frame(24, 16, 0, 3'b011, MOTION_RANDOM, DIST_RANDOM);
+      g.build_stream();
+      g.plan_sb64(5, 0, 1);
+      start_watching(1, 1);
+      status_one_request(2, 3);
+      queue_stream(g);
+      vrst_n = 1'b1;
+      vrst_rise_edge = vedge;
+      expect_first_accesses(1, 1);
+      wait_answered(2000);
+      frames.delete();
+      frames.push_back(g);
+      launch_frames(frames, 0);
+      wait_answered(30000);
+      wait_commits();
+      repeat (8) @(posedge ring_clk);
+      ring_expect(ADDR_STREAM_STATUS, 0, "after vrst_n in mid-traffic");
+      $display("[%s] %0d errors so far", scenario, errors);
+
+      // ring_rst_n alone: the frame goes on, the next setup is written again
+      scenario = "reset-ring-alone";
+      midframe_traffic(f, 40, 16, 3'b101);
+      midframe_traffic(g, 24, 16, 3'b110);
+      ring_drain();
+      write_setup(f.setup);
+      ring_write(ADDR_COMMIT, 0);
+      wait_commit_done(2000, done);
+      check(done, "commit before ring_rst_n");
+      base = responses;
+      queue_stream(f);
+      queue_requests(f);
+      queue_stream(g);
+      while (responses < base + f.requests.size() / 3) @(posedge vclk);
+      write_setup(g.setup);
+      repeat (urange(3, 30)) @(posedge ring_clk);
+      ring_offset();
+      ring_q.delete();
+      ring_pulse(2.0 * ring_half * real'(urange(4, 9)));
+      first_ring_read(ADDR_FRAME_W_LO, 0);
+      ring_expect(ADDR_RING_STATUS, 0, "RING_STATUS after ring_rst_n");
+      for (int k = 0; k < 3; k++) ring_expect('h10 + 16 * k, 0, "slot control after ring_rst_n");
+      wait_answered(30000);
+      queue_requests(g);
+      write_setup(g.setup);
+      ring_write(ADDR_COMMIT, 0);
+      wait_commit_done(5000, done);
+      check(done, "commit after ring_rst_n");
+      wait_answered(30000);
+      $display("[%s] %0d errors so far", scenario, errors);
+
+      // both together, in either order
+      scenario = "reset-both";
+      midframe_traffic(f, 32, 16, 3'b111);
+      frames.delete();
+      frames.push_back(f);
+      base = responses;
+      launch_frames(frames);
+      wait_commits();
+      while (responses < base + f.requests.size() / 2) @(posedge vclk);
+      vclk_offset();
+      flush_traffic();
+      ring_q.delete();
+      g = new_frame(16, 16, 0, 3'b100, MOTION_RANDOM, DIST_RANDOM);
+      g.build_stream();
+      g.plan_sb64(5, 0, 1);
+      fork
+        begin
+          if (round == 0) #(real'(urange(0, 30)));
+          ring_pulse(2.0 * ring_half * real'(urange(4, 6)));
+          first_ring_read(ADDR_FRAME_H_LO, 0);
+        end
+        begin
+          if (round == 1) #(real'(urange(0, 30)));
+          vrst_n = 1'b0;
+          #(vclk_period * real'(urange(4, 40)) + 0.3);
+          start_watching(1, 1);
+          status_one_request(9, 1);
+          queue_stream(g);
+          vrst_n = 1'b1;
+          vrst_rise_edge = vedge;
+          expect_first_accesses(1, 1);
+        end
+      join
+      wait_answered(2000);
+      write_setup(g.setup);
+      ring_write(ADDR_COMMIT, 0);
+      queue_requests(g);
+      wait_answered(30000);
+      $display("[%s] %0d errors so far", scenario, errors);
+    end
+
+    // vrst_n after beat 15 of a frame's first record: the rest passes the check with other slots
+    scenario = "reset-cut-first-record";
+    f = new_frame(24, 16, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.bad[0] = 1;
+    f.plan_sb64(5, 0, 1);
+    ring_drain();
+    write_setup(f.setup);
+    ring_write(ADDR_COMMIT, 0);
+    wait_commit_done(2000, done);
+    ms_stop_at = beats_accepted + 16;
+    queue_stream(f);
+    while (beats_accepted < ms_stop_at) @(posedge vclk);
+    repeat (5) @(posedge vclk);
+    vclk_offset();
+    vrst_pulse(vclk_period * 6.0);
+    repeat (6) @(posedge vclk);
+    ring_write(ADDR_COMMIT, 0);
+    wait_commit_done(2000, done);
+    check(done, "commit after vrst_n");
+    ms_stop_at = -1;
+    queue_requests(f);
+    wait_answered(30000);
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 0, "the rest of a record cut at a run boundary is well formed");
+
+    // vrst_n inside a later record: its rest and the frame's other records are retired at the next frame start
+    scenario = "reset-cut-later-record";
+    f = new_frame(32, 16, 0, 3'b011, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    f.plan_sb64(3, 0, 1);
+    g = new_frame(24, 16, 0, 3'b101, MOTION_RANDOM, DIST_TYPICAL);
+    g.build_stream();
+    g.plan_sb64(5, 0, 1);
+    write_setup(f.setup);
+    ring_write(ADDR_COMMIT, 0);
+    wait_commit_done(2000, done);
+    stop = 3 * 32 + 20;
+    ms_stop_at = beats_accepted + stop;
+    queue_stream(f);
+    queue_stream(g);
+    for (int i = 0; i < 6; i++) queue_request(f.requests[i]);
+    while (beats_accepted < ms_stop_at || fly_req.size() + req_q.size() > 0) @(posedge vclk);
+    repeat (5) @(posedge vclk);
+    vclk_offset();
+    vrst_pulse(vclk_period * 5.0);
+    repeat (6) @(posedge vclk);
+    ms_stop_at = -1;
+    write_setup(g.setup);
+    ring_write(ADDR_COMMIT, 0);
+    queue_requests(g);
+    wait_answered(30000);
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 1, "the rest of a record cut inside a run is malformed");
+  endtask
+
+  // minimum-length resets from a random state
+
+  task automatic random_traffic(int count);
+    frame_c frames [$];
+    frame_c f;
+    for (int i = 0; i < count; i++) begin
+      f = new_frame(8 * urange(1, 4), 8 * urange(1, 2) - urange(0, 3), chance(30), 3'(urange(0, 7)), MOTION_RANDOM, DIST_RANDOM);
+      if (f.setup.sb128) f.plan_sb128(QUAD_RANDOM, 3, 0);
+      else f.plan_sb64(3, 10, 1);
+      f.build_stream();
+      if (f.requests.size() == 0) f.add_request(0, 0);
+      frames.push_back(f);
+    end
+    run_frames(frames);
+  endtask
+
+  task automatic test_reset_min();
+    frame_c frames [$];
+    frame_c f;
+    ms_gap_pct = 10;
+    req_gap_pct = 10;
+    rsp_ready_pct = 85;
+
+    // both at their minimum length, out of the state that the simulator started in
+    scenario = "reset-min-start";
+    repeat (30) @(posedge vclk);
+    vclk_offset();
+    start_watching(1, 1);
+    status_one_request(0, 1);
+    f = new_frame(16, 8, 0, 3'b010, MOTION_RANDOM, DIST_RANDOM);
+    f.build_stream();
+    f.plan_sb64(4, 0, 1);
+    queue_stream(f);
+    fork
+      vrst_pulse(4.0 * vclk_period);
+      begin
+        #(real'(urange(0, 15)));
+        ring_pulse(4.0 * 2.0 * ring_half);
+        first_ring_read(ADDR_RING_STATUS, 0);
+      end
+    join
+    expect_first_accesses(1, 1);
+    wait_answered(2000);
+    frames.push_back(f);
+    launch_frames(frames, 0);
+    wait_answered(30000);
+    wait_commits();
+    random_traffic(2);
+
+    for (int round = 0; round < 6; round++) begin
+      // traffic left running at the reset
+      f = new_frame(32, 16, chance(30), 3'b111, MOTION_RANDOM, DIST_RANDOM);
+      f.build_stream();
+      if (f.setup.sb128) f.plan_sb128(QUAD_RANDOM, 4, 0);
+      else f.plan_sb64(6, 0, 1);
+      frames.delete();
+      frames.push_back(f);
+      launch_frames(frames);
+      wait_commits();
+      repeat (urange(300, 2500)) @(posedge vclk);
+      case (round % 3)
+        0: begin
+          scenario = "reset-min-vrst";
+          vclk_offset();
+          flush_traffic();
+          fork
+            vrst_pulse(4.0 * vclk_period);
+            access_in_reset(1, 1);
+          join
+          expect_first_accesses(1, 0);
+        end
+        1: begin
+          scenario = "reset-min-ring";
+          ring_drain();
+          ring_offset();
+          ring_pulse(4.0 * 2.0 * ring_half);
+          first_ring_read(ADDR_FRAME_CTRL, 0);
+        end
+        default: begin
+          scenario = "reset-min-both";
+          vclk_offset();
+          flush_traffic();
+          ring_q.delete();
+          fork
+            begin
+              #(real'(urange(0, 20)));
+              ring_pulse(4.0 * 2.0 * ring_half);
+              first_ring_read(ADDR_FRAME_W_LO, 0);
+            end
+            begin
+              #(real'(urange(0, 20)));
+              fork
+                vrst_pulse(4.0 * vclk_period);
+                access_in_reset(4, 4);
+              join
+              expect_first_accesses(1, 0);
+            end
+          join
+        end
+      endcase
+      wait_answered(30000);
+      ring_drain();
+      scenario = $sformatf("reset-min-after-%0d", round);
+      random_traffic(2);
+    end
+  endtask
+
+  // random frames, orders and handshakes
+
+  task automatic test_random();
+    frame_c frames [$];
+    frame_c f;
+    int w8;
+    int h8;
+    bit sb128;
+    scenario = "random";
+    for (int batch = 0; batch < 5; batch++) begin
+      ms_gap_pct = urange(0, 40);
+      req_gap_pct = urange(0, 40);
+      rsp_bursty = chance(30);
+      rsp_ready_pct = urange(40, 100);
+      frames.delete();
+      for (int i = 0; i < 3; i++) begin
+        sb128 = chance(30);
+        w8 = urange(1, 56);
+        h8 = urange(1, 32);
+        f = new_frame(w8, h8, sb128, chance(10) ? 3'b000 : 3'(urange(1, 7)),
+                      pick('{MOTION_RANDOM, MOTION_EXTREME, MOTION_SPARSE, MOTION_SMOOTH}),
+                      pick('{DIST_TYPICAL, DIST_RANDOM, DIST_EXTREME}));
+        if (chance(30)) aim_edges(f);
+        if (!sb128 && f.nc >= 5 && chance(40)) f.tile_start.push_back(urange(2, f.nc - 2));
+        f.build_stream();
+        if (sb128) f.plan_sb128(QUAD_RANDOM, urange(1, 6), 10);
+        else f.plan_sb64(chance(20) ? -1 : urange(1, 8), 10, 1);
+        if (chance(30)) add_outside(f, urange(1, 3));
+        if (f.requests.size() == 0) f.add_request(urange(0, h8 - 1), urange(0, w8 - 1));
+        frames.push_back(f);
+      end
+      run_frames(frames);
+    end
+  endtask
+
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", vclk_period));
+    trace = $test$plusargs("trace");
+    seed_random(seed);
+    ring_half = 5.0 + 0.001 * real'(urange(3, 45));
+    clear_shadow();
+    $display("test %s seed %0d vclk %0.3f ns ring_clk %0.3f ns", test_name, seed, vclk_period, 2.0 * ring_half);
+    fork
+      forever #(vclk_period / 2.0) vclk = ~vclk;
+      begin
+        #(real'(urange(0, 9999)) / 1000.0);
+        forever #(ring_half) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    // reset_min starts out of reset in the simulator's start state, the others in both resets
+    if (test_name == "reset_min") begin
+      vrst_n = 1'b1;
+      ring_rst_n = 1'b1;
+    end else begin
+      #(60.0);
+      ring_rst_n = 1'b1;
+      ring_rise_edge = redge;
+      #(3.3);
+      vrst_n = 1'b1;
+      vrst_rise_edge = vedge;
+      repeat (8) @(posedge ring_clk);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "order": test_order();
+      "sb128": test_sb128();
+      "backpressure": test_backpressure();
+      "frames": test_frames();
+      "values": test_values();
+      "errors": test_errors();
+      "ring": test_ring();
+      "commit_reset": test_commit_reset();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge vclk);
+    check(fly_req.size() == 0, "requests left unanswered");
+    end_test();
+  end
+
+endmodule

@@ -441,6 +441,41 @@ module mfp_lane_tb;
     end
   endtask
 
+  // every magnitude, numerator and distance whose offset can land, row and column, each way
+  task automatic run_product_sweep();
+    job_t   job;
+    longint factor;
+    int     reach;
+    int     value;
+    bit     negative;
+    bit     back;
+    for (int d = 1; d < 32; d++) begin
+      for (int n = 1; n < 32; n++) begin
+        factor = longint'(n) * reciprocal(d);
+        for (int row = 0; row < 2; row++) begin
+          reach = row ? 8 : 16;
+          for (int mv = 0; mv < 4096 && longint'(mv) * factor + 8192 < (64'sd1 << 20) * reach; mv++) begin
+            job = base_job();
+            for (int f = 1; f < 8; f++) job.ref_dist[f] = d;
+            job.cur_dist = ($urandom_range(0, 1) != 0) ? -n : n;
+            negative = 1'($urandom);
+            back = 1'($urandom);
+            job.sign = back ^ negative ^ (job.cur_dist < 0);
+            value = negative ? -mv : mv;
+            if (row != 0) begin
+              job.y = back ? 87 : 80;
+              job.entry = make_entry(1 + $urandom_range(0, 6), value, 0);
+            end else begin
+              job.x = back ? 167 : 160;
+              job.entry = make_entry(1 + $urandom_range(0, 6), 0, value);
+            end
+            drive(job, "product sweep");
+          end
+        end
+      end
+    end
+  endtask
+
   // random entries
   function automatic int random_component();
     case ($urandom_range(0, 9))
@@ -520,6 +555,7 @@ module mfp_lane_tb;
     run_outside_sweep();
     run_table_cases();
     run_rounding_cases();
+    run_product_sweep();
     run_random(200000);
     repeat (DEPTH + 2) drive_idle();
 

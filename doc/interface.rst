@@ -260,7 +260,9 @@ would otherwise leave later frames one setup and one record set behind.
 
 Records are matched to a frame by count: the block numbers frames by their
 first records, and a frame start takes the frame after the last one started
-(after ``vrst_n``, the first that arrives).
+(after ``vrst_n``, the first that arrives). A malformed record whose first
+beat has ``ms_tuser[16]`` set still counts as its frame's first record. A
+frame with no enabled slot takes no number.
 
 Window and record search
 ------------------------
@@ -269,17 +271,19 @@ The block serves a request from a window of three records, projected into
 landing codes. A request at unit row ``y`` and unit column ``x`` lies in band
 ``b = y/8`` and column ``c = x/8``, and needs the records ``(b, c-1)``,
 ``(b, c)`` and ``(b, c+1)`` of the active frame that lie inside the frame.
-With no slot enabled it needs none. A request is never answered from a window
-that lacks one of the records that it needs.
+With no slot enabled it needs none, and a request outside the frame needs
+none either: it is answered with status 2 without a search. A request is never
+answered from a window that lacks one of the records that it needs.
 
 When the window lacks a needed record, the request waits until the requests
 ahead of it have left the pipeline (their responses may still wait in the
 response queue). The block then repeats these steps, in this order, until the
 window holds every needed record or the search ends:
 
-#. If a needed record is held with an error mark, or with another slot set
-   than the active setup enables, the search ends with status 3.
-#. If a needed record is missing, and a held record of the active frame lies
+#. If the latest held copy of a needed record has an error mark, or another
+   slot set than the active setup enables, the search ends with status 3.
+#. If a needed record is held nowhere (neither in the window nor in the
+   ring), and a held record of the active frame lies
    in the request's band (band pair, with 128 x 128 superblocks) right of the
    needed and kept columns, or the first record of a later frame is held, the
    search ends with status 4. In a legal record order such a record arrives
@@ -295,12 +299,17 @@ window holds every needed record or the search ends:
      after it;
    * it is not needed and not kept, lies in the request's band (band pair),
      and lies left of the needed and kept columns;
-   * it is not needed and not kept, and all eight places are taken.
+   * it is not needed and not kept, and all eight places hold complete
+     records.
 
-#. Otherwise, if all eight places are taken, the search ends with status 4.
+#. Otherwise, if all eight places hold complete records, the search ends with
+   status 4.
 #. Otherwise the block waits for the next record to arrive.
 
 A record counts as held, and as arrived, once its last beat has been written.
+A place counts as taken from its record's first beat (section Ring capacity),
+but steps 4 and 5 wait for complete records, so a record still being written
+is never passed over.
 Records of an earlier frame, and records ahead of a frame's first record, are
 retired at the frame start (section Frame setup and frame start), so a search
 never meets them. An error-marked or mismatched record is never loaded into
@@ -349,7 +358,8 @@ Byte  Contents
 2     data: the value to write, or for a read the value returned
 ===== ====================================================================
 
-The node passes every byte to ``ring_out_valid`` and ``ring_out_data`` one
+Packets may follow each other with no idle cycle between them. The node
+passes every byte to ``ring_out_valid`` and ``ring_out_data`` one
 ``ring_clk`` cycle after it arrives. For a packet that names its identifier
 (``NODE_ID``, 0x15), a write updates the register, and a read replaces byte 2
 with the register's value. Addresses that hold no register read as 0, and

@@ -1,5 +1,5 @@
 module mfp #(
-  parameter int         LANES   = 4,
+  parameter int         LANES   = 2,
   parameter logic [6:0] NODE_ID = 7'h15
 ) (
   input  logic         vclk,
@@ -196,8 +196,8 @@ module mfp #(
   assign drop_event = done_valid & done_error;
 
   // ring, window tags, request control and loads
-  logic [2:0]         tgt_en;
-  logic [23:0]        tgt_code;
+  logic [8:0]         tgt_en;
+  logic [71:0]        tgt_code;
   logic [5:0]         r2_role;
   logic               r2_valid;
   logic [8:0]         win_slot;

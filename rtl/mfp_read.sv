@@ -119,47 +119,66 @@ module mfp_read #(
     end
   end
 
-  // output queue: the head register and seven entries behind it
+  // output queue: the head register and a circular buffer of seven entries behind it
   logic [31:0] queue [7];
   logic [2:0]  queue_count;
+  logic [2:0]  read_index;
+  logic [2:0]  write_index;
   logic        head_load;
-  logic [2:0]  push_index;
+  logic        from_queue;
+  logic        head_fill;
+  logic [2:0]  count_held;
+  logic [2:0]  count_read;
+  logic [2:0]  count_ready;
+  logic [2:0]  count_idle;
+  logic [2:0]  read_index_next;
+  logic [31:0] head_next;
 
   assign rsp_pop = rsp_valid & rsp_ready;
-  assign head_load = ~rsp_valid | rsp_pop;
-  assign push_index = (rsp_pop & (queue_count != 3'd0)) ? queue_count - 3'd1 : queue_count;
+  assign head_load = ~rsp_valid | rsp_ready;
+  assign from_queue = (queue_count != 3'd0);
+  assign head_fill = from_queue | r4_valid;
+  assign head_next = from_queue ? queue[read_index] : response;
+
+  // every response is written behind the head, and one that goes straight to the head is read past at
+  // once; the next count and read index are formed for both values of rsp_ready, which only selects
+  assign count_held = queue_count + 3'(r4_valid);
+  assign count_read = count_held - 3'd1;
+  assign count_ready = head_fill ? count_read : count_held;
+  assign count_idle = (~rsp_valid & head_fill) ? count_read : count_held;
+  assign read_index_next = (read_index == 3'd6) ? 3'd0 : read_index + 3'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rsp_valid <= 1'b0;
       queue_count <= 3'd0;
+      read_index <= 3'd0;
+      write_index <= 3'd0;
     end else begin
       if (head_load) begin
-        rsp_valid <= ~reset_next & (r4_valid | (queue_count != 3'd0));
+        rsp_valid <= ~reset_next & head_fill;
       end else begin
         rsp_valid <= ~reset_next;
       end
 
-      if (head_load & (queue_count != 3'd0)) begin
-        queue_count <= queue_count - 3'd1 + 3'(r4_valid);
-      end else if (~head_load & r4_valid) begin
-        queue_count <= queue_count + 3'd1;
+      queue_count <= rsp_ready ? count_ready : count_idle;
+
+      if (head_load & head_fill) begin
+        read_index <= read_index_next;
+      end
+
+      if (r4_valid) begin
+        write_index <= (write_index == 3'd6) ? 3'd0 : write_index + 3'd1;
       end
     end
 
     if (head_load) begin
-      if (queue_count != 3'd0) begin
-        rsp_data <= queue[0];
-      end else begin
-        rsp_data <= response;
-      end
+      rsp_data <= head_next;
     end
 
     for (int i = 0; i < 7; i++) begin
-      if (r4_valid & ~(head_load & (queue_count == 3'd0)) & (push_index == 3'(i))) begin
+      if (r4_valid & (write_index == 3'(i))) begin
         queue[i] <= response;
-      end else if (head_load & (queue_count != 3'd0) & (i < 6)) begin
-        queue[i] <= queue[(i + 1) % 7];
       end
     end
   end

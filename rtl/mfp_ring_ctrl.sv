@@ -39,8 +39,8 @@ module mfp_ring_ctrl #(
   output logic [7:0]   slot_release,
 
   // request pipeline
-  output logic [2:0]   tgt_en,
-  output logic [23:0]  tgt_code,
+  output logic [8:0]   tgt_en,
+  output logic [71:0]  tgt_code,
   output logic [5:0]   r2_role,
   output logic         r2_valid,
   output logic [8:0]   win_slot,
@@ -106,8 +106,6 @@ module mfp_ring_ctrl #(
   logic [2:0] win_valid;
   logic [6:0] win_band [3];
   logic [6:0] win_col [3];
-  logic [7:0] win_col_next [3];
-  logic [7:0] win_col_prev [3];
   logic [2:0] win_ring_slot [3];
 
   assign win_slot = {win_ring_slot[2], win_ring_slot[1], win_ring_slot[0]};
@@ -121,6 +119,10 @@ module mfp_ring_ctrl #(
   logic [9:0] r0_row;
   logic [9:0] r0_col;
   logic       r0_first;
+  logic [7:0] r0_column_left;
+  logic [7:0] r0_column_right;
+  logic       r0_need_right;
+  logic       r0_outside;
   logic       spare_valid;
   logic [9:0] spare_row;
   logic [9:0] spare_col;
@@ -132,10 +134,29 @@ module mfp_ring_ctrl #(
   logic       issue;
   logic       r0_load;
   logic       buffer_full;
+  logic [7:0] input_column_left;
+  logic [7:0] input_column_right;
+  logic       input_need_right;
+  logic       input_outside;
+  logic [7:0] spare_column_left;
+  logic [7:0] spare_column_right;
+  logic       spare_need_right;
+  logic       spare_outside;
 
   assign accept = req_valid & req_ready;
   assign r0_load = issue | ~r0_valid;
   assign buffer_full = r0_load ? (spare_valid & accept) : (spare_valid | accept);
+
+  // neighbour columns and in-frame checks are worked out before r0, so r0 only compares tags; the request
+  // inputs and the spare are checked apart and chosen late, to keep the inputs off the spare's select
+  assign input_column_left = {1'b0, req_col[9:3]} - 8'd1;
+  assign input_column_right = {1'b0, req_col[9:3]} + 8'd1;
+  assign input_need_right = (req_col[9:3] < frame_w8_m1[9:3]);
+  assign input_outside = (req_row > frame_h8_m1) | (req_col > frame_w8_m1);
+  assign spare_column_left = {1'b0, spare_col[9:3]} - 8'd1;
+  assign spare_column_right = {1'b0, spare_col[9:3]} + 8'd1;
+  assign spare_need_right = (spare_col[9:3] < frame_w8_m1[9:3]);
+  assign spare_outside = (spare_row > frame_h8_m1) | (spare_col > frame_w8_m1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -156,13 +177,26 @@ module mfp_ring_ctrl #(
       r0_row <= spare_row;
       r0_col <= spare_col;
       r0_first <= spare_first;
+      r0_column_left <= spare_column_left;
+      r0_column_right <= spare_column_right;
+      r0_need_right <= spare_need_right;
+      r0_outside <= spare_outside;
     end else if (r0_load) begin
       r0_row <= req_row;
       r0_col <= req_col;
       r0_first <= req_first;
+      r0_column_left <= input_column_left;
+      r0_column_right <= input_column_right;
+      r0_need_right <= input_need_right;
+      r0_outside <= input_outside;
+    end else begin
+      // a frame start changes the setup under a waiting request, so its checks are redone
+      r0_need_right <= (r0_col[9:3] < frame_w8_m1[9:3]);
+      r0_outside <= (r0_row > frame_h8_m1) | (r0_col > frame_w8_m1);
     end
 
-    if (accept & (spare_valid | ~r0_load)) begin
+    // the spare is full only while req_ready is low, so every accepted request may be written to it
+    if (accept) begin
       spare_row <= req_row;
       spare_col <= req_col;
       spare_first <= req_first;
@@ -172,10 +206,9 @@ module mfp_ring_ctrl #(
   // r0: window check
   logic [6:0] band;
   logic [6:0] column;
-  logic [6:0] column_left;
-  logic [6:0] column_right;
   logic       need_left;
   logic       need_right;
+  logic [2:0] band_hit;
   logic [2:0] at_left;
   logic [2:0] at_centre;
   logic [2:0] at_right;
@@ -187,27 +220,24 @@ module mfp_ring_ctrl #(
   logic       resolved;
   logic       admitted;
 
+  // column 0 has no left neighbour and column 127 no right one, the carry bit keeps them from matching a tag
   assign band = r0_row[9:3];
   assign column = r0_col[9:3];
-  assign column_left = column - 7'd1;
-  assign column_right = column + 7'd1;
-  assign need_left = (column != 7'd0);
-  assign need_right = (column < frame_w8_m1[9:3]);
-
-  logic [2:0] band_hit;
+  assign need_left = ~r0_column_left[7];
+  assign need_right = r0_need_right;
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       band_hit[p] = win_valid[p] & (win_band[p] == band);
-      at_left[p] = band_hit[p] & (win_col_next[p] == {1'b0, column});
+      at_left[p] = band_hit[p] & ({1'b0, win_col[p]} == r0_column_left);
       at_centre[p] = band_hit[p] & (win_col[p] == column);
-      at_right[p] = band_hit[p] & (win_col_prev[p] == {1'b0, column}) & need_right;
+      at_right[p] = band_hit[p] & ({1'b0, win_col[p]} == r0_column_right) & need_right;
     end
   end
 
   assign targets = at_left | at_centre | at_right;
   assign window_complete = (~need_left | (|at_left)) & (|at_centre) & (~need_right | (|at_right));
-  assign outside = (r0_row > frame_h8_m1) | (r0_col > frame_w8_m1);
+  assign outside = r0_outside;
   assign no_frame = ~frame_active & ~r0_first;
   assign no_slots = (slot_en == 3'd0);
   assign resolved = no_frame | outside | no_slots | window_complete | r0_forced;
@@ -235,11 +265,20 @@ module mfp_ring_ctrl #(
   assign issue_targets = (no_frame | outside | r0_forced) ? 3'd0 : targets;
   assign order_event = issue & ((issue_status == 3'd2) | (issue_status == 3'd4));
 
+  // issue and rsp_pop arrive late, so they only select a precomputed count
+  logic [3:0] outstanding_up;
+  logic [3:0] outstanding_down;
+
+  assign outstanding_up = outstanding + 4'd1;
+  assign outstanding_down = outstanding - 4'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= 4'd0;
-    end else begin
-      outstanding <= outstanding + 4'(issue) - 4'(rsp_pop);
+    end else if (issue & ~rsp_pop) begin
+      outstanding <= outstanding_up;
+    end else if (~issue & rsp_pop) begin
+      outstanding <= outstanding_down;
     end
   end
 
@@ -250,20 +289,40 @@ module mfp_ring_ctrl #(
   logic [2:0] r2_status;
   logic [2:0] r3_status;
   logic [5:0] r1_role;
+  logic [7:0] position_code [3];
 
+  // left {r, x+16}, centre {r, x+8}, right {r, x}
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      position_code[p] = {r0_row[2:0], at_left[p], at_centre[p], r0_col[2:0]};
+    end
+  end
+
+  // each position's target is registered once per reference, so a copy drives only the 64 comparators of
+  // one reference; synthesis must keep the equal registers
   always_ff @(posedge clk) begin
     if (reset) begin
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
       r3_valid <= 1'b0;
       r4_valid <= 1'b0;
-      tgt_en <= 3'd0;
+      tgt_en <= 9'd0;
     end else begin
       r1_valid <= issue;
       r2_valid <= r1_valid;
       r3_valid <= r2_valid;
       r4_valid <= r3_valid;
-      tgt_en <= issue_targets & {3{issue}};
+      for (int r = 0; r < 3; r++) begin
+        for (int p = 0; p < 3; p++) begin
+          tgt_en[3*r+p] <= issue & issue_targets[p];
+        end
+      end
+    end
+
+    for (int r = 0; r < 3; r++) begin
+      for (int p = 0; p < 3; p++) begin
+        tgt_code[8*(3*r+p)+7 -: 8] <= position_code[p];
+      end
     end
 
     r1_status <= issue_status;
@@ -272,20 +331,20 @@ module mfp_ring_ctrl #(
     r4_status <= r3_status;
     r2_role <= r1_role;
 
-    // left {r, x+16}, centre {r, x+8}, right {r, x}
     for (int p = 0; p < 3; p++) begin
-      tgt_code[8*p+7 -: 8] <= {r0_row[2:0], at_left[p], at_centre[p], r0_col[2:0]};
       r1_role[2*p+1 -: 2] <= {~at_left[p] & ~at_centre[p], at_centre[p]};
     end
   end
 
   // search evaluation, registered per ring slot
   logic [2:0] eval_match [8];
-  logic [7:0] eval_bad;
+  logic [2:0] eval_held;
+  logic [2:0] eval_held_bad;
   logic [2:0] eval_have;
   logic       eval_need_left;
   logic       eval_need_right;
   logic [1:0] eval_free_pos;
+  logic       eval_right;
   logic       eval_later_first;
   logic       eval_head_valid;
   logic       eval_head_superseded;
@@ -294,24 +353,48 @@ module mfp_ring_ctrl #(
   logic       eval_head_left;
   logic       eval_full;
 
+  logic [7:0] live;
+  logic [7:0] active;
+  logic [7:0] in_band;
   logic [2:0] match [8];
+  logic [2:0] match_any;
+  logic [2:0] match_bad;
+  logic [7:0] right_of;
   logic [7:0] later_first;
   logic [1:0] free_pos;
   logic [5:0] pair;
-  logic [7:0] keep_low;
+  logic [7:0] pair_left;
   logic [7:0] keep_high;
-  logic       head_in_band;
-  logic       head_active;
+  logic [7:0] right_limit;
+  logic [7:0] left_limit;
+  logic [7:0] head_col;
 
-  logic [7:0] live;
+  // kept region of a 128 x 128 superblock: both bands of the pair, columns 2*pair-1 to 2*pair+2
+  assign pair = column[6:1];
+  assign pair_left = {1'b0, pair, 1'b0};
+  assign keep_high = pair_left + 8'd2;
+
+  // bounds of the needed and kept columns; a record is left of them when its column + 1 is below left_limit
+  assign right_limit = frame_sb128 ? keep_high : (need_right ? r0_column_right : {1'b0, column});
+  assign left_limit = frame_sb128 ? pair_left : {1'b0, column};
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      live[s] = slot_ready[s] & ~slot_superseded[s] & (slot_frame[s] == frame_id) & (slot_band[s] == band);
-      match[s][0] = live[s] & need_left & (slot_col[s] == column_left);
+      active[s] = (slot_frame[s] == frame_id);
+      in_band[s] = frame_sb128 ? (slot_band[s][6:1] == band[6:1]) : (slot_band[s] == band);
+      live[s] = slot_ready[s] & ~slot_superseded[s] & active[s] & (slot_band[s] == band);
+      match[s][0] = live[s] & ({1'b0, slot_col[s]} == r0_column_left);
       match[s][1] = live[s] & (slot_col[s] == column);
-      match[s][2] = live[s] & need_right & (slot_col[s] == column_right);
-      later_first[s] = slot_ready[s] & slot_first[s] & (slot_frame[s] != frame_id);
+      match[s][2] = live[s] & need_right & ({1'b0, slot_col[s]} == r0_column_right);
+      right_of[s] = slot_ready[s] & active[s] & in_band[s] & ({1'b0, slot_col[s]} > right_limit);
+      later_first[s] = slot_ready[s] & slot_first[s] & ~active[s];
+    end
+
+    match_any = 3'd0;
+    match_bad = 3'd0;
+    for (int s = 0; s < 8; s++) begin
+      match_any = match_any | match[s];
+      match_bad = match_bad | (match[s] & {3{slot_error[s] | (slot_mask[s] != slot_en)}});
     end
 
     if (~targets[0]) begin
@@ -323,52 +406,46 @@ module mfp_ring_ctrl #(
     end
   end
 
-  // keep region of a 128 x 128 superblock: both bands, one column either side
-  assign pair = column[6:1];
-  assign keep_low = {1'b0, pair, 1'b0};
-  assign keep_high = {1'b0, pair, 1'b0} + 8'd2;
-  assign head_in_band = frame_sb128 ? (slot_band[head][6:1] == band[6:1]) : (slot_band[head] == band);
-  assign head_active = (slot_frame[head] == frame_id);
+  assign head_col = {1'b0, slot_col[head]};
 
   always_ff @(posedge clk) begin
     if (state == EVAL) begin
       for (int s = 0; s < 8; s++) begin
         eval_match[s] <= match[s];
-        eval_bad[s] <= slot_error[s] | (slot_mask[s] != slot_en);
       end
+      eval_held <= match_any;
+      eval_held_bad <= match_bad;
       eval_have <= {|at_right, |at_centre, |at_left};
       eval_need_left <= need_left;
       eval_need_right <= need_right;
       eval_free_pos <= free_pos;
+      eval_right <= |right_of;
       eval_later_first <= |later_first;
       eval_head_valid <= (arrival_count != 4'd0);
       eval_head_superseded <= slot_superseded[head];
       eval_head_needed <= |match[head];
-      eval_head_kept <= frame_sb128 & head_active & (slot_band[head][6:1] == band[6:1]) & ({1'b0, slot_col[head]} + 8'd1 >= keep_low) & ({1'b0, slot_col[head]} <= keep_high);
-      eval_head_left <= head_active & head_in_band & ({1'b0, slot_col[head]} + 8'd1 < {1'b0, column});
+      eval_head_kept <= frame_sb128 & active[head] & in_band[head] & (head_col + 8'd1 >= pair_left) & (head_col <= keep_high);
+      eval_head_left <= active[head] & in_band[head] & (head_col + 8'd1 < left_limit);
       eval_full <= (arrival_count == 4'd8);
     end
   end
 
   // search decision
-  logic [2:0] missing;
-  logic [2:0] held;
-  logic [2:0] held_bad;
+  logic [2:0] needed;
+  logic [2:0] lacking;
+  logic [2:0] absent;
+  logic       stop_bad;
+  logic       stop_order;
   logic [2:0] load_roles;
   logic [1:0] load_role;
   logic [2:0] load_slot;
   logic       head_retire;
 
   always_comb begin
-    held = 3'd0;
-    held_bad = 3'd0;
-    for (int s = 0; s < 8; s++) begin
-      held = held | eval_match[s];
-      held_bad = held_bad | (eval_match[s] & {3{eval_bad[s]}});
-    end
-
-    missing = {eval_need_right, 1'b1, eval_need_left} & ~eval_have;
-    load_roles = missing & held;
+    needed = {eval_need_right, 1'b1, eval_need_left};
+    lacking = needed & ~eval_have;
+    absent = needed & ~eval_held;
+    load_roles = lacking & eval_held;
 
     if (load_roles[0]) begin
       load_role = 2'd0;
@@ -386,9 +463,14 @@ module mfp_ring_ctrl #(
     end
   end
 
+  // ends of the search ahead of any load: a dropped or foreign needed record, then a needed record
+  // that a legal stream can no longer bring
+  assign stop_bad = ((needed & eval_held_bad) != 3'd0);
+  assign stop_order = (absent != 3'd0) & (eval_right | eval_later_first);
+
   // superseded copy, or not needed nor kept and either passed by a needed record, left of the request,
   // or blocking a full ring; the last case lets the stream pass the unread tail of a band or tile
-  assign head_retire = eval_head_valid & (eval_head_superseded | (~eval_head_needed & ~eval_head_kept & ((|held) | eval_head_left | eval_full)));
+  assign head_retire = eval_head_valid & (eval_head_superseded | (~eval_head_needed & ~eval_head_kept & ((|eval_held) | eval_head_left | eval_full)));
 
   // frame start
   logic head_aligned;
@@ -428,14 +510,12 @@ module mfp_ring_ctrl #(
         state_next = DECIDE;
       end
       DECIDE: begin
-        if (missing == 3'd0) begin
+        if (lacking == 3'd0) begin
           state_next = RUN;
-        end else if ((missing & held_bad) != 3'd0) begin
+        end else if (stop_bad | stop_order) begin
           state_next = RUN;
         end else if (load_roles != 3'd0) begin
           state_next = LOAD;
-        end else if (eval_later_first) begin
-          state_next = RUN;
         end else if (head_retire) begin
           state_next = RETIRE;
         end else if (eval_full) begin
@@ -467,11 +547,20 @@ module mfp_ring_ctrl #(
 
   // load start
   logic       load_start;
-  logic [7:0] load_col_next;
+  logic       search_end;
+  logic [6:0] load_column;
   logic [1:0] load_pos;
 
   assign load_start = (state == DECIDE) & (state_next == LOAD);
-  assign load_col_next = {1'b0, column} + 8'(load_role);
+  assign search_end = (state == DECIDE) & (state_next == RUN) & (lacking != 3'd0);
+
+  always_comb begin
+    case (load_role)
+      2'd0:    load_column = r0_column_left[6:0];
+      2'd1:    load_column = column;
+      default: load_column = r0_column_right[6:0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -494,7 +583,7 @@ module mfp_ring_ctrl #(
 
       if (r0_load) begin
         r0_forced <= 1'b0;
-      end else if ((state == DECIDE) & (state_next == RUN) & (missing != 3'd0)) begin
+      end else if (search_end) begin
         r0_forced <= 1'b1;
       end
 
@@ -515,17 +604,15 @@ module mfp_ring_ctrl #(
       end
     end
 
-    // a dropped or foreign record ends the search with 3, a missing one with 4
-    if ((state == DECIDE) & (state_next == RUN) & (missing != 3'd0)) begin
-      r0_forced_status <= ((missing & held_bad) != 3'd0) ? 3'd3 : 3'd4;
+    // a dropped or foreign record ends the search with 3, every other end with 4
+    if (search_end) begin
+      r0_forced_status <= stop_bad ? 3'd3 : 3'd4;
     end
 
     for (int p = 0; p < 3; p++) begin
       if (load_start & (load_pos == 2'(p))) begin
         win_band[p] <= band;
-        win_col[p] <= 7'(load_col_next - 8'd1);
-        win_col_next[p] <= load_col_next;
-        win_col_prev[p] <= load_col_next - 8'd2;
+        win_col[p] <= load_column;
         win_ring_slot[p] <= load_slot;
       end
     end

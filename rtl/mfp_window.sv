@@ -7,8 +7,8 @@ module mfp_window #(
   input  logic [1:0]         wr_pos,
   input  logic [7:0]         wr_base,
   input  logic [LANES*8-1:0] wr_code,
-  input  logic [2:0]         tgt_en,
-  input  logic [23:0]        tgt_code,
+  input  logic [8:0]         tgt_en,
+  input  logic [71:0]        tgt_code,
   output logic [71:0]        grp_hit,
   output logic [215:0]       grp_x
 );
@@ -34,13 +34,15 @@ module mfp_window #(
   end
 
   for (genvar p = 0; p < 3; p++) begin : position
-    logic [7:0] target;
-
-    assign target = tgt_code[8*p+7:8*p];
-
     for (genvar r = 0; r < 3; r++) begin : reference
       logic [7:0] code [64];
       logic [63:0] match;
+      logic        enable;
+      logic [7:0]  target;
+
+      // own copy of the position's target for this reference
+      assign enable = tgt_en[3*r+p];
+      assign target = tgt_code[8*(3*r+p)+7:8*(3*r+p)];
 
       // landing codes, one clock gate per block of four entries
       for (genvar q = 0; q < 16; q++) begin : block
@@ -76,7 +78,7 @@ module mfp_window #(
 
       // in-place comparators
       for (genvar e = 0; e < 64; e++) begin : compare
-        assign match[e] = tgt_en[p] & (code[e] == target);
+        assign match[e] = enable & (code[e] == target);
       end
 
       // highest column within each source row

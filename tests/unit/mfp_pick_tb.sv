@@ -9,8 +9,8 @@ module mfp_pick_tb;
   logic [1:0]   wr_pos;
   logic [7:0]   wr_base;
   logic [31:0]  wr_code;
-  logic [2:0]   tgt_en;
-  logic [23:0]  tgt_code;
+  logic [8:0]   tgt_en;
+  logic [71:0]  tgt_code;
   logic [71:0]  grp_hit;
   logic [215:0] grp_x;
   logic [5:0]   r2_role;
@@ -118,8 +118,11 @@ module mfp_pick_tb;
     for (int p = 0; p < 3; p++) r2_role[2*p +: 2] = 2'(in_r2.role[p]);
     in_r3 = in_r2;
 
-    tgt_en = request.enable;
-    for (int p = 0; p < 3; p++) tgt_code[8*p +: 8] = request.target[p];
+    // one copy of each position's target per reference, as ring control drives them
+    tgt_en = {3{request.enable}};
+    for (int r = 0; r < 3; r++) begin
+      for (int p = 0; p < 3; p++) tgt_code[8*(3*r+p) +: 8] = request.target[p];
+    end
     in_r2 = flat_search(request);
 
     wr_valid = write.valid;

@@ -4,8 +4,8 @@ module mfp_window_tb;
 
   logic         clk = 1'b0;
   logic         test_en;
-  logic [2:0]   tgt_en;
-  logic [23:0]  tgt_code;
+  logic [8:0]   tgt_en;
+  logic [71:0]  tgt_code;
 
   // one window per legal lane count, each with its own write port
   logic         wide_valid;
@@ -60,17 +60,19 @@ module mfp_window_tb;
   int           failed = 0;
   int           hits_seen = 0;
 
-  // highest matching column of every group, searched entry by entry
+  // highest matching column of every group, searched entry by entry with the target copy 3 * ref + pos
   task automatic search(input logic [7:0] model [3][192], output logic [71:0] hit, output logic [215:0] x);
     int g;
+    int k;
     hit = '0;
     x = '0;
     for (int r = 0; r < 3; r++) begin
       for (int p = 0; p < 3; p++) begin
         for (int row = 0; row < 8; row++) begin
           g = (3 * r + p) * 8 + row;
+          k = 3 * r + p;
           for (int col = 0; col < 8; col++) begin
-            if (tgt_en[p] && model[p][64 * r + 8 * row + col] == tgt_code[8*p +: 8]) begin
+            if (tgt_en[k] && model[p][64 * r + 8 * row + col] == tgt_code[8*k +: 8]) begin
               hit[g] = 1'b1;
               x[3*g +: 3] = 3'(col);
             end
@@ -111,9 +113,18 @@ module mfp_window_tb;
     @(negedge clk);
     check_group_results();
 
-    tgt_en = 3'($urandom);
+    // copies of one position mostly agree, as ring control drives them; a differing copy must act alone
+    tgt_en = {3{3'($urandom)}};
     for (int p = 0; p < 3; p++) begin
       tgt_code[8*p +: 8] = ($urandom_range(0, 9) == 0) ? 8'($urandom) : alphabet[$urandom_range(0, 7)];
+      tgt_code[8*(p+3) +: 8] = tgt_code[8*p +: 8];
+      tgt_code[8*(p+6) +: 8] = tgt_code[8*p +: 8];
+    end
+    if ($urandom_range(0, 1) == 0) begin
+      tgt_en = 9'($urandom);
+      for (int k = 0; k < 9; k++) begin
+        if ($urandom_range(0, 2) == 0) tgt_code[8*k +: 8] = alphabet[$urandom_range(0, 7)];
+      end
     end
     search(wide_model, expect_hit[0], expect_x[0]);
     search(narrow_model, expect_hit[1], expect_x[1]);
@@ -145,7 +156,7 @@ module mfp_window_tb;
       @(negedge clk);
       check_group_results();
       expect_ready = 1'b0;
-      tgt_en = 3'b000;
+      tgt_en = '0;
       wide_valid = 1'b1;
       wide_pos = 2'(position);
       wide_base = 8'(i);
@@ -194,7 +205,7 @@ module mfp_window_tb;
     @(negedge clk);
     check_group_results();
     expect_ready = 1'b0;
-    tgt_en = 3'b000;
+    tgt_en = '0;
     test_en = 1'b1;
     wide_valid = 1'b0;
     narrow_valid = 1'b0;
@@ -214,7 +225,7 @@ module mfp_window_tb;
 
   initial begin
     test_en = 1'b0;
-    tgt_en = 3'b000;
+    tgt_en = '0;
     tgt_code = '0;
     wide_valid = 1'b0;
     narrow_valid = 1'b0;

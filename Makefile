@@ -19,7 +19,7 @@ FORCE:
 # stages are redone when the content of their inputs changes
 %/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS) > $@.new
+	@{ sha256sum $(STAGE_INPUTS); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
@@ -72,10 +72,37 @@ check-floorplan-negative: place
 	grep "orientation" $(FLOW_BUILD)/check/macro_facing_east.log
 
 early: place
-	signoff run signoff/mfp.toml --early $(FLOW_BUILD)/place/mfp_placed.def
+	signoff run signoff/mfp.toml --early $(FLOW_BUILD)/place/mfp_placed.def --out build/signoff/early
 
 image: $(FLOW_BUILD)/place/mfp_placed.png
 
 $(FLOW_BUILD)/place/mfp_placed.png: $(FLOW_BUILD)/place/mfp_placed.def flow/image.tcl
 	MFP_IMAGE_DEF=$(CURDIR)/$< MFP_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	$(FLOW_MAKE_OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image
+
+# unit benches of the datapath
+.PHONY: unit function ci
+unit:
+	$(MAKE) -C tests/unit BUILD=$(CURDIR)/build/unit
+
+# sign-off's function group on the RTL: lock, design, bench and mutants
+FUNCTION_CHECKS = lock,design,bench,mutants
+function:
+	signoff run signoff/mfp.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
+
+# every check of a landing, in order; a failed step does not stop the others
+CI_STEPS = unit function synth eqcheck place eqcheck-placed early check-floorplan check-floorplan-negative
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 30 build/ci/$$step.log; \
+	  fi; \
+	  grep -E "^(SIGNOFF|PASS|FAIL|OPEN) |passed, [0-9]+ failed|slack|utilization|scan chains" build/ci/$$step.log | tail -n 12; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

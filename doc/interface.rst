@@ -423,6 +423,9 @@ Test mode
 ---------
 
 In mode ``shift`` both ``scan_mode`` and ``scan_en`` are 1 and ``vclk``
-carries the 100 MHz shift clock, which also clocks the ring domain. The
+carries the 100 MHz shift clock, which also clocks the ring domain. With
+``scan_mode`` at 1 the ring domain runs on ``vclk`` whatever ``scan_en`` is,
+so a capture cycle (``scan_en`` at 0) also clocks every register from
+``vclk``, and ``ring_clk`` is ignored. The
 twelve scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their order and
 length are given by the layout (see the scan report of the flow).

@@ -22,7 +22,12 @@ EQ_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),'$(lib
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard design.json) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+# redone when the content of an input changes, not its date
+$(SYNTH_BUILD)/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(wildcard design.json) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_BUILD)/inputs.sha256: STAGE_SETTINGS = LANES=$(LANES)
+
+$(SYNTH_NETLIST): $(SYNTH_BUILD)/inputs.sha256
 	mkdir -p $(SYNTH_BUILD)
 	rm -rf $(SYNTH_BUILD)/stages
 	gatesyn tools/synth.tcl $(SYNTH_BUILD) $(LANES) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \

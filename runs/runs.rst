@@ -13,6 +13,8 @@ Run    Commit      Stage     WNS (ps)  TNS     Hold     Overflow     DRC       C
 P01    (working)   placement -6.2      -0.36   not run  5 edges +1   0         32,372   6,919
 P02-4  87ccbb5     placement 0 (+33.6) 0       not run  3 edges +1   not run   33,758   7,348
 P02-2  87ccbb5     placement 0 (+45.6) 0       not run  8 edges +1   not run   36,934   7,124
+P03    12fab12     placement 0 (+53.1) 0       not run  6 edges +1   not run   37,325   7,176
 ====== =========== ========= ========= ======= ======== ============ ========= ======== ==========================
 
-Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``.
+Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``,
+``p03-placed-two-lanes.rst``.

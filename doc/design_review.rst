@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and again later from the plan and the requirements alone. Each finding below
+gives the failing case, its severity, the fix that the specification now
+contains or the reason for none, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+===== ======== ================================================================ ========================================================================= ===============================
+ID    Severity Failing case                                                     Fix                                                                       Covered by
+===== ======== ================================================================ ========================================================================= ===============================
+DR-1  high     An all-intra column gets no request, so the next request is for  Records carry band and column; a request that the window cannot serve       ``order``
+               column c+2 and the window locked                                  searches the ring, loading what it needs and retiring the rest unread
+DR-2  high     Two tile columns and 128 x 128 superblocks leave band order, so  Records are streamed in request order, columns either side of a tile edge  ``order``, ``sb128``
+               band 1, column 0 after band 0, column 59 deadlocked              sent twice; the window follows record tags
+DR-3  high     A registered ``req_ready`` accepted a second request behind a    Two-entry input buffer ahead of R0, ``req_ready`` registered from its      ``backpressure``
+               request that waits for a column change                           occupancy
+DR-4  high     The first request of a column waits about 55 cycles for its load None in structure: the window of three columns is fixed by the             ``workload`` (figures)
+                                                                                requirements. The wait counts as contention and is stated in cycles
+DR-5  high     A frame with no enabled slot has no records and its frame start  No records for such a frame; its requests are answered from the empty     ``frames``
+               waited forever; a one-column frame loaded band 1 as a neighbour   window; window roles are enabled by tag
+DR-6  high     A ring reset during a commit copied a partial setup              Capture into a pending setup, confirmed four cycles later                 ``commit_reset``
+DR-7  medium   At a band's last column the retired column c-2 took the right     Each role is enabled only by a matching tag                              ``order``, ``frames``
+               role and matched
+DR-8  medium   The ingest checked beats against the active setup while the      Records are checked against their own tags; pending and active setups     ``frames``
+               stream carried the next frame                                    in the ``vclk`` domain
+DR-9  low      A load cannot take exactly 192/LANES cycles                      The load is 192/LANES lane cycles plus a stated depth                     ``workload`` (``load_cycles``)
+DR-10 medium   Scan registers raise utilization above 56% after the outline     Utilization is counted after scan replacement                             floorplan check in CI
+               was sized
+DR-11 low      The stated outline gave 51%, not 56%                             The core is derived from the netlist's area                               floorplan check in CI
+===== ======== ================================================================ ========================================================================= ===============================
+
+Second review
+-------------
+
+=== ======== ================================================================ ========================================================================= ===============================
+No. Severity Failing case                                                     Fix                                                                       Covered by
+=== ======== ================================================================ ========================================================================= ===============================
+1   high     With 128 x 128 superblocks, PARTITION_VERT_A decodes top left,   Records of the superblock region are kept until requests leave it, and     ``sb128``
+             bottom left, then the right half; the bottom-left request        the window loads them by tag in any order
+             retired band 0's records that the right half still needed
+2   high     Columns 2 to 8 skipped: the write pointer wrapped onto a window  Record places come from a free list; records left of the needed columns    ``order``
+             place, and the ring and the stream waited for each other         in the request's band are retired
+3   medium   A committed frame without requests left its setup pending, and   The predictor sends one ``req_first`` request for every committed setup    ``frames``
+             later frames used the setup and records one frame behind         (interface specification, section Frame setup and frame start)
+4   medium   A dropped record at a band's end made the search retire the rest A malformed record keeps its place with an error mark and is answered      ``errors``
+             of the frame                                                     with status 3
+5   medium   The tail of a record cut by ``vrst_n`` passed the record check   Each record stores its slot set; a set that differs from the active        ``resets``
+             as a record with fewer slots                                     setup's enables counts as dropped
+6   medium   A ring reset right after a ``vclk`` reset changed the setup      Capture is confirmed only if the request is still high four cycles later  ``commit_reset``
+             during the capture and left a mixed pending setup
+=== ======== ================================================================ ========================================================================= ===============================

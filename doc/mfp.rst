@@ -1,0 +1,292 @@
+mfp specification
+=================
+
+``mfp`` is the projected motion field engine of a low-latency AV1 decoder
+for one 8K120 stream. It answers the motion vector predictor's questions in
+gather form: for each 8x8 block that the predictor asks about, it returns the
+saved motion vector that the sequential projection of the AV1 Bitstream and
+Decoding Process Specification (section 7.9) would leave there last, over up to
+three references. A scatter pass would need the whole reference field before
+the first superblock decodes, which costs a frame of latency.
+
+The block is implemented flat on ASAP7 at a 1.0 GHz video clock (``vclk``).
+What is seen at its ports is specified in the interface specification; this
+document describes how the block meets it, and derives its sizes and margins.
+
+Operation
+---------
+
+A frame is processed in 64-row bands and, within a band, in superblock
+columns of 64 x 64 pixels. The standard limits projection to the source's own
+band vertically and to one superblock column either side horizontally, so a
+destination in column ``c`` can only be reached from source columns ``c-1``,
+``c`` and ``c+1`` of the same band. The block keeps a window of three source
+columns for each reference.
+
+The motion-fetch DMA streams saved motion as column records. The ingest
+checks each record and writes it into a ring of eight record places, held in
+six SRAMs. When a request needs a column that the window lacks, the block
+reads the record from the ring, the projection lanes project every entry once
+and write an 8-bit landing code into the window. Each request is then
+compared against all 576 landing codes at once, the last writer is picked by
+priority, and its saved vector is read from the ring.
+
+================================ ====================================================
+Quantity                         Value
+================================ ====================================================
+References                       3 slots, in projection order (slot 2 wins)
+Window                           3 positions x 3 references x 64 entries = 576 codes, 4,608 registers
+Ring                             8 record places; 2 SRAMs for each reference
+Lanes                            ``LANES`` = 4 (legal 2 and 4)
+Load of one record               ``192/LANES`` lane cycles plus ``LOAD_DEPTH``
+Request rate                     one per cycle while the window holds the records
+Latency                          5 cycles from acceptance to ``rsp_valid``, without contention
+Largest frame                    8192 x 4352 pixels: 1024 x 544 units, 128 columns, 68 bands
+================================ ====================================================
+
+Landing codes
+~~~~~~~~~~~~~
+
+A landing code gives where a source entry lands, relative to the source's own
+record: the destination row within the band in bits 7:5, and the destination
+unit column relative to the record's left edge plus 8 in bits 4:0 (0 to 23).
+Codes with bits 4:0 above 23 mean that nothing lands (the lanes write 0xFF).
+
+For a request at row ``r`` and column ``x`` within band ``b`` and column
+``c``, the window record of column ``c-1`` matches code ``(r, x+16)``, that of
+``c`` matches ``(r, x+8)`` and that of ``c+1`` matches ``(r, x)``. Each window
+position takes its role from its tag, so a record that the request does not
+need never matches.
+
+Priority
+~~~~~~~~
+
+The last writer of the sequential projection is the match with the highest
+reference slot, then the highest source row, then the rightmost source column
+(role right, centre, left, then the highest column within the record). The
+order holds because every source that can reach a destination lies in the
+destination's own band.
+
+Units
+-----
+
+================== ========= ============================================================
+Unit               Clock     Function
+================== ========= ============================================================
+``mfp_ingest``     vclk      skid buffer, record check, frame numbering, SRAM write path in two register stages
+``mfp_ring_ctrl``  vclk      record places and tags, arrival order, window tags, input buffer and R0, frame start, search, retire, load sequencing
+``mfp_lane``       vclk      projection of one entry per cycle to a landing code (``LANES`` copies)
+``mfp_window``     vclk      landing-code registers, one clock gate per group of four entries, comparators, priority in each group of eight
+``mfp_pick``       vclk      priority over rows, columns and references, SRAM read address
+``mfp_read``       vclk      SRAM read-port select, half select, reference offset, response register and queue
+``mfp_cfg_node``   ring_clk  ring node, setup and status registers, commit request
+``mfp_cfg_cdc``    both      commit handshake, pending and active setup, status crossing
+``mfp_sram``       vclk      wrapper of one ``fakeregfile_128x64``
+``mfp_clock_gate``           wrapper of the kit's integrated clock gate
+``mfp_sync``                 two-register synchronizer
+``mfp_clock_mux``            test clock mux of the ring domain
+================== ========= ============================================================
+
+Request pipeline
+----------------
+
+Stages are counted from the edge that accepts the request.
+
+===== ===============================================================================
+Stage Work
+===== ===============================================================================
+R0    input buffer head: band and columns compared with the three window tags, target code and role for each window position
+R1    targets broadcast to 576 comparators, priority inside each group of eight, 72 group results registered
+R2    priority over 24 groups for each reference, three results registered
+R3    priority over references, SRAM select, word address and half presented to the macro
+R4    SRAM access (218 ps) and 12-to-1 half select, reference offset, response register
+===== ===============================================================================
+
+The response register is the head of an eight-entry queue, so ``rsp_valid``
+rises five cycles after acceptance when the queue is empty. R0 issues a request
+only while the requests in R1 to R4 and the queue's contents are fewer than
+eight, so the pipeline never stalls behind ``rsp_ready``. ``req_ready`` is
+registered from the input buffer's occupancy.
+
+A request that needs a load waits in R0 until R1 to R4 are empty, because a
+load rewrites window codes that R1 compares and a retire frees record places
+whose words R3 may still read.
+
+Memories
+--------
+
+Each reference has a pair of ``fakeregfile_128x64`` macros (1R1W, 128 words of
+64 bits, 218 ps access, 50 ps setup and hold). Entry ``e`` of a record in ring
+place ``s`` lies in macro ``e[1]`` of the pair, word ``{s, e[5:2]}``, half
+``e[0]``. A stream beat of four entries is therefore one word in each macro of
+the slot's pair. The ingest writes only free places, and a place is freed only
+when no request is in flight, so a word is never read and written in the same
+cycle.
+
+The kit's model of this macro has other ports than its LEF, so the project has
+its own model with the LEF's pins (``macros/fakeregfile_128x64.sv``).
+
+Clocks, resets and test
+-----------------------
+
+``vclk`` and ``ring_clk`` are asynchronous. The only crossings are the commit
+handshake, the setup that the ``vclk`` side captures, the status bits back to
+the ring domain, and the two reset pins.
+
+========== ========== ===================================================================
+Clock      Period     Registers
+========== ========== ===================================================================
+vclk       1.0 ns     everything but the ring node; the shift clock (10 ns) in mode ``shift``
+ring_clk   10 ns      ring node; clocked from ``vclk`` through the test clock mux in mode ``shift``
+========== ========== ===================================================================
+
+Commit crossing
+~~~~~~~~~~~~~~~
+
+The commit is a four-phase request and acknowledge, each through a
+two-register synchronizer. The ring node holds the setup stable while the
+request is high. The ``vclk`` side captures the setup into the pending
+setup once it sees the request high and the pending setup is empty, and
+confirms the capture four cycles later only if the synchronized request is
+still high. A ring reset clears the setup and the request on the same ring
+edge, and the fall of the request reaches the ``vclk`` side within three
+cycles, so a capture that overlapped the reset is discarded and a confirmed
+one holds the whole setup. The setup bits themselves are captured without a
+synchronizer, since they are stable from at least three ``vclk`` cycles before
+the capture until the acknowledge has been seen in the ring domain.
+
+The dropped-record count crosses to the ring domain in Gray code, one
+synchronizer for each bit, and the request order error is a sticky bit with its
+own synchronizer.
+
+Resets
+~~~~~~
+
+Each reset pin drives a two-register synchronizer in its own domain,
+followed by one distribution register, and then resets its domain
+synchronously, because ASAP7 has no scan register with an asynchronous reset.
+The internal reset is active from the third edge after the pin falls to the
+third edge after it rises. A low time of four cycles is therefore always
+seen by the synchronizer whatever the phase of the pin, and four cycles clear
+every pipeline stage, because every register of the domain takes its reset
+value on the first active edge.
+
+Neither reset needs cycles of the other clock. A ``vrst_n`` reset clears the
+``vclk`` half of the commit handshake, and the ring node sees the acknowledge
+fall through its own synchronizer: a commit that was in progress is captured
+again after the reset. A ``ring_rst_n`` reset clears the request, which the
+``vclk`` side sees fall within three ``vclk`` cycles, well inside the four
+``ring_clk`` cycles of the shortest ring reset.
+
+Test
+~~~~
+
+In mode ``shift`` both ``scan_mode`` and ``scan_en`` are 1. The test clock
+mux then clocks the ring domain from ``vclk``, so every register is on one
+clock and the chains need no lockup latch. Registers are replaced by
+scan registers (SDFH) after the floorplan and stitched by location into twelve
+chains after the first global placement. Clock gates sit on each group of four
+window entries, on each lane and on the SRAM write path, with ``scan_en`` as
+their test enable.
+
+Size and lane count
+-------------------
+
+The block holds about 7,500 registers, of which the window's landing codes
+are 4,608. Synthesis at the slow corner gives about 33,700 cells for
+``LANES`` = 2 and 30,300 for ``LANES`` = 4. With two lanes a lane write covers
+half of a group of four entries, so each landing-code register needs a hold
+multiplexer, which adds cells but takes less area than two more lanes.
+Placement, taps and port buffers add about 3,600 cells to either; the clock
+tree, hold repair on the register files' inputs and routing repair will add
+several thousand more to both alike. Two lanes therefore come nearest the
+planned 52,000 placed cells at every stage, and ``LANES`` is 2 (run P02).
+
+A record load then takes 96 lane cycles plus a depth of 5. A frame of 8K120
+lasts 8.3 million cycles, and its at most 557,000 requests and 8,704 column
+loads take about 1.44 million, so the load rate leaves a margin of more than
+five.
+
+Floorplan
+---------
+
+The outline is a rectangle of 3:2 whose core gives 56% utilization, counted
+as cell area plus macro area over core area on the netlist that placement
+starts from, with every register counted at the area of its scan flop. With
+that area ``A`` the core is ``sqrt(1.5 A / 0.56)`` wide and two thirds of that
+high, rounded to whole rows and sites. The flow computes it from the netlist
+it is given. The outline is fixed at RTL freeze, so the clock tree, hold
+buffers and repair must fit in the remaining 44%.
+
+=============================== ===============================
+Quantity (run P03)              Value
+=============================== ===============================
+cell and macro area ``A``       6,943 um2, with 7,486 scan flops
+macro area                      1,685 um2 (six macros of 8.36 x 33.6 um)
+core                            136.24 x 90.99 um (2,523 sites, 337 rows)
+core margin                     1.08 um (four rows) on each side
+utilization at the start        56.0%
+=============================== ===============================
+
+Data flows from west to east. The stream pins and the ingest's skid buffer
+are at the west edge, and the window array fills the centre. The six
+register files stand at the east end in three columns, one for each
+reference's pair, with the pair's first macro flush with the south core edge
+and its second flush with the north edge. Their pins face west, into a
+4.32 um channel in front of each column that placement blockages keep free of
+cells, with a 1.08 um halo towards the middle. The request and response pins
+use the middle of the east edge between the two macro rows, where the pick,
+the read select and the response queue sit. The ring pins are on the north
+edge and the clock, reset and scan pins on the south edge, both west of the
+macro columns.
+
+Macros are placed on the site grid, with their pins on the M4 tracks. The
+channel width follows from the 212 signal pins of each macro, which escape on
+M3, M5 and M7.
+
+Power grid
+----------
+
+=========== ============================================================
+Layer       Use
+=========== ============================================================
+M1, M2      cell rails, following the rows
+M5          straps, 0.12 um wide every 5.4 um, joining the rails and the macros' M4 supply pins
+M8, M9      mesh, 1.6 um wide every 19.2 um, the block's supply pins
+M1 to M7    signals
+=========== ============================================================
+
+The vias from M5 to M8 and from M8 to M9 use the cut pitches that the kit's
+rules need (0.078 um and 0.114 um). The static drop is budgeted at 3% of the
+supply on each rail, with 1.5 mW assumed for each register file; the figure
+rests on the abstract macro model and is an estimate.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, both with 5% derate on
+cells and nets, and 10% on the register files, whose Liberty view is typical
+only.
+
+============================= ====== ======================= =============================
+Clock or interface            Period Uncertainty             Budget outside the block
+============================= ====== ======================= =============================
+vclk                          1.0 ns 30 ps setup, 8 ps hold
+ring_clk                      10 ns  300 ps setup, 8 ps hold
+vclk in ``shift``             10 ns  30 ps setup, 8 ps hold  half the period on every port
+``ms_*``                                                     500 ps in, 500 ps out
+``req_*``, ``rsp_*``                                         400 ps in, 400 ps out
+``ring_in_*``, ``ring_out_*``                                4.5 ns in, 4.5 ns out
+============================= ====== ======================= =============================
+
+Port delays count from the mean clock arrival at the registers, so the
+budgets follow the clock tree. Each stage of the request pipeline has about
+800 ps of logic and wire after clock-to-output, setup, uncertainty and derate.
+R1 carries the widest wire convergence: each copy of a target drives the 64
+comparators of one reference in one window position, and each group result
+leaves its row of eight entries.
+
+The crossings between ``vclk`` and ``ring_clk`` are bounded by a maximum
+delay of one ``vclk`` period without clock latency (two for the setup that
+the ``vclk`` side captures) and have no hold check. The reset pins are
+bounded in the same way into their synchronizers.

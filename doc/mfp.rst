@@ -37,7 +37,7 @@ Quantity                         Value
 References                       3 slots, in projection order (slot 2 wins)
 Window                           3 positions x 3 references x 64 entries = 576 codes, 4,608 registers
 Ring                             8 record places; 2 SRAMs for each reference
-Lanes                            ``LANES`` = 4 (legal 2 and 4)
+Lanes                            ``LANES`` = 2 (legal 2 and 4)
 Load of one record               ``192/LANES`` lane cycles plus ``LOAD_DEPTH``
 Request rate                     one per cycle while the window holds the records
 Latency                          5 cycles from acceptance to ``rsp_valid``, without contention
@@ -203,9 +203,12 @@ several thousand more to both alike. Two lanes therefore come nearest the
 planned 52,000 placed cells at every stage, and ``LANES`` is 2 (run P02).
 
 A record load then takes 96 lane cycles plus a depth of 5. A frame of 8K120
-lasts 8.3 million cycles, and its at most 557,000 requests and 8,704 column
-loads take about 1.44 million, so the load rate leaves a margin of more than
-five.
+lasts 8.3 million cycles. With 64 x 64 superblocks its at most 557,000
+requests and 8,704 column loads take about 1.44 million, a margin of more
+than five. With 128 x 128 superblocks a column is loaded more than once,
+because the window stays one band deep: the testbench's superblock run
+loaded 44 records for 24 distinct ones in quadrant order and 67 in
+PARTITION_VERT_A order, which leaves a margin of about 2.7 to 3.8.
 
 Floorplan
 ---------

@@ -4,15 +4,19 @@ VERILATOR ?= verilator
 
 # the clock gate wrapper holds a cell of the kit, so its simulation model is added here
 CLOCK_GATE ?= $(RTL)/mfp_clock_gate.sv
-CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS ?= $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 VFLAGS := --binary --timing --threads 1 -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-BENCHES := mfp_lane mfp_window mfp_pick
+BENCHES := mfp_lane mfp_window mfp_pick mfp_smoke
 
 mfp_lane_SOURCES := $(RTL)/mfp_lane.sv
 mfp_window_SOURCES := $(RTL)/mfp_window.sv
 mfp_pick_SOURCES := $(RTL)/mfp_window.sv $(RTL)/mfp_pick.sv
+# the whole block, with the register file model and the cells of the test clock mux
+mfp_smoke_SOURCES := $(filter-out $(CLOCK_GATE),$(wildcard $(RTL)/*.sv)) ../../macros/fakeregfile_128x64.sv \
+  $(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 .PHONY: all build
 all: build

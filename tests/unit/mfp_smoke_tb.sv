@@ -458,7 +458,7 @@ module mfp_smoke_tb;
     end
 
     $display("FIGURE reset_ready_edge %0d", req_ready_edge);
-    $display("FIGURE load_depth %0d", load_edges - 192 / 4);
+    $display("FIGURE load_depth %0d", load_edges - 192 / dut.LANES);
     $display("FIGURE latency_five %0d latency_longer %0d", latency_five, latency_long);
     $display("FIGURE back_to_back_accepts %0d", back_to_back);
     $display("FIGURE hits_checked %0d of %0d responses", hits, responses);
@@ -470,10 +470,9 @@ module mfp_smoke_tb;
       $display("ERROR: only %0d responses with a latency of 5", latency_five);
       errors++;
     end
-    if (errors == 0) begin
-      $display("PASS mfp_smoke_tb");
-    end else begin
-      $display("FAIL mfp_smoke_tb: %0d errors", errors);
+    $display("%0d passed, %0d failed", responses, errors);
+    if (errors != 0) begin
+      $fatal(1, "mfp_smoke_tb: %0d errors", errors);
     end
     $finish;
   end

@@ -160,6 +160,7 @@ module mfp_tb;
   request_t    prev_req;
   longint      prev_present = 0;
   bit          prev_valid = 0;
+  bit          prev_status = 0;
   request_t    answered_req;
   bit          answered_valid = 0;
 
@@ -171,6 +172,7 @@ module mfp_tb;
   int     worst_latency = -1;
   int     uncontended = 0;
   int     load_wait_max = -1;
+  int     load_wait_min = -1;
   int     load_samples = 0;
 
   frame_c frame_table [int];
@@ -200,6 +202,9 @@ module mfp_tb;
   int         reg_addr [$];
   int         reg_value [$];
   bit         commit_done = 1;
+  bit         ring_on_vclk = 0;
+  int         ring_results [$];
+  int         ring_result_addrs [$];
 
   // subsets of needed records
 
@@ -263,7 +268,13 @@ module mfp_tb;
       req_drop = 0;
     end
     if (!req_busy && !req_hold && req_q.size() > 0) begin
-      if (req_wait > 0) begin
+      if (req_q[0].after_record != 0 && !record_arrival.exists(int'(req_q[0].after_record))) begin
+        req_wait = 0;
+      end else if (req_q[0].pause > 0) begin
+        req_wait = int'(req_q[0].pause);
+        req_q[0].pause = 0;
+        req_q[0].after_record = 0;
+      end else if (req_wait > 0) begin
         req_wait--;
       end else begin
         req_now = req_q.pop_front();
@@ -407,10 +418,14 @@ module mfp_tb;
                      request.row, request.col, request.first, accepted, request.expected,
                      request.either ? $sformatf(" or %08h", request.alternative) : "", word));
     end
+    if (request.max_latency != 0 && latency > int'(request.max_latency))
+      fail($sformatf("request row %0d col %0d accepted at edge %0d answered after %0d cycles, at most %0d expected",
+                     request.row, request.col, accepted, latency, request.max_latency));
 
     // uncontended: nothing new needed, not held behind the previous answer, rsp_ready high
     prev_clean = prev_valid && !request.first && prev_req.frame == request.frame &&
-                 !word_is_error(prev_req.expected) && !word_is_error(request.expected);
+                 !word_is_error(prev_req.expected) && !word_is_error(request.expected) &&
+                 !prev_status && !word_is_error(word);
     calm = ready_high(accepted - 8, present) && prev_present <= accepted + 4;
     if (prev_clean && calm && needs_within(request, prev_req)) begin
       uncontended++;
@@ -436,6 +451,12 @@ module mfp_tb;
             record_arrival[frame.record_of[int'(request.band) * 128 + new_column]] < accepted) begin
           load_samples++;
           if (latency - 5 > load_wait_max) load_wait_max = latency - 5;
+          if (load_wait_min < 0 || latency - 5 < load_wait_min) load_wait_min = latency - 5;
+          // the previous request held three columns in the window, so this one loads
+          if (int'(prev_req.col_high) - int'(prev_req.col_low) == 2)
+            check(latency - 5 >= LOAD_CYCLES,
+                  $sformatf("request row %0d col %0d answered %0d cycles after acceptance, a load takes %0d",
+                            request.row, request.col, latency, LOAD_CYCLES));
         end
       end
     end
@@ -443,6 +464,7 @@ module mfp_tb;
     prev_req = request;
     prev_present = present;
     prev_valid = 1;
+    prev_status = word_is_error(word);
     answered_req = request;
     answered_valid = 1;
   endtask
@@ -457,6 +479,7 @@ module mfp_tb;
     bit quiet;
     bit active;
     ring_byte_t next;
+    if (ring_on_vclk) return;
     quiet = !r_dist || !r_gate;
     active = r_gate;
     if (quiet) r_armed = 1;
@@ -482,6 +505,8 @@ module mfp_tb;
           ring_result_value = int'(ring_out_data);
           ring_result_addr = int'(ring_byte1);
           ring_result_count++;
+          ring_results.push_back(ring_result_value);
+          ring_result_addrs.push_back(ring_result_addr);
           progress_edge = vedge;
         end else if (ring_out_data !== ring_prev_data) begin
           fail($sformatf("ring byte %02h passed as %02h", ring_prev_data, ring_out_data));
@@ -514,11 +539,11 @@ module mfp_tb;
     repeat (count) ring_push(0, rand32());
   endtask
 
-  task automatic ring_packet(bit write, int node, int addr, int data);
+  task automatic ring_packet(bit write, int node, int addr, int data, int gap = 1);
     ring_push(1, {write, 7'(node)});
     ring_push(1, addr);
     ring_push(1, data);
-    ring_idle(1);
+    ring_idle(gap);
   endtask
 
   task automatic ring_write(int addr, int data);
@@ -697,10 +722,15 @@ module mfp_tb;
 
   task automatic run_frames(frame_c frames [$]);
     int planned;
+    int records;
     planned = 0;
-    foreach (frames[i]) planned += frames[i].requests.size();
+    records = 0;
+    foreach (frames[i]) begin
+      planned += frames[i].requests.size();
+      records += frames[i].record_count;
+    end
     launch_frames(frames);
-    wait_answered(20000 + 20 * planned);
+    wait_answered(20000 + 20 * planned + 400 * records);
     wait_commits();
     $display("[%s] %0d frames, %0d requests answered, %0d errors so far", scenario, frames.size(), planned, errors);
   endtask
@@ -793,8 +823,8 @@ module mfp_tb;
   task automatic end_test();
     $display("summary: test %s seed %0d, %0d requests accepted, %0d responses, %0d lost to vrst_n, %0d beats, %0d checks, %0d errors",
              test_name, seed, accepted_requests, responses, lost_requests, beats_accepted, checks, errors);
-    $display("latency: worst uncontended %0d cycles over %0d requests, longest wait for one load %0d over %0d, at most %0d requests in flight",
-             worst_latency, uncontended, load_wait_max, load_samples, max_in_flight);
+    $display("latency: worst uncontended %0d cycles over %0d requests, wait for one load %0d to %0d over %0d, at most %0d requests in flight",
+             worst_latency, uncontended, load_wait_min, load_wait_max, load_samples, max_in_flight);
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1095,10 +1125,113 @@ module mfp_tb;
     f.compute();
   endtask
 
+  // sources of the last two columns land on and just beyond the right frame edge and the
+  // right end of their column range, so each landing depends on which of the two limits is nearer
+  task automatic aim_right(frame_c f);
+    int left;
+    for (int s = 0; s < 3; s++) begin
+      f.setup.slot[s].negative = rand32() % 2;
+      f.setup.slot[s].cur_dist = 8'(1);
+      f.setup.slot[s].ref_dist[1] = 8'(1);
+    end
+    for (int s = 0; s < 3; s++)
+      for (int y = 0; y < f.h8; y++)
+        for (int x = 0; x < f.w8; x++) begin
+          left = 8 * (x / 8);
+          if (x / 8 + 2 < f.nc)
+            aim_landing(f, s, y, x, 0, urange(-9, 9));
+          else
+            aim_landing(f, s, y, x, pick('{0, 0, 8 * (y / 8) + 7 - y, 8 * (y / 8) - y}),
+                        pick('{f.w8 - 1, f.w8, f.w8 - 2, left + 15, left + 16, left + 14, x}) - x);
+        end
+    f.compute();
+  endtask
+
+  // within each group of eight sources (one row of one column of one slot) the entries land
+  // in pairs, each pair on a cell of its own, so the group priority is seen for every pair of
+  // entry positions. A band carries one slot, and the pairing rotates over the columns.
+  task automatic aim_pairs(frame_c f);
+    int partner [8];
+    int pair_of [8];
+    int cells [$];
+    int round;
+    int pairs;
+    int target;
+    int j;
+    int swap;
+    int s;
+    for (int k = 0; k < 3; k++) begin
+      f.setup.slot[k].negative = 0;
+      f.setup.slot[k].cur_dist = 8'(1);
+      f.setup.slot[k].ref_dist[1] = 8'(1);
+    end
+    foreach (f.saved[i]) f.saved[i] = make_entry(0, 0, 0);
+    for (int b = 0; b < f.nb; b++) begin
+      s = b % 3;
+      for (int c = 0; c < f.nc; c++) begin
+        // round-robin pairing of entries 0 to 7
+        round = ((b / 3) * f.nc + c) % 7;
+        partner[7] = round;
+        partner[round] = 7;
+        for (int k = 1; k < 4; k++) begin
+          partner[(round + k) % 7] = (round - k + 7) % 7;
+          partner[(round - k + 7) % 7] = (round + k) % 7;
+        end
+        pairs = 0;
+        for (int e = 0; e < 8; e++)
+          if (e < partner[e]) begin
+            pair_of[e] = pairs;
+            pair_of[partner[e]] = pairs;
+            pairs++;
+          end
+        cells.delete();
+        for (int i = 0; i < 64; i++) cells.push_back(i);
+        for (int i = 63; i > 0; i--) begin
+          j = urange(0, i);
+          swap = cells[i];
+          cells[i] = cells[j];
+          cells[j] = swap;
+        end
+        for (int r = 0; r < 8; r++)
+          for (int e = 0; e < 8; e++) begin
+            target = cells[4 * r + pair_of[e]];
+            aim_landing(f, s, 8 * b + r, 8 * c + e, target / 8 - r, target % 8 - e);
+          end
+      end
+    end
+    f.compute();
+  endtask
+
+  // distances over their whole range, with vectors scaled so that most sources still land
+  task automatic aim_scaled(frame_c f);
+    int numerator;
+    int denominator;
+    int reference;
+    int row;
+    int col;
+    for (int s = 0; s < 3; s++) begin
+      f.setup.slot[s].negative = rand32() % 2;
+      f.setup.slot[s].cur_dist = 8'(urange(1, 31) * (chance(50) ? -1 : 1));
+      for (int k = 1; k <= 7; k++) f.setup.slot[s].ref_dist[k] = 8'(urange(1, 31));
+    end
+    for (int s = 0; s < 3; s++)
+      for (int y = 0; y < f.h8; y++)
+        for (int x = 0; x < f.w8; x++) begin
+          reference = urange(1, 7);
+          numerator = int'($signed(f.setup.slot[s].cur_dist));
+          denominator = int'($signed(f.setup.slot[s].ref_dist[reference]));
+          row = (64 * urange(-7, 7) + urange(-63, 63)) * denominator / numerator;
+          col = (64 * urange(-12, 12) + urange(-63, 63)) * denominator / numerator;
+          f.saved[saved_index(f.setup, s, y, x)] = make_entry(reference, clip3(-4095, 4095, row), clip3(-4095, 4095, col));
+        end
+    f.compute();
+  endtask
+
   task automatic test_values();
     frame_c frames [$];
     frame_c f;
     int curs [$] = '{45, -100, 32, -32, 31, -31, 127, -128, 0};
+    int edge_widths [$] = '{21, 12, 40, 9, 30};
     scenario = "values";
     ms_gap_pct = 5;
     req_gap_pct = 5;
@@ -1172,6 +1305,60 @@ module mfp_tb;
     foreach (frames[i]) $display("[%s] frame %0d: %0d of %0d positions hit", scenario, frames[i].serial, frames[i].hits(), frames[i].w8 * frames[i].h8);
     value_coverage(frames);
     run_frames(frames);
+    frames.delete();
+
+    // every entry lands on its own position, so each word of both memories of a slot is read
+    // back, after beats that were written on consecutive cycles
+    scenario = "values-readback";
+    ms_gap_pct = 0;
+    f = new_frame(64, 24, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    for (int k = 0; k < 3; k++) begin
+      f.setup.slot[k].negative = rand32() % 2;
+      f.setup.slot[k].cur_dist = 8'(1);
+      f.setup.slot[k].ref_dist[1] = 8'(1);
+    end
+    for (int k = 0; k < 3; k++)
+      for (int y = 0; y < 24; y++)
+        for (int x = 0; x < 64; x++)
+          if (y / 8 == k) aim_landing(f, k, y, x, 0, 0);
+          else f.saved[saved_index(f.setup, k, y, x)] = make_entry(0, urange(-4095, 4095), urange(-4095, 4095));
+    f.compute();
+    check(f.hits() == 64 * 24, "bench: read-back frame does not hit every position");
+    f.plan_sb64(0, 0, 0);
+    f.build_stream();
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+    ms_gap_pct = 5;
+
+    // group priority for every pair of entries, and the product over the distances
+    scenario = "values-groups";
+    f = new_frame(64, 72, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    aim_pairs(f);
+    f.plan_sb64(0, 0, 0);
+    f.build_stream();
+    frames.push_back(f);
+    for (int i = 0; i < 3; i++) begin
+      f = new_frame(32, 16, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+      aim_scaled(f);
+      f.plan_sb64(-1, 0, 0);
+      f.build_stream();
+      frames.push_back(f);
+    end
+    foreach (frames[i]) $display("[%s] frame %0d: %0d of %0d positions hit", scenario, frames[i].serial, frames[i].hits(), frames[i].w8 * frames[i].h8);
+    run_frames(frames);
+    frames.delete();
+
+    // right frame edge one to eight units into the last column, and on a column boundary
+    scenario = "values-right-edge";
+    foreach (edge_widths[i]) begin
+      f = new_frame(edge_widths[i], 8 + 4 * (i % 2), 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+      aim_right(f);
+      f.plan_sb64(-1, 0, 0);
+      f.build_stream();
+      frames.push_back(f);
+    end
+    run_frames(frames);
   endtask
 
   // the expected words must contain the cases that the scenario is about
@@ -1208,7 +1395,7 @@ module mfp_tb;
 
   // record check, status codes and STREAM_STATUS
 
-  task automatic bad_record(frame_c f, int band, int column, int rule);
+  task automatic bad_record(frame_c f, int band, int column, int rule, int bit_index = 0, int beat = 1);
     beat_t b;
     logic [3:0] slots;
     bit well_formed;
@@ -1233,6 +1420,12 @@ module mfp_tb;
       end
       7: for (int k = 16; k < 32; k++) f.scratch[k].user[1:0] = 2'd3;
       8: f.scratch[7].last = 1'b1;
+      9: f.scratch[beat].user[9 + bit_index] = ~f.scratch[beat].user[9 + bit_index];
+      10: f.scratch[beat].user[2 + bit_index] = ~f.scratch[beat].user[2 + bit_index];
+      11: for (int k = 0; k < 16; k++) f.scratch[k].user[1:0] = 2'd3;
+      12: f.scratch[20].user[1:0] = f.scratch[36].user[1:0];
+      13: for (int k = 16; k < 32; k++) f.scratch[k].user[1:0] = f.scratch[0].user[1:0];
+      14: f.scratch[f.scratch.size() - 1].user[16] = ~f.scratch[0].user[16];
       default: ;
     endcase
     if (rule != 8) begin
@@ -1245,6 +1438,11 @@ module mfp_tb;
   task automatic test_errors();
     frame_c frames [$];
     frame_c f;
+    frame_c g;
+    int back;
+    int held;
+    int gap;
+    int base;
     scenario = "errors-no-frame";
     ms_gap_pct = 5;
     req_gap_pct = 10;
@@ -1302,16 +1500,86 @@ module mfp_tb;
     repeat (8) @(posedge ring_clk);
     ring_expect(ADDR_STREAM_STATUS, 'h10 | 11, "eleven malformed records and a request outside the frame");
 
-    // out-of-order requests: an earlier band, and after the last record with the next frame behind
-    scenario = "errors-order";
+    // back within the band: the records it needs were retired eight columns ago, so it
+    // meets a held record right of them and ends at once, leaving the ring as it is
+    scenario = "errors-order-within-band";
+    rsp_ready_pct = 100;
+    f = new_frame(128, 16, 0, 3'b001, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    for (int c = 0; c <= 12; c++) f.visit_block(0, c, 2, 0);
+    back = f.requests.size();
+    f.add_status_request(urange(0, 7), urange(0, 39), 4);
+    f.requests[back].pause = 300;
+    f.requests[back].max_latency = 20;
+    for (int c = 12; c < 16; c++) f.visit_block(0, c, 2, 0);
+    for (int c = 0; c < 16; c++) f.visit_block(1, c, 2, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    // records that the stream never sent: status 4 for the columns that need them, and the
+    // rest of the frame unaffected. In band 1 the search ends once a record right of them
+    // is held. The last column of band 0 has none right of it, so there the search ends
+    // when band 1 has filled all eight places behind the needed column 6.
+    scenario = "errors-order-missing";
+    f = new_frame(64, 16, 0, 3'b010, MOTION_RANDOM, DIST_TYPICAL);
+    gap = urange(1, 4);
+    f.missing[7] = 1;
+    f.missing[128 + gap] = 1;
+    f.build_stream();
+    f.plan_sb64(2, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    // back to band 0 with the next frame's first record held: status 4 at once and nothing
+    // retired, so column 6 still loads column 7 from the ring and the next frame is whole
+    scenario = "errors-order-next-frame";
+    f = new_frame(64, 24, 0, 3'b001, MOTION_RANDOM, DIST_TYPICAL);
+    g = new_frame(32, 16, 0, 3'b011, MOTION_RANDOM, DIST_TYPICAL);
+    f.build_stream();
+    g.build_stream();
+    for (int b = 0; b < 2; b++)
+      for (int c = 0; c < 8; c++) f.visit_block(b, c, 2, 0);
+    for (int c = 0; c < 5; c++) f.visit_block(2, c, 2, 0);
+    held = f.requests.size();
+    f.visit_block(2, 5, 2, 0);
+    back = f.requests.size();
+    f.add_status_request(urange(0, 15), urange(0, 63), 4);
+    f.requests[back].after_record = g.record_of[0];
+    f.requests[back].pause = 20;
+    f.requests[back].max_latency = 20;
+    f.visit_block(2, 6, 2, 0);
+    f.visit_block(2, 7, 2, 0);
+    g.plan_sb64(3, 0, 1);
+    frames.push_back(f);
+    frames.push_back(g);
+    // the stream stops after band 2 column 5, so the search for column 5 empties the ring
+    // down to column 4 before columns 6 and 7 and the next frame's records arrive
+    base = responses;
+    ms_stop_at = beats_accepted + ms_q.size() + int'(ms_busy) + 22 * f.record_beat_count();
+    launch_frames(frames);
+    while (responses < base + held) @(posedge vclk);
+    repeat (300) @(posedge vclk);
+    ms_stop_at = -1;
+    wait_answered(40000);
+    wait_commits();
+    frames.delete();
+
+    // back to band 0 with the ring not full: the specification promises status 4 for the
+    // request itself, and for each later request of the frame either its own answer or
+    // status 4, depending on how many records the search retired on the way
+    scenario = "errors-order-earlier-band";
+    rsp_ready_pct = 90;
     f = new_frame(64, 24, 0, 3'b001, MOTION_RANDOM, DIST_TYPICAL);
     f.build_stream();
     for (int c = 0; c < 8; c++) f.visit_block(0, c, 2, 0);
     for (int c = 0; c < 4; c++) f.visit_block(1, c, 2, 0);
-    f.add_status_request(urange(0, 7), urange(40, 47), 4);
+    f.add_status_request(urange(0, 7), urange(0, 23), 4);
+    back = f.requests.size();
     for (int c = 4; c < 8; c++) f.visit_block(1, c, 2, 0);
     for (int c = 0; c < 8; c++) f.visit_block(2, c, 2, 1);
-    f.add_status_request(urange(0, 7), urange(0, 7), 4);
+    f.allow_status(back, 4);
     frames.push_back(f);
 
     // slot set that differs from the setup, and enough malformed records to saturate the count
@@ -1334,6 +1602,7 @@ module mfp_tb;
 
     // vrst_n clears STREAM_STATUS, and no frame is active after it
     scenario = "errors-after-vrst";
+    flush_traffic();
     vclk_offset();
     vrst_pulse(6.0 * vclk_period);
     repeat (10) @(posedge vclk);
@@ -1341,12 +1610,77 @@ module mfp_tb;
     ring_expect(ADDR_STREAM_STATUS, 0, "STREAM_STATUS after vrst_n");
     status_one_request(8, 8);
     wait_answered(1000);
+
+    // slot sets that differ from the setup in the last ring place: the first eight records
+    // after the reset fill every place, and ms_tready stays low at the start of the ninth
+    scenario = "errors-slots-last-place";
+    f = new_frame(64, 16, 0, 3'b101, MOTION_RANDOM, DIST_TYPICAL);
+    for (int b2 = 0; b2 < 2; b2++)
+      for (int c = 0; c < 8; c++)
+        if (c < 7) begin
+          f.add_record(b2, c);
+        end else begin
+          f.record_beats(b2, c, 0, b2 == 0 ? 4'b0001 : 4'b0111);
+          f.push_scratch(1);
+        end
+    f.plan_sb64(3, 0, 1);
+    f.requests[0].after_record = f.record_of[7];
+    f.requests[0].pause = 200;
+    frames.push_back(f);
+    base = beats_accepted;
+    check(ms_q.size() == 0 && !ms_busy, "bench: stream beats left before the ring fills");
+    launch_frames(frames);
+    while (!record_arrival.exists(f.record_of[7]) && vedge - progress_edge < 5000) @(posedge vclk);
+    repeat (150) @(posedge vclk);
+    check(beats_accepted - base == 7 * 32 + 16,
+          $sformatf("%0d beats accepted before any request, expected the eight records of %0d beats", beats_accepted - base, 7 * 32 + 16));
+    wait_answered(30000);
+    wait_commits();
+    frames.delete();
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 0, "slot-set mismatches are not counted");
+    $display("[%s] %0d errors so far", scenario, errors);
+
+    // every bit of the band and column tags, flipped on one beat of a record
+    scenario = "errors-tags";
+    f = new_frame(64, 32, 0, 3'b011, MOTION_RANDOM, DIST_TYPICAL);
+    for (int i = 0; i < 32; i++)
+      if (i % 2 == 1 && i < 29)
+        bad_record(f, i / 8, i % 8, i < 15 ? 9 : 10, (i / 2) % 7, pick('{1, 15, 16, 31, urange(1, 31)}));
+      else
+        f.add_record(i / 8, i % 8);
+    f.plan_sb64(2, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 14, "fourteen records with a tag changed inside");
+
+    // slot 3 in the first run, a slot change inside a run, a repeated slot, bit 16 on the last beat
+    scenario = "errors-slot-runs";
+    f = new_frame(32, 16, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+    f.add_record(0, 0);
+    bad_record(f, 0, 1, 11);
+    f.add_record(0, 2);
+    bad_record(f, 0, 3, 12);
+    bad_record(f, 1, 0, 13);
+    f.add_record(1, 1);
+    bad_record(f, 1, 2, 14);
+    f.add_record(1, 3);
+    f.plan_sb64(3, 0, 1);
+    frames.push_back(f);
+    run_frames(frames);
+    frames.delete();
+
+    scenario = "errors-after-vrst";
     f = new_frame(24, 16, 0, 3'b110, MOTION_RANDOM, DIST_RANDOM);
     f.build_stream();
     f.plan_sb64(4, 0, 1);
     add_outside(f, 3);
     frames.push_back(f);
     run_frames(frames);
+    repeat (8) @(posedge ring_clk);
+    ring_expect(ADDR_STREAM_STATUS, 'h10 | 15, "dropped-record count held at 15 after vrst_n");
   endtask
 
   // ring node registers, framing, pass-through and commit rules
@@ -1450,6 +1784,25 @@ module mfp_tb;
     wait_answered(50000);
     $display("[%s] two frames answered, %0d errors so far", scenario, errors);
 
+    // packets with no idle cycle between them
+    scenario = "ring-back-to-back";
+    for (int k = 0; k < 3; k++) begin
+      written['h12 + 16 * k] = urange(0, 255);
+      ring_packet(1, NODE_ID, 'h12 + 16 * k, written['h12 + 16 * k], 0);
+      ring_packet(0, 'h16, 'h12 + 16 * k, rand32(), 0);
+    end
+    ring_packet(1, NODE_ID, ADDR_FRAME_H_HI, 'h02, 0);
+    ring_results.delete();
+    ring_result_addrs.delete();
+    ring_packet(0, NODE_ID, 'h12, 0, 0);
+    ring_packet(0, NODE_ID, 'h22, 0, 0);
+    ring_packet(0, NODE_ID, 'h32, 0, 1);
+    ring_check_reads('{'h12, 'h22, 'h32}, '{written['h12], written['h22], written['h32]});
+    ring_expect(ADDR_FRAME_H_HI, 'h02, "back-to-back write");
+    ring_drain();
+
+    test_mode_ring();
+
     // normal traffic with ring reads in between
     scenario = "ring-status-reads";
     frames.push_back(new_frame(24, 16, 0, 3'b111, MOTION_RANDOM, DIST_RANDOM));
@@ -1458,6 +1811,79 @@ module mfp_tb;
     run_frames(frames);
     ring_expect(ADDR_RING_STATUS, 0, "idle");
     ring_expect(ADDR_STREAM_STATUS, 0, "no error");
+  endtask
+
+  task automatic ring_check_reads(int addrs [$], int values [$]);
+    int t;
+    t = 0;
+    while (ring_results.size() < addrs.size() && t < 2000) begin
+      @(posedge ring_clk);
+      t++;
+    end
+    foreach (addrs[i]) begin
+      if (ring_results.size() == 0) begin
+        fail($sformatf("no read result for address %02h", addrs[i]));
+        break;
+      end
+      check(ring_result_addrs.pop_front() == addrs[i] && ring_results.pop_front() == (values[i] & register_mask(addrs[i])),
+            $sformatf("back-to-back read of %02h", addrs[i]));
+    end
+  endtask
+
+  // test mode: the ring node runs on vclk while scan_mode is 1, also with scan_en at 0
+  task automatic vclk_ring_packet(bit write, int node, int addr, int data, output int result);
+    logic [7:0] bytes [3];
+    logic [7:0] expected;
+    bytes[0] = {write, 7'(node)};
+    bytes[1] = 8'(addr);
+    bytes[2] = 8'(data);
+    result = -1;
+    for (int i = 0; i <= 3; i++) begin
+      @(negedge vclk);
+      if (i > 0) begin
+        check(ring_out_valid === 1'b1, $sformatf("test mode: ring_out_valid %b one vclk cycle after byte %0d", ring_out_valid, i - 1));
+        expected = bytes[i - 1];
+        if (i == 3 && !write && node == NODE_ID) result = int'(ring_out_data);
+        else check(ring_out_data === expected, $sformatf("test mode: ring byte %02h passed as %02h", expected, ring_out_data));
+      end
+      ring_in_valid = (i < 3);
+      ring_in_data = (i < 3) ? bytes[i] : 8'(rand32());
+    end
+    @(negedge vclk);
+    check(ring_out_valid === 1'b0, "test mode: ring_out_valid after the packet");
+  endtask
+
+  task automatic test_mode_ring();
+    int value;
+    int data [3];
+    scenario = "ring-test-mode";
+    ring_drain();
+    ring_on_vclk = 1;
+    ring_in_valid = 1'b0;
+    ring_prev_valid = 1'b0;
+    @(negedge vclk);
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    repeat (4) @(negedge vclk);
+    for (int k = 0; k < 3; k++) data[k] = urange(0, 255);
+    vclk_ring_packet(1, NODE_ID, ADDR_FRAME_W_LO, data[0], value);
+    vclk_ring_packet(1, NODE_ID, 'h11 + 16 * urange(0, 2) + urange(0, 7), data[1], value);
+    vclk_ring_packet(1, 'h16, ADDR_FRAME_W_LO, data[2], value);
+    vclk_ring_packet(0, NODE_ID, ADDR_FRAME_W_LO, data[2] ^ 'hff, value);
+    check(value == data[0], $sformatf("test mode: FRAME_W_LO reads %02h, expected %02h", value, data[0]));
+
+    // back to functional mode inside a ring reset, since the clock switch may glitch
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge vclk);
+    scan_mode = 1'b0;
+    clear_shadow();
+    ring_on_vclk = 0;
+    repeat (6) @(posedge ring_clk);
+    #(2.0);
+    ring_rst_n = 1'b1;
+    ring_rise_edge = redge;
+    first_ring_read(ADDR_FRAME_W_LO, 0);
+    $display("[%s] %0d errors so far", scenario, errors);
   endtask
 
   // commit handshake against resets

@@ -3,6 +3,11 @@ package mfp_tb_pkg;
 
   localparam int NODE_ID = 'h15;
 
+  // record load of the interface specification with the design's two lanes
+  localparam int LANES = 2;
+  localparam int LOAD_DEPTH = 5;
+  localparam int LOAD_CYCLES = 192 / LANES + LOAD_DEPTH;
+
   localparam int ADDR_FRAME_W_LO = 'h00;
   localparam int ADDR_FRAME_W_HI = 'h01;
   localparam int ADDR_FRAME_H_LO = 'h02;
@@ -46,6 +51,9 @@ package mfp_tb_pkg;
     logic [7:0]  col_low;
     logic [7:0]  col_high;
     logic        needs_none;
+    logic [15:0] pause;
+    logic [31:0] after_record;
+    logic [7:0]  max_latency;
   } request_t;
 
   // xorshift64* generator, seeded from +seed
@@ -143,6 +151,7 @@ package mfp_tb_pkg;
     logic [31:0] saved [];
     logic [31:0] field [];
     bit bad [int];
+    bit missing [int];
     bit skip [int];
     int record_of [int];
     int tile_start [$];
@@ -293,6 +302,7 @@ package mfp_tb_pkg;
 
     function void add_record(int band, int column);
       if (band < 0 || band >= nb || column < 0 || column >= nc) return;
+      if (missing.exists(band * 128 + column)) return;
       record_beats(band, column, record_count == 0, enables());
       push_scratch(0);
     endfunction
@@ -329,6 +339,8 @@ package mfp_tb_pkg;
       column = col / 8;
       for (int c = column - 1; c <= column + 1; c++)
         if (c >= 0 && c < nc && bad.exists(band * 128 + c)) return status_word(3);
+      for (int c = column - 1; c <= column + 1; c++)
+        if (c >= 0 && c < nc && missing.exists(band * 128 + c)) return status_word(4);
       return field[row * w8 + col];
     endfunction
 
@@ -354,6 +366,18 @@ package mfp_tb_pkg;
 
     function void add_status_request(int row, int col, int code);
       requests.push_back(make_request(row, col, status_word(code)));
+    endfunction
+
+    // requests from index on may also be answered with the status code
+    function void allow_status(int from, int code);
+      for (int i = from; i < requests.size(); i++) begin
+        requests[i].alternative = status_word(code);
+        requests[i].either = 1;
+      end
+    endfunction
+
+    function int record_beat_count();
+      return 16 * (int'(setup.slot[0].enable) + int'(setup.slot[1].enable) + int'(setup.slot[2].enable));
     endfunction
 
     function void visit_block(int band, int column, int count, bit edges);

@@ -54,3 +54,14 @@ No. Severity Failing case                                                     Fi
 6   medium   A ring reset right after a ``vclk`` reset changed the setup      Capture is confirmed only if the request is still high four cycles later  ``commit_reset``
              during the capture and left a mixed pending setup
 === ======== ================================================================ ========================================================================= ===============================
+
+Known weaknesses
+----------------
+
+The bench predicts status 4 only in directed cases, since it does not
+model the record search. For a request that goes back to an earlier band
+with the ring not full, it accepts either the model's answer or status 4 for
+the requests that follow, as the interface specification allows. Two mutants
+of the last draw survive: the register file's write clock inverted, and one
+bit of a lane's last-block compare held at 1, which no source position of the
+bench's frames reaches.

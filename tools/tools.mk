@@ -18,7 +18,7 @@ MACRO_LIB = $(ASAP7_LIB)/fakeregfile_128x64.lib
 comma := ,
 EQ_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),'$(lib)'))
 
-.PHONY: synth eqcheck eqcheck-placed
+.PHONY: synth equiv equiv-placed
 
 synth: $(SYNTH_NETLIST)
 
@@ -69,13 +69,13 @@ define eq_job
 	cd $(1) && eqcheck --config job.yaml
 endef
 
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	$(call eq_reference,$(EQ_SYNTH))
 	cp $(SYNTH_NETLIST) $(EQ_SYNTH)/in/mfp.v
 	$(call eq_job,$(EQ_SYNTH))
 
 # the chains are not part of the function: scan_en is held off and scan_out leaves both designs
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call eq_reference,$(EQ_PLACED),--remove-port scan_out)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  head = re.search(r"module\s+mfp\s*\(([^;]*?)\);", text); \

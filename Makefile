@@ -91,7 +91,7 @@ function:
 	signoff run signoff/mfp.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
 
 # every check of a landing, in order; a failed step does not stop the others
-CI_STEPS = unit function synth eqcheck place eqcheck-placed early check-floorplan check-floorplan-negative
+CI_STEPS = unit function synth equiv place equiv-placed early check-floorplan check-floorplan-negative
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \

@@ -1202,6 +1202,74 @@ module mfp_tb;
     f.compute();
   endtask
 
+  // components whose product with the distances lies within two of the point where the
+  // rounded projection moves to the next unit, so the landing depends on its lowest bits
+  task automatic aim_rounding(frame_c f);
+    int numerators [$];
+    int found_dist [$];
+    int found_mv [$];
+    int found_unit [$];
+    int choice [$];
+    int count [32];
+    int numerator;
+    int distance;
+    int boundary;
+    int reference;
+    int k;
+    int row;
+    int col;
+    foreach (count[n]) count[n] = 0;
+    for (int n = 1; n < 32; n++)
+      for (int d = 1; d < 32; d++)
+        for (int u = 1; u < 16; u++) begin
+          boundary = (u << 20) - 8192;
+          for (int p = boundary - 2; p <= boundary + 1; p++)
+            if (p % (n * DIV_MULT[d]) == 0 && p / (n * DIV_MULT[d]) <= 4095) count[n]++;
+        end
+    for (int n = 1; n < 32; n++) if (count[n] >= 3) numerators.push_back(n);
+    for (int s = 0; s < 3; s++) begin
+      numerator = pick(numerators);
+      f.setup.slot[s].negative = rand32() % 2;
+      f.setup.slot[s].cur_dist = 8'(chance(50) ? -numerator : numerator);
+      found_dist.delete();
+      found_mv.delete();
+      found_unit.delete();
+      for (int d = 1; d < 32; d++)
+        for (int u = 1; u < 16; u++) begin
+          boundary = (u << 20) - 8192;
+          for (int p = boundary - 2; p <= boundary + 1; p++)
+            if (p % (numerator * DIV_MULT[d]) == 0 && p / (numerator * DIV_MULT[d]) <= 4095) begin
+              found_dist.push_back(d);
+              found_mv.push_back(p / (numerator * DIV_MULT[d]));
+              found_unit.push_back(u);
+            end
+        end
+      // up to seven distances, one for each reference frame
+      choice.delete();
+      foreach (found_dist[i]) begin
+        k = -1;
+        foreach (choice[j]) if (found_dist[choice[j]] == found_dist[i]) k = j;
+        if (k < 0 && choice.size() < 7) choice.push_back(i);
+      end
+      for (int f2 = 1; f2 <= 7; f2++)
+        f.setup.slot[s].ref_dist[f2] = 8'(found_dist[choice[(f2 - 1) % choice.size()]]);
+      for (int y = 0; y < f.h8; y++)
+        for (int x = 0; x < f.w8; x++) begin
+          reference = urange(1, 7);
+          distance = int'($signed(f.setup.slot[s].ref_dist[reference]));
+          k = -1;
+          foreach (found_dist[i]) if (found_dist[i] == distance && (k < 0 || chance(40))) k = i;
+          col = found_mv[k];
+          row = 0;
+          if (chance(30)) begin
+            foreach (found_dist[i]) if (found_dist[i] == distance && found_unit[i] <= 7 && chance(50)) row = found_mv[i];
+          end
+          f.saved[saved_index(f.setup, s, y, x)] = make_entry(reference, chance(50) ? -row : row, chance(50) ? -col : col);
+        end
+    end
+    f.compute();
+  endtask
+
   // distances over their whole range, with vectors scaled so that most sources still land
   task automatic aim_scaled(frame_c f);
     int numerator;
@@ -1341,6 +1409,29 @@ module mfp_tb;
     for (int i = 0; i < 3; i++) begin
       f = new_frame(32, 16, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
       aim_scaled(f);
+      f.plan_sb64(-1, 0, 0);
+      f.build_stream();
+      frames.push_back(f);
+    end
+    foreach (frames[i]) $display("[%s] frame %0d: %0d of %0d positions hit", scenario, frames[i].serial, frames[i].hits(), frames[i].w8 * frames[i].h8);
+    run_frames(frames);
+    frames.delete();
+
+    // projections on the rounding boundary of the landing unit
+    scenario = "values-rounding";
+    for (int i = 0; i < 4; i++) begin
+      f = new_frame(32, 16, 0, 3'b111, MOTION_RANDOM, DIST_TYPICAL);
+      aim_rounding(f);
+      // 569 * 27 * Div_Mult[24] lies two below the point where the landing moves to unit 10,
+      // and no other legal component and distances come one or two below such a point
+      if (i == 3) begin
+        f.setup.slot[2].cur_dist = 8'(chance(50) ? -27 : 27);
+        for (int k = 1; k <= 7; k++) f.setup.slot[2].ref_dist[k] = 8'(24);
+        for (int y = 0; y < f.h8; y++)
+          for (int x = 0; x < f.w8; x++)
+            f.saved[saved_index(f.setup, 2, y, x)] = make_entry(urange(1, 7), 0, chance(50) ? -569 : 569);
+        f.compute();
+      end
       f.plan_sb64(-1, 0, 0);
       f.build_stream();
       frames.push_back(f);

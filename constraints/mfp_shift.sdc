@@ -40,7 +40,7 @@ set_output_delay {*}$vclk_edge -min 0 $shift_out
 
 # resets
 set vclk_reset_sync [get_pins {u_vclk_reset_sync.capture*/D}]
-set ring_reset_sync [get_pins {u_ring_reset_sync.capture*/D}]
+set ring_reset_sync [get_pins {u_ring_reset_sync.capture*/D u_cfg_cdc.u_ring_reset_watch.capture*/D}]
 
 # vrst_n is asynchronous at the pin and only feeds its two-flop synchronizer; bound it to one shift period
 set_max_delay -ignore_clock_latency $vclk_period -from [get_ports vrst_n] -to $vclk_reset_sync
@@ -48,9 +48,9 @@ set_max_delay -ignore_clock_latency $vclk_period -from [get_ports vrst_n] -to $v
 set_false_path -hold -from [get_ports vrst_n] -to $vclk_reset_sync
 # the bound above times vrst_n; a launch edge of zero lets the timer count its synchronizer as a constrained endpoint
 set_input_delay 0 -clock vclk [get_ports vrst_n]
-# ring_rst_n is asynchronous at the pin and only feeds its two-flop synchronizer; bound it like vrst_n
+# ring_rst_n is asynchronous at the pin and only feeds two-flop synchronizers, the ring reset and the watch that holds off the commit request in vclk; bound it like vrst_n
 set_max_delay -ignore_clock_latency $vclk_period -from [get_ports ring_rst_n] -to $ring_reset_sync
-# the synchronizer takes any arrival of ring_rst_n, so there is no hold requirement
+# the synchronizers take any arrival of ring_rst_n, so there is no hold requirement
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 # the bound above times ring_rst_n; a launch edge of zero lets the timer count its synchronizer as a constrained endpoint
 set_input_delay 0 -clock vclk [get_ports ring_rst_n]

@@ -415,9 +415,14 @@ checked like any record (see the record check).
 
 A ``ring_rst_n`` reset alone clears the ring node. A commit whose capture has
 not been acknowledged is lost completely; one that was acknowledged stands, and
-the frame in progress continues.
+the frame in progress continues. The ``vclk`` side takes ``ring_rst_n`` through
+a two-stage synchronizer of its own and ignores the commit request while the
+pin is low and for two ``vclk`` cycles after it rises, because the ring node's
+request register is unknown until the ring reset has reached it.
 
-Both resets together clear everything. No order between them is required.
+Both resets together clear everything. Their low times must overlap, and no
+order between them is required. The ``vclk`` domain can then leave reset
+before the ring node does without seeing a commit request.
 
 Test mode
 ---------

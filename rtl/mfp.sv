@@ -125,6 +125,7 @@ module mfp #(
   mfp_cfg_cdc u_cfg_cdc (
     .clk           (vclk),
     .reset         (reset),
+    .ring_rst_n    (ring_rst_n),
     .commit_req    (commit_req),
     .commit_ack    (commit_ack),
     .node_w8_m1    (node_w8_m1),

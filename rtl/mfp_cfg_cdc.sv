@@ -3,6 +3,7 @@ module mfp_cfg_cdc (
   input  logic         reset,
 
   // commit handshake with the ring node
+  input  logic         ring_rst_n,
   input  logic         commit_req,
   output logic         commit_ack,
   input  logic [9:0]   node_w8_m1,
@@ -31,13 +32,25 @@ module mfp_cfg_cdc (
   output logic         order_error
 );
 
+  logic request_synced;
+  logic ring_running;
   logic request;
 
   mfp_sync u_request_sync (
     .clk (clk),
     .d   (commit_req),
-    .q   (request)
+    .q   (request_synced)
   );
+
+  // the request is ignored while the ring reset pin is low, since the ring node's
+  // request flop is unknown until the ring reset has reached it
+  mfp_sync u_ring_reset_watch (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (ring_running)
+  );
+
+  assign request = request_synced & ring_running;
 
   // capture, confirm and acknowledge
   typedef enum logic [1:0] {

@@ -1,0 +1,3 @@
+/^ *if (reset) begin$/,/^ *end else begin$/{
+  /queue_count <= 3'd0;/d
+}

@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/flow.mk
+include tools/sim.mk
 
 FLOW_BUILD = build/flow
 FLOW_THREADS = 8
@@ -7,7 +8,8 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mfp/base
 NETLIST = build/synth/mfp.v
 SDC = constraints/mfp.sdc
 
-FLOORPLAN_INPUTS = Makefile tools/flow.mk flow/config.mk $(NETLIST) $(wildcard constraints/*.sdc) \
+REGFILE_LEF = build/macros/fakeregfile_128x64.lef
+FLOORPLAN_INPUTS = Makefile tools/flow.mk flow/config.mk $(NETLIST) $(REGFILE_LEF) $(wildcard constraints/*.sdc) \
 	flow/outline.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl flow/check_stage.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan/inputs.sha256 \
 	flow/pin_place.tcl flow/scan_stitch.tcl flow/write_placed.tcl flow/report_place.tcl
@@ -23,11 +25,16 @@ FORCE:
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
-$(FLOW_BUILD)/floorplan/inputs.sha256: | $(NETLIST)
+$(FLOW_BUILD)/floorplan/inputs.sha256: | $(NETLIST) $(REGFILE_LEF)
 $(FLOW_BUILD)/place/inputs.sha256: STAGE_INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256
 
 floorplan: $(FLOW_BUILD)/floorplan/mfp_floorplan.odb
+
+# the register file's abstract, corrected at the pins, for the layout and sign-off
+$(REGFILE_LEF): scripts/regfile_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	mkdir -p $(@D)
+	python3 $^ $@
 
 # the scan swap makes the flops anew, and constraints written after it would lose the
 # exceptions on their pins, so the later steps read the project's own file
@@ -55,6 +62,64 @@ $(FLOW_BUILD)/place/mfp_placed.def: $(FLOW_BUILD)/place/inputs.sha256 $(FLOW_BUI
 	cp $(FLOW_RESULTS)/3_2_place_iop.tcl $(@D)/mfp_pins.tcl
 	cp $(FLOW_RESULTS)/3_place.def $@
 
+# clock tree, routing and finishing; each stage keeps its database, DEF and netlist
+CTS_INPUTS = $(FLOW_BUILD)/place/inputs.sha256 flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/report_stage.tcl
+GRT_INPUTS = $(FLOW_BUILD)/cts/inputs.sha256
+ROUTE_INPUTS = $(FLOW_BUILD)/grt/inputs.sha256
+FINAL_INPUTS = $(FLOW_BUILD)/route/inputs.sha256 flow/final_pre.tcl
+
+$(FLOW_BUILD)/cts/inputs.sha256: STAGE_INPUTS = $(CTS_INPUTS)
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_BUILD)/place/inputs.sha256
+$(FLOW_BUILD)/grt/inputs.sha256: STAGE_INPUTS = $(GRT_INPUTS)
+$(FLOW_BUILD)/grt/inputs.sha256: $(FLOW_BUILD)/cts/inputs.sha256
+$(FLOW_BUILD)/route/inputs.sha256: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(FLOW_BUILD)/route/inputs.sha256: $(FLOW_BUILD)/grt/inputs.sha256
+$(FLOW_BUILD)/final/inputs.sha256: STAGE_INPUTS = $(FINAL_INPUTS)
+$(FLOW_BUILD)/final/inputs.sha256: $(FLOW_BUILD)/route/inputs.sha256
+
+# later stages read the project's constraints with the tree marked built, not a copy written by the timer
+SDC_BUILT = { echo "set ::clock_tree_built 1"; echo "source $(abspath $(SDC))"; }
+
+# stage views: DEF and netlist, and a timing report at both corners
+define stage_views
+	MFP_VIEWS=$(1) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/write_placed.tcl RUN_LOG_NAME_STEM=$(1)_views
+	MFP_REPORT_DB=$(1) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report
+endef
+
+.PHONY: cts grt route final
+cts: $(FLOW_BUILD)/cts/mfp_cts.def
+grt: $(FLOW_BUILD)/grt/mfp_grt.def
+route: $(FLOW_BUILD)/route/mfp_routed.def
+final: $(FLOW_BUILD)/final/mfp.gds
+
+$(FLOW_BUILD)/cts/mfp_cts.def: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/mfp_placed.def
+	$(FLOW_MAKE) do-cts
+	$(SDC_BUILT) > $(FLOW_RESULTS)/4_cts.sdc
+	$(call stage_views,4_cts)
+	cp $(FLOW_RESULTS)/4_cts.odb $(@D)/mfp_cts.odb
+	cp $(FLOW_RESULTS)/4_cts.v $(@D)/mfp_cts.v
+	cp $(FLOW_RESULTS)/4_cts.def $@
+
+$(FLOW_BUILD)/grt/mfp_grt.def: $(FLOW_BUILD)/grt/inputs.sha256 $(FLOW_BUILD)/cts/mfp_cts.def
+	$(FLOW_MAKE) do-grt
+	$(SDC_BUILT) > $(FLOW_RESULTS)/5_1_grt.sdc
+	$(call stage_views,5_1_grt)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(@D)/mfp_grt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.def $@
+
+$(FLOW_BUILD)/route/mfp_routed.def: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/grt/mfp_grt.def
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_views,5_route)
+	cp $(FLOW_RESULTS)/5_route.odb $(@D)/mfp_routed.odb
+	cp $(FLOW_RESULTS)/5_route.def $@
+
+$(FLOW_BUILD)/final/mfp.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/route/mfp_routed.def
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(@D)/
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
 check-floorplan: place
 	MFP_FLOORPLAN_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def \
 	MFP_PLACED_DEF=$(CURDIR)/$(FLOW_BUILD)/place/mfp_placed.def \
@@ -74,20 +139,24 @@ check-floorplan-negative: place
 early: place
 	signoff run signoff/mfp.toml --early $(FLOW_BUILD)/place/mfp_placed.def --out build/signoff/early
 
-image: $(FLOW_BUILD)/place/mfp_placed.png
+image: $(FLOW_BUILD)/place/mfp_placed.png $(FLOW_BUILD)/final/mfp_final.png
 
 $(FLOW_BUILD)/place/mfp_placed.png: $(FLOW_BUILD)/place/mfp_placed.def flow/image.tcl
 	MFP_IMAGE_DEF=$(CURDIR)/$< MFP_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	$(FLOW_MAKE_OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image
+
+$(FLOW_BUILD)/final/mfp_final.png: $(FLOW_BUILD)/final/mfp.gds flow/image.tcl
+	MFP_IMAGE_DEF=$(CURDIR)/$(FLOW_BUILD)/final/6_final.def MFP_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	$(FLOW_MAKE_OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image_final
 
 # unit benches of the datapath
 .PHONY: unit function ci
 unit:
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/build/unit
 
-# sign-off's function group on the RTL: lock, design, bench and mutants
-FUNCTION_CHECKS = lock,design,bench,mutants
-function:
+# sign-off's function group on the RTL: lock, design, bench, coverage and mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+function: $(REGFILE_LEF)
 	signoff run signoff/mfp.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
 
 # every check of a landing, in order; a failed step does not stop the others

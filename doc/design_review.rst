@@ -55,6 +55,20 @@ No. Severity Failing case                                                     Fi
              during the capture and left a mixed pending setup
 === ======== ================================================================ ========================================================================= ===============================
 
+Findings from simulation and layout
+-----------------------------------
+
+=== ======== ================================================================ ========================================================================= ===============================
+No. Severity Failing case                                                     Fix                                                                       Covered by
+=== ======== ================================================================ ========================================================================= ===============================
+L-1 medium   Both resets together, ``vrst_n`` released first: the ``vclk``     The ``vclk`` side ignores the commit request while ``ring_rst_n`` is low,  ``make fourstate-netlist``
+             side left reset while the ring node's request register was still through a synchronizer of its own                                        (three reset orders)
+             unknown, and the four-state netlist run captured a setup from it
+L-2 high     The register file's abstract starts its M4 supply stripes 24 nm  The layout and sign-off read a copy whose stripes start at the M4          sign-off ``routing``
+             from the signal pins, against 72 nm to wide metal, so 133 of its obstruction's edge (``scripts/regfile_lef.py``); the memory's own abstract
+             210 pins could not be reached cleanly (1,056 router markers)     must keep that spacing
+=== ======== ================================================================ ========================================================================= ===============================
+
 Known weaknesses
 ----------------
 

@@ -15,7 +15,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# the register file's abstract with its M4 supply stripes clear of the signal pins (scripts/regfile_lef.py)
+export ADDITIONAL_LEFS = $(MFP_ROOT)/build/macros/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # the platform bars SDF*, which would keep the resizer from sizing the scan flops,
 # and override is needed because the platform sets this list after the design
@@ -50,3 +51,6 @@ export MFP_SCAN_CHAINS = 12
 # routing: signals on M1 to M7, M8 and M9 carry only the supply mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, routing and finishing
+include $(MFP_FLOW)/route.mk

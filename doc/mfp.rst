@@ -254,15 +254,36 @@ Power grid
 Layer       Use
 =========== ============================================================
 M1, M2      cell rails, following the rows
-M5          straps, 0.12 um wide every 5.4 um, joining the rails and the macros' M4 supply pins
-M8, M9      mesh, 1.6 um wide every 19.2 um, the block's supply pins
+M5          straps, 0.12 um wide every 5.4 um, and every 2.7 um over the register files, whose M4 supply pins they join
+M6          straps, 0.288 um wide every 5.4 um
+M7          straps, 0.544 um wide every 10.8 um
+M8, M9      mesh, 1.6 um wide every 9.6 um, the block's supply pins
 M1 to M7    signals
 =========== ============================================================
 
-The vias from M5 to M8 and from M8 to M9 use the cut pitches that the kit's
-rules need (0.078 um and 0.114 um). The static drop is budgeted at 3% of the
-supply on each rail, with 1.5 mW assumed for each register file; the figure
-rests on the abstract macro model and is an estimate.
+Each layer from M5 up carries straps, so that every via joins two adjacent
+layers. M6 and M7 straps stay within the widest wire that those layers allow
+(0.64 um across), and the vias from M6 to M7 and from M8 to M9 use the cut
+pitches that the kit's rules need (0.078 um and 0.114 um). The register files
+draw their current through M4 stripes, so they get M5 straps at twice the
+core's density.
+
+The static drop is budgeted at 3% of the supply on each rail at SS, with
+1.5 mW assumed for each register file. The kit's Liberty view of the register
+file charges about 5.6 mW per instance at 1 GHz from placeholder energy
+tables, so sign-off reads a copy without them and adds the assumed 1.5 mW.
+The chip's bump map is not fixed yet. Sign-off feeds the mesh from an assumed
+flip-chip array: bump rows 25 um apart alternate between VDD and VSS, bumps
+are 50 um apart in a row and staggered by 25 um, and a VDD bump sits at the
+block's centre. Each 16 um pad feeds the M9 strap of its net below it at five
+points. The drop figures rest on the abstract register file and on these
+feed points, and are estimates.
+
+The kit's abstract of the register file starts its M4 supply stripes 24 nm
+from the signal pins, closer than the 72 nm that M4 needs next to wide metal,
+so no route to two thirds of its pins can be clean. The layout and sign-off
+read a copy whose stripes start at the M4 obstruction's edge, 0.1 um from the
+macro's west side. The memory's own abstract must keep that spacing.
 
 Timing budgets
 --------------

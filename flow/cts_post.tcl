@@ -72,19 +72,16 @@ if { [llength $leaves] == 0 } {
   utl::error FLW 963 "No leaf of the free vclk tree was found."
 }
 
-# each register file gets a buffer of its own beside the leaf buffer nearest its clock pins,
-# on the same parent net; its two pins load a leaf as much as 80 flops, so they share no leaf
+# each register-file clock pin gets a buffer of its own in front of it, fed from the tree above
+# the leaf buffers nearest to it; one pin loads a buffer as much as 40 flops
 set dbu [$block getDbUnitsPerMicron]
-set weak {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R}
-set macros {}
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
 foreach entry $::mfp_sram_clock_pins {
   lassign $entry inst_name pin old_net
-  dict lappend macros $inst_name $pin
-}
-set index 0
-foreach inst_name [lsort -dictionary [dict keys $macros]] {
   set inst [$block findInst $inst_name]
-  set box [[$inst findITerm rclk] getBBox]
+  set iterm [$inst findITerm $pin]
+  set box [$iterm getBBox]
   set px [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set py [expr { ([$box yMin] + [$box yMax]) / 2 }]
 
@@ -99,24 +96,23 @@ foreach inst_name [lsort -dictionary [dict keys $macros]] {
       set best_distance $distance
     }
   }
+  # one level above the leaves, since the buffer and its pin arrive about a buffer later than a leaf's flops
   set parent [[$best findITerm A] getNet]
-  set master_name [[$best getMaster] getName]
-  if { $master_name in $weak } {
-    set master_name BUFx6f_ASAP7_75t_R
+  set upper [[mfp_driver $parent] getInst]
+  if { [regexp {^BUF} [[$upper getMaster] getName]] } {
+    set parent [[$upper findITerm A] getNet]
   }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "mfp_sram_clkbuf_$index"]
+  set buffer [odb::dbInst_create $block $master "mfp_sram_clkbuf_$index"]
   set net [odb::dbNet_create $block "mfp_sram_clk_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  foreach pin [dict get $macros $inst_name] {
-    [$inst findITerm $pin] connect $net
-  }
+  $iterm connect $net
   # west of the pin channel; legalization finds the row
-  $buffer setLocation [expr { $px - round(8.0 * $dbu) }] $py
+  $buffer setLocation [expr { $px - round(($::env(MFP_MACRO_CHANNEL) + 1.0) * $dbu) }] $py
   $buffer setPlacementStatus PLACED
-  utl::info FLW 964 "$inst_name clocked by $master_name beside [$best getName] ([format %.1f [expr { double($best_distance) / $dbu }]] um away)."
+  utl::info FLW 964 "$inst_name/$pin clocked beside [$best getName] ([format %.1f [expr { double($best_distance) / $dbu }]] um away)."
   incr index
 }
 global_connect

@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] measure_common.tcl]
+
+set target_utilization [setting MFP_UTILIZATION_TARGET 0.56]
+set tolerance [setting MFP_UTILIZATION_TOLERANCE 0.01]
+
+# fillers, decaps and taps are physical only and not part of the figure
+proc utilization { block } {
+  set core [$block getCoreArea]
+  set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set macros 0
+  set physical 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    set name [$master getName]
+    if { $type in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
+         || [regexp {^(TAPCELL|FILLER|DECAP)} $name] } {
+      incr physical
+      continue
+    }
+    set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+    if { [$master isBlock] } {
+      set macro_area [expr { $macro_area + $area }]
+      incr macros
+    } else {
+      set cell_area [expr { $cell_area + $area }]
+      incr cells
+    }
+  }
+  return [dict create core $core_area cells $cells cell_area $cell_area macros $macros macro_area $macro_area physical $physical]
+}
+
+proc report { prefix figures } {
+  dict with figures {
+    figure ${prefix}_pct [format %.2f [expr { 100 * ($cell_area + $macro_area) / $core }]]
+    figure ${prefix}_cell_area_um2 [format %.1f $cell_area]
+    figure ${prefix}_macro_area_um2 [format %.1f $macro_area]
+    figure ${prefix}_core_area_um2 [format %.1f $core]
+    figure ${prefix}_cells $cells
+    figure ${prefix}_macros $macros
+    figure ${prefix}_physical_only_cells $physical
+  }
+}
+
+# the start figure is held to the target on the netlist that placement starts from,
+# with scan flops in and no tree or repair yet; a later layout is measured for information
+set role [setting MFP_UTILIZATION_ROLE start]
+if { $role == "start" } {
+  set prefix utilization_start
+} else {
+  set prefix utilization_layout
+}
+set def [input_file MFP_MEASURE_DEF $prefix]
+set figures [utilization [read_layout $def $prefix]]
+if { [dict get $figures cells] == 0 || [dict get $figures macros] == 0 || [dict get $figures core] <= 0 } {
+  abandon $prefix "$def has [dict get $figures cells] cells and [dict get $figures macros] macros in a core of [dict get $figures core] um2"
+}
+report $prefix $figures
+set utilization [expr { ([dict get $figures cell_area] + [dict get $figures macro_area]) / [dict get $figures core] }]
+if { $role == "start" } {
+  target utilization_start [expr { abs($utilization - $target_utilization) <= $tolerance }] \
+    [format "%.2f%% against %.0f%% +- %.1f points" [expr { 100 * $utilization }] [expr { 100 * $target_utilization }] [expr { 100 * $tolerance }]]
+}
+
+finish

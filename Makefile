@@ -9,6 +9,7 @@ NETLIST = build/synth/mfp.v
 SDC = constraints/mfp.sdc
 
 REGFILE_LEF = build/macros/fakeregfile_128x64.lef
+REGFILE_LIB = build/macros/fakeregfile_128x64.lib
 FLOORPLAN_INPUTS = Makefile tools/flow.mk flow/config.mk $(NETLIST) $(REGFILE_LEF) $(wildcard constraints/*.sdc) \
 	flow/outline.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl flow/check_stage.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan/inputs.sha256 \
@@ -33,6 +34,11 @@ floorplan: $(FLOW_BUILD)/floorplan/mfp_floorplan.odb
 
 # the register file's abstract, corrected at the pins, for the layout and sign-off
 $(REGFILE_LEF): scripts/regfile_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	mkdir -p $(@D)
+	python3 $^ $@
+
+# its Liberty for sign-off, with the requirements' power in place of the placeholder energy tables
+$(REGFILE_LIB): scripts/regfile_lib.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 	mkdir -p $(@D)
 	python3 $^ $@
 
@@ -136,7 +142,7 @@ check-floorplan-negative: place
 	  echo "the floorplan check passed a macro facing east"; exit 1; fi
 	grep "orientation" $(FLOW_BUILD)/check/macro_facing_east.log
 
-early: place
+early: place $(REGFILE_LIB)
 	signoff run signoff/mfp.toml --early $(FLOW_BUILD)/place/mfp_placed.def --out build/signoff/early
 
 image: $(FLOW_BUILD)/place/mfp_placed.png $(FLOW_BUILD)/final/mfp_final.png
@@ -149,6 +155,50 @@ $(FLOW_BUILD)/final/mfp_final.png: $(FLOW_BUILD)/final/mfp.gds flow/image.tcl
 	MFP_IMAGE_DEF=$(CURDIR)/$(FLOW_BUILD)/final/6_final.def MFP_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	$(FLOW_MAKE_OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image_final
 
+# the project's own figures of a stage: utilization, scan balance, port-register skew and insertion delay
+MEASURE_STAGES = floorplan place cts grt route final
+.PHONY: $(addprefix measure-,$(MEASURE_STAGES)) measure-negative
+measure-floorplan: floorplan
+measure-place: place
+measure-cts: cts
+measure-grt: grt
+measure-route: route
+measure-final: final
+$(addprefix measure-,$(MEASURE_STAGES)):
+	scripts/measure.sh $(@:measure-%=%)
+
+# each measurement must fail on its bad input
+measure-negative: cts
+	tests/cases/measure_negative.sh
+
+# the routed layout through the whole sign-off and the project's own checks, outside CI;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+FINAL_NETLIST = $(FLOW_BUILD)/final/6_final.v
+SIGNOFF_STEPS = signoff-run scan-shift-final scan-shift-negative fourstate fourstate-negative fourstate-netlist-final \
+	measure-final measure-negative
+.PHONY: signoff signoff-run scan-shift-final fourstate-netlist-final
+signoff-run: final $(REGFILE_LEF) $(REGFILE_LIB)
+	signoff run signoff/mfp.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS)
+scan-shift-final: final
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
+fourstate-netlist-final: final
+	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(FINAL_NETLIST)
+signoff: final
+	@mkdir -p build/signoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	  grep -E "^(SIGNOFF|PASS|FAIL|OPEN|ERROR|TARGET) |passed, [0-9]+ failed|failed as expected" build/signoff/$$step.log | tail -n 40; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # unit benches of the datapath
 .PHONY: unit function ci
 unit:
@@ -156,11 +206,12 @@ unit:
 
 # sign-off's function group on the RTL: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-function: $(REGFILE_LEF)
+function: $(REGFILE_LEF) $(REGFILE_LIB)
 	signoff run signoff/mfp.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
 
 # every check of a landing, in order; a failed step does not stop the others
-CI_STEPS = unit function synth equiv place equiv-placed early check-floorplan check-floorplan-negative
+CI_STEPS = unit function synth equiv place equiv-placed early check-floorplan check-floorplan-negative \
+	measure-place scan-shift scan-shift-negative fourstate fourstate-negative fourstate-netlist
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \

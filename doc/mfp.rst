@@ -217,19 +217,22 @@ The outline is a rectangle of 3:2 whose core gives 56% utilization, counted
 as cell area plus macro area over core area on the netlist that placement
 starts from, with every register counted at the area of its scan flop. With
 that area ``A`` the core is ``sqrt(1.5 A / 0.56)`` wide and two thirds of that
-high, rounded to whole rows and sites. The flow computes it from the netlist
-it is given. The outline is fixed at RTL freeze, so the clock tree, hold
-buffers and repair must fit in the remaining 44%.
+high, rounded to whole rows and sites. The outline was computed so on the
+netlist of the RTL freeze and is now fixed in the flow's settings
+(``MFP_CORE_SITES``, ``MFP_CORE_ROWS``), so the clock tree, hold buffers and
+repair fit in the remaining 44%.
 
-=============================== ===============================
-Quantity (run P03)              Value
-=============================== ===============================
-cell and macro area ``A``       6,943 um2, with 7,486 scan flops
+=============================== =================================
+Quantity (RTL freeze, run R04)  Value
+=============================== =================================
+cell and macro area ``A``       6,946 um2, with 7,488 scan flops
 macro area                      1,685 um2 (six macros of 8.36 x 33.6 um)
-core                            136.24 x 90.99 um (2,523 sites, 337 rows)
+core                            136.296 x 90.990 um (2,524 sites, 337 rows)
 core margin                     1.08 um (four rows) on each side
+die                             138.456 x 93.150 um, 12,897 um2
 utilization at the start        56.0%
-=============================== ===============================
+utilization after routing       61.1% (no fill or decap)
+=============================== =================================
 
 Data flows from west to east. The stream pins and the ingest's skid buffer
 are at the west edge, and the window array fills the centre. The six
@@ -285,6 +288,34 @@ so no route to two thirds of its pins can be clean. The layout and sign-off
 read a copy whose stripes start at the M4 obstruction's edge, 0.1 um from the
 macro's west side. The memory's own abstract must keep that spacing.
 
+Clock tree
+----------
+
+Each clock gets one tree from its port, built with the clock wires priced on
+M5. The ring domain's registers hang below the test clock mux, so the tree
+from ``vclk`` also reaches them in ``shift``. The register files' twelve
+clock pins leave ``vclk`` before the tree, because the tree builder would give
+them a separate tree, clocked apart from the flops. After the tree each pin
+gets a BUFx12f of its own in front of the macro, fed from one level above the
+nearest leaf buffers, so the pins arrive within 30 ps of the flops' mean
+arrival at both corners. The constraints are then read again, so that port
+budgets count from the built tree, and timing is repaired at both corners
+with 20 ps of hold margin.
+
+============================================ ========== =============================
+Target                                        Limit      Run R04 (SS / FF)
+============================================ ========== =============================
+mean insertion delay of ``vclk``, SS          400 ps     263.9 ps / 140.0 ps
+mean insertion delay of ``ring_clk``, SS      400 ps     141.5 ps / 75.9 ps
+register-file clock pins from the flops' mean 30 ps      -19.7 ps / -9.0 ps
+port registers from their mean                30 ps      23.9 ps / 17.1 ps
+============================================ ========== =============================
+
+The insertion limit keeps the tree short enough for the neighbouring blocks
+to match at the request interface. The port-register limit is the tighter of
+the kit's sign-off rule (5% of the period or 30 ps). The project's own
+scripts measure these figures (``scripts/measure.sh``).
+
 Timing budgets
 --------------
 
@@ -314,3 +345,13 @@ The crossings between ``vclk`` and ``ring_clk`` are bounded by a maximum
 delay of one ``vclk`` period without clock latency (two for the setup that
 the ``vclk`` side captures) and have no hold check. The reset pins are
 bounded in the same way into their synchronizers.
+
+RTL freeze
+----------
+
+The RTL is frozen with the first layout that passed the whole sign-off (run
+R04). Its last change made the ``vclk`` side ignore the commit request while
+``ring_rst_n`` is low, which the four-state netlist simulation called for
+(design review, finding L-1). The outline above is fixed with it. Every later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded with it.

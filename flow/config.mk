@@ -27,6 +27,9 @@ export PRE_FLOORPLAN_TCL = $(MFP_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(MFP_FLOW)/scan_replace.tcl
 export MFP_UTILIZATION = 0.56
 export MFP_ASPECT = 1.5
+# the outline frozen with the RTL, 136.296 x 90.990 um, which the rule above gave on the netlist of the freeze
+export MFP_CORE_SITES = 2524
+export MFP_CORE_ROWS = 337
 # four rows, a multiple of the site and row, so the core starts on both grids
 export MFP_CORE_MARGIN = 1.08
 

@@ -28,14 +28,20 @@ foreach library [$db getLibs] {
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 
-# height on whole rows, width to hold the utilization exactly
-set utilization $::env(MFP_UTILIZATION)
-set aspect $::env(MFP_ASPECT)
-set width [expr { sqrt($aspect * $area / $utilization) }]
-set rows [expr { round($width / $aspect / $row_height) }]
-set height [expr { $rows * $row_height }]
-set sites [expr { round($area / $utilization / $height / $site_width) }]
+# height on whole rows, width to hold the utilization exactly, unless the outline is frozen
+if { [info exists ::env(MFP_CORE_SITES)] && [info exists ::env(MFP_CORE_ROWS)] } {
+  set sites $::env(MFP_CORE_SITES)
+  set rows $::env(MFP_CORE_ROWS)
+} else {
+  set utilization $::env(MFP_UTILIZATION)
+  set aspect $::env(MFP_ASPECT)
+  set width [expr { sqrt($aspect * $area / $utilization) }]
+  set rows [expr { round($width / $aspect / $row_height) }]
+  set height [expr { $rows * $row_height }]
+  set sites [expr { round($area / $utilization / $height / $site_width) }]
+}
 set width [expr { $sites * $site_width }]
+set height [expr { $rows * $row_height }]
 
 set margin $::env(MFP_CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]

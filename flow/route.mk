@@ -15,7 +15,8 @@ export MFP_SDC = $(MFP_ROOT)/constraints/mfp.sdc
 # does not reproduce exactly, so hold is repaired with 20 ps to spare (ps, the kit's unit)
 export HOLD_SLACK_MARGIN = 20
 
-# finishing: the register files have no layout of their own in the kit
+# finishing: filler and decap cells close the rows; the platform has no metal fill rules,
+# so USE_FILL stays off, and the register files have no layout of their own in the kit
 export GDS_ALLOW_EMPTY = fake.*
 # the platform gives M8 and M9 no resistance, which stops the final report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(MFP_FLOW)/final_pre.tcl

@@ -46,7 +46,10 @@ reset in three reset orders.
 Power and IR drop rest on the abstract register file (1.5 mW each, as the
 requirements assume) and on assumed bump positions, and are estimates; so
 is every path that touches a register file, whose timing view is typical
-only. The DRC deck ran on a sample of windows, as sign-off draws it. Two
+only. The DRC deck runs on a sample of 36 of the die's 140 windows; a
+second draw (``--only drc --seed 2``, on the same layout rebuilt from commit
+f452c22) passed as well, with 28,816 markers in the 13 rules that stock
+blocks break too. Two
 mutants survive and are listed in the design review. The Vt mix was not
 recovered: cells are 97.9% RVT, 1.7% LVT and 0.4% SLVT, which already meets
 the sign-off mix.

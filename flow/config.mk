@@ -43,7 +43,7 @@ export MFP_MACRO_HALO = 1.08
 export MACRO_ROWS_HALO_X = $(MFP_MACRO_CHANNEL)
 export MACRO_ROWS_HALO_Y = $(MFP_MACRO_HALO)
 
-# power grid: rails, M5 straps, M8 and M9 mesh as the block's supply pins
+# power grid: rails, straps on M5 to M7, and the M8 and M9 mesh as the block's supply pins
 export PDN_TCL = $(MFP_FLOW)/pdn.tcl
 
 # pins by edge, and scan chains stitched by location after the first placement

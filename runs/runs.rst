@@ -21,6 +21,7 @@ R01    88b91bf+    detail route  0 (+16.9) 0       +19.8    4 edges      1,056  
 R02    1f448d9+    sign-off      0 (+54.6) 0       +10.9    not read     79 (2)    not read 7,510
 R03    3ce4683+    sign-off part not run   not run not run  not read     0         not read not read
 R04    a6cafad     sign-off      0 (+36.0) 0       +9.3     2 edges      0         40,166   7,542
+R05    2b54987     make signoff  0 (+36.0) 0       +9.3     2 edges      0         40,166   7,542
 ====== =========== ============= ========= ======= ======== ============ ========= ======== ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -30,4 +31,5 @@ sign-off configuration that a6cafad committed.
 
 Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``,
 ``p03-placed-two-lanes.rst``, ``r01-first-route.rst``,
-``r02-first-signoff.rst``, ``r03-grid.rst``, ``r04-signoff.rst``.
+``r02-first-signoff.rst``, ``r03-grid.rst``, ``r04-signoff.rst``,
+``r05-clean-signoff.rst``.

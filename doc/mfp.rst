@@ -197,10 +197,22 @@ are 4,608. Synthesis at the slow corner gives about 33,700 cells for
 ``LANES`` = 2 and 30,300 for ``LANES`` = 4. With two lanes a lane write covers
 half of a group of four entries, so each landing-code register needs a hold
 multiplexer, which adds cells but takes less area than two more lanes.
-Placement, taps and port buffers add about 3,600 cells to either; the clock
-tree, hold repair on the register files' inputs and routing repair will add
-several thousand more to both alike. Two lanes therefore come nearest the
-planned 52,000 placed cells at every stage, and ``LANES`` is 2 (run P02).
+Placement, taps and port buffers add about 3,600 cells to either, and the
+clock tree, hold repair and routing repair add the same to both alike. Two
+lanes therefore come nearest the estimate of 52,000 placed cells at every
+stage, and ``LANES`` is 2 (run P02).
+
+The planned size is 40,166 placed cells and six macros, as the routed layout
+of run R04 has them, counted without fill, decap and taps. That layout adds
+1,267 taps. The estimate of about 52,000 came before the RTL. With ``LANES``
+at 2, the legal value nearest it, the block's function takes 33,354 cells
+after synthesis and 36,934 placed instances with taps and macros (run P02).
+The RTL freeze brought 33,704 cells after synthesis, and the clock tree, the
+hold buffers on the register files' inputs and timing repair at both corners
+took the layout to 40,166 cells (run R04). Nothing was padded or cut to meet
+the estimate. The specification's cell setting of 104,000 is a ceiling on
+synthesis, set at twice the estimate because synthesis settings alone can
+move the count by half, and the netlist stays far below it.
 
 A record load then takes 96 lane cycles plus a depth of 5. A frame of 8K120
 lasts 8.3 million cycles. With 64 x 64 superblocks its at most 557,000
@@ -335,7 +347,11 @@ vclk in ``shift``             10 ns  30 ps setup, 8 ps hold  half the period on 
 ============================= ====== ======================= =============================
 
 Port delays count from the mean clock arrival at the registers, so the
-budgets follow the clock tree. Each stage of the request pipeline has about
+budgets follow the clock tree. The constraints take that arrival from the
+sign-off installation's helper (``at_mean_arrival``), which is right for the
+block's own timing but ties the file to that installation. The constraints
+that integration receives are written from the built tree for each mode, with
+the arrivals resolved, so that they read nothing outside themselves. Each stage of the request pipeline has about
 800 ps of logic and wire after clock-to-output, setup, uncertainty and derate.
 R1 carries the widest wire convergence: each copy of a target drives the 64
 comparators of one reference in one window position, and each group result

@@ -78,3 +78,9 @@ min = 100
 [[goal]]
 figure = "bench_worst_latency_cycles"
 max = 6
+
+# outline fixed at RTL freeze: 3:2 core at 56% starting utilization, die 138.456 x 93.150 um
+[[goal]]
+figure = "die_area_um2"
+min = 12890
+max = 12905

@@ -6,28 +6,60 @@ One row for each run that decided something. Slack is at the slow corner
 derate and the specification's uncertainty. Placement figures use placement
 parasitics and ideal clocks; overflow at placement is from a trial global
 route of the placed database, later ones from the flow's global route.
-Sign-off figures use extracted parasitics, the worst mode and corner. Cells
-count every placed instance but fill, taps included up to P03 and left out
-from R02 on.
+Sign-off figures use extracted parasitics, the worst mode and corner. The
+placement runs counted every placed instance but fill (taps and macros
+included, *instances* below); sign-off counts placed cells without fill,
+decap, taps or macros (*cells*). R04's layout has 40,166 cells, 1,267 taps
+and 6 macros, so 41,439 instances.
 
-====== =========== ============= ========= ======= ======== ============ ========= ======== ==========================
-Run    Commit      Stage         WNS (ps)  TNS     Hold     Overflow     DRC       Cells    Area (um2, cells+macros)
-====== =========== ============= ========= ======= ======== ============ ========= ======== ==========================
-P01    (working)   placement     -6.2      -0.36   not run  5 edges +1   0         32,372   6,919
-P02-4  87ccbb5     placement     0 (+33.6) 0       not run  3 edges +1   not run   33,758   7,348
-P02-2  87ccbb5     placement     0 (+45.6) 0       not run  8 edges +1   not run   36,934   7,124
-P03    12fab12     placement     0 (+53.1) 0       not run  6 edges +1   not run   37,325   7,176
-R01    88b91bf+    detail route  0 (+16.9) 0       +19.8    4 edges      1,056     not read not read
-R02    1f448d9+    sign-off      0 (+54.6) 0       +10.9    not read     79 (2)    not read 7,510
-R03    3ce4683+    sign-off part not run   not run not run  not read     0         not read not read
-R04    a6cafad     sign-off      0 (+36.0) 0       +9.3     2 edges      0         40,166   7,542
-R05    2b54987     make signoff  0 (+36.0) 0       +9.3     2 edges      0         40,166   7,542
-====== =========== ============= ========= ======= ======== ============ ========= ======== ==========================
+====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
+Run    Commit      Stage         WNS (ps)  TNS     Hold     Overflow     DRC       Count            Area (um2, cells+macros)
+====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
+P01    (working)   placement     -6.2      -0.36   not run  5 edges +1   0         32,372 instances 6,919
+P02-4  87ccbb5     placement     0 (+33.6) 0       not run  3 edges +1   not run   33,758 instances 7,348
+P02-2  87ccbb5     placement     0 (+45.6) 0       not run  8 edges +1   not run   36,934 instances 7,124
+P03    12fab12     placement     0 (+53.1) 0       not run  6 edges +1   not run   37,325 instances 7,176
+R01    88b91bf+    detail route  0 (+16.9) 0       +19.8    4 edges      1,056     not read         not read
+R02    1f448d9+    sign-off      0 (+54.6) 0       +10.9    not read     79 (2)    not read         7,510
+R03    3ce4683+    sign-off part not run   not run not run  not read     0         not read         not read
+R04    a6cafad     sign-off      0 (+36.0) 0       +9.3     2 edges      0         40,166 cells     7,542
+R05    2b54987     make signoff  0 (+36.0) 0       +9.3     2 edges      0         40,166 cells     7,542
+====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
 route; the later runs count the kit's deck beyond a stock block's rules (R02:
 two rules). R01 to R03 ran on working trees after the commit named, with the
 sign-off configuration that a6cafad committed.
+
+Closure from R01 to R04
+-----------------------
+
+Three classes of fault were burned down between the first route and the
+first clean sign-off.
+
+Router markers at the register files' pins (R01). Detailed routing stopped
+with 1,056 markers, nearly all within 1.5 um of the register files' west
+edges. The kit's abstract draws the macro's M4 supply stripes 24 nm from its
+signal pins, where M4 needs 72 nm next to wide metal. The layout and
+sign-off read a corrected copy of the abstract, and the next route had no
+marker (``r01-first-route.rst``).
+
+IR drop and grid DRC (R02, R03). The first sign-off read 14.6% drop on VSS
+and 79 DRC markers of two rules. The drop came from the register file's
+placeholder energy tables (about 5.6 mW each instead of the assumed 1.5 mW)
+and from thin M5 straps feeding the east macros. The markers were via-stack
+landing pads wider than M6 and M7 allow. Sign-off now reads the macro's
+Liberty without the energy tables, and the grid got legal M6 and M7 straps,
+a denser M8/M9 mesh and M5 straps every 2.7 um over the register files. The
+drop fell to 1.48% and the deck found nothing beyond a stock block's rules
+(``r02-first-signoff.rst``, ``r03-grid.rst``, ``r04-signoff.rst``).
+
+Register-file clock skew (R01). With the twelve register-file clock pins
+hung on their nearest leaf after the tree, three macros shared one leaf
+42 um away and were clocked 464 ps from the port, against 230 to 280 ps for
+the flops. Each clock pin now gets a buffer of its own fed from one level
+above its nearest leaves, and the pins arrive within 19.7 ps of the flops'
+mean at SS (``r01-first-route.rst``, ``r04-signoff.rst``).
 
 Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``,
 ``p03-placed-two-lanes.rst``, ``r01-first-route.rst``,

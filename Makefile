@@ -199,6 +199,20 @@ signoff: final
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# worst path into and out of each port group, on a sign-off run's own netlist, parasitics and constraints
+PATHS_RUN ?= build/signoff/full
+PATHS_BUILD = build/paths
+.PHONY: port-paths
+port-paths:
+	mkdir -p $(PATHS_BUILD)
+	for mode in func shift; do for corner in SS FF; do \
+	  MFP_PATHS_RUN=$(PATHS_RUN) MFP_PATHS_MODE=$$mode MFP_PATHS_CORNER=$$corner MFP_PATHS_KIT=$(ASAP7_LIB) \
+	  MFP_PATHS_REGFILE_LIB=$(REGFILE_LIB) MFP_PATHS_OUT=$(PATHS_BUILD) \
+	  sta -no_splash -threads 4 -exit scripts/port_paths.tcl > $(PATHS_BUILD)/$${mode}_$$corner.log 2>&1 \
+	  || { tail -n 5 $(PATHS_BUILD)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(PATHS_BUILD)/func_SS.txt $(PATHS_BUILD)/func_FF.txt
+
 # unit benches of the datapath
 .PHONY: unit function ci
 unit:

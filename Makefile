@@ -240,3 +240,6 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the ECO on the routed database
+include eco/eco.mk

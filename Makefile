@@ -241,5 +241,6 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the ECO on the routed database
+# the ECO on the routed database and the hand-off views
 include eco/eco.mk
+include views/views.mk

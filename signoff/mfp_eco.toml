@@ -20,3 +20,11 @@ reason = "an ECO on the routed database that only swaps LVT and SLVT cells to RV
 figure = "leakage_power_mw"
 max = 0.874
 
+# hand-off views, written by make views from this layout
+[[rebuilt]]
+committed = "views/mfp.lef"
+built = "build/views/mfp.lef"
+
+[[rebuilt]]
+committed = "views/mfp_*.lib"
+built = "build/views/mfp_*.lib"

@@ -1,0 +1,1 @@
+s/mfp_SS/mfp_FF/

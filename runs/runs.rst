@@ -24,12 +24,16 @@ R02    1f448d9+    sign-off      0 (+54.6) 0       +10.9    not read     79 (2) 
 R03    3ce4683+    sign-off part not run   not run not run  not read     0         not read         not read
 R04    a6cafad     sign-off      0 (+36.0) 0       +9.3     2 edges      0         40,166 cells     7,542
 R05    2b54987     make signoff  0 (+36.0) 0       +9.3     2 edges      0         40,166 cells     7,542
+R07    367c051+    sign-off      0 (+36.0) 0       +9.3     2 edges      0         40,166 cells     7,542
+R08    39eb649+    ECO sign-off  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
 route; the later runs count the kit's deck beyond a stock block's rules (R02:
 two rules). R01 to R03 ran on working trees after the commit named, with the
-sign-off configuration that a6cafad committed.
+sign-off configuration that a6cafad committed, and so did R07 (with the
+outline goal) and R08 (the ECO). R06 is no run: its record reads the worst
+paths of R04's sign-off.
 
 Closure from R01 to R04
 -----------------------
@@ -64,4 +68,6 @@ mean at SS (``r01-first-route.rst``, ``r04-signoff.rst``).
 Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``,
 ``p03-placed-two-lanes.rst``, ``r01-first-route.rst``,
 ``r02-first-signoff.rst``, ``r03-grid.rst``, ``r04-signoff.rst``,
-``r05-clean-signoff.rst``.
+``r05-clean-signoff.rst``, ``r06-paths.rst`` (the worst paths of R04's
+layout and what limits the clock), ``r07-outline-goal.rst``,
+``r08-eco.rst``.

@@ -58,16 +58,16 @@ No. Severity Failing case                                                     Fi
 Findings from simulation and layout
 -----------------------------------
 
-=== ======== ================================================================ ========================================================================= ===============================
-No. Severity Failing case                                                     Fix                                                                       Covered by
-=== ======== ================================================================ ========================================================================= ===============================
-L-1 medium   Both resets together, ``vrst_n`` released first: the ``vclk``     The ``vclk`` side ignores the commit request while ``ring_rst_n`` is low,  ``make fourstate-netlist``
-             side left reset while the ring node's request register was still through a synchronizer of its own                                        (three reset orders)
+=== ======== ================================================================ ========================================================================== ==========================
+No. Severity Failing case                                                     Fix                                                                        Covered by
+=== ======== ================================================================ ========================================================================== ==========================
+L-1 medium   Both resets together, ``vrst_n`` released first: the ``vclk``    The ``vclk`` side ignores the commit request while ``ring_rst_n`` is low,  ``make fourstate-netlist``
+             side left reset while the ring node's request register was still through a synchronizer of its own                                          (three reset orders)
              unknown, and the four-state netlist run captured a setup from it
 L-2 high     The register file's abstract starts its M4 supply stripes 24 nm  The layout and sign-off read a copy whose stripes start at the M4          sign-off ``routing``
              from the signal pins, against 72 nm to wide metal, so 133 of its obstruction's edge (``scripts/regfile_lef.py``); the memory's own abstract
              210 pins could not be reached cleanly (1,056 router markers)     must keep that spacing
-=== ======== ================================================================ ========================================================================= ===============================
+=== ======== ================================================================ ========================================================================== ==========================
 
 Known weaknesses
 ----------------
@@ -79,3 +79,15 @@ the requests that follow, as the interface specification allows. Two mutants
 of the last draw survive: the register file's write clock inverted, and one
 bit of a lane's last-block compare held at 1, which no source position of the
 bench's frames reaches.
+
+The hand-off views have limits of their own. The Liberty models' delay arcs
+carry no on-chip variation, so the top must derate the instance by 5%; the
+models leave out the maximum delays on the reset pins, which then appear as
+single-cycle inputs, and they model mode ``func`` only. The LEF abstract
+keeps the cells' threshold implant layers among its obstructions, and its
+M8/M9 obstructions overlap the supply pins. The standalone constraints pick
+the reference register of each corner from the names of the cell libraries
+read, which holds for ASAP7's naming only. The layout tool's extraction reads
+about 11% more net capacitance than sign-off's with the same rules, so the
+ECO's timer and the views' timing sessions read setup 6 to 10 ps below
+sign-off; the ECO keeps a 20 ps guard for that reason.

@@ -314,14 +314,14 @@ arrival at both corners. The constraints are then read again, so that port
 budgets count from the built tree, and timing is repaired at both corners
 with 20 ps of hold margin.
 
-============================================ ========== =============================
+============================================= ========== =============================
 Target                                        Limit      Run R04 (SS / FF)
-============================================ ========== =============================
+============================================= ========== =============================
 mean insertion delay of ``vclk``, SS          400 ps     263.9 ps / 140.0 ps
 mean insertion delay of ``ring_clk``, SS      400 ps     141.5 ps / 75.9 ps
 register-file clock pins from the flops' mean 30 ps      -19.7 ps / -9.0 ps
 port registers from their mean                30 ps      23.9 ps / 17.1 ps
-============================================ ========== =============================
+============================================= ========== =============================
 
 The insertion limit keeps the tree short enough for the neighbouring blocks
 to match at the request interface. The port-register limit is the tighter of

@@ -1,0 +1,224 @@
+Integration of mfp
+==================
+
+``mfp`` is the projected motion field engine of the decoder, a flat hard
+block on ASAP7 of 138.456 x 93.150 um with six register files inside. It
+answers the motion vector predictor at the east edge, takes saved motion
+from the fabric at the west edge and its frame setup from the register ring
+at the north edge. Release 1.0 is the layout after the leakage recovery ECO
+(run R08), whose cells and wires differ from the signed-off routed layout
+only in the threshold flavour of 590 cells. Every figure below names its
+run. Power, IR drop and every path through a register file rest on the
+register file's abstract model and are estimates.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the ECO'd database into
+``build/views``. The LEF abstract and the three Liberty models are also
+committed under ``views/``, and sign-off holds the committed copies to the
+rebuilt ones.
+
+=================== ============================================================
+View                Contents
+=================== ============================================================
+``mfp.gds``         layout, with the register files as empty cells of their LEF
+``mfp.lef``         abstract: outline, signal pins, the M8/M9 supply mesh as pins, obstructions
+``mfp_SS.lib``      timing model at SS (0.63 V, 100 C)
+``mfp_TT.lib``      timing model at TT
+``mfp_FF.lib``      timing model at FF
+``mfp.v``           the final netlist that sign-off judged
+``mfp_SS.spef``     parasitics of the final extraction (one RC model serves all three corners)
+``mfp_func.sdc``    constraints of mode ``func``, standing alone
+``mfp_shift.sdc``   constraints of mode ``shift``, standing alone
+=================== ============================================================
+
+Each Liberty model is written in a session with its own corner loaded,
+from constraints without a driving cell on the inputs, so the clock port's
+driver is not counted into the arcs. The models' delay arcs carry no
+on-chip variation, while their setup and hold arcs do: time the instance at
+the top with a 5% cell derate, which brought the model's port slacks within
+0.5 ps of flat timing in a trial (6.3 ps pessimistic at ``ms_tvalid``). The
+models leave out the block's maximum delays on the reset pins, so those
+pins appear as single-cycle inputs with hold arcs, which is tighter than
+the block needs. They model mode ``func`` only.
+
+The standalone constraints resolve the mean clock arrival that the block's
+own constraints compute to the register whose clock pin lies nearest it.
+That register differs by corner, so each file holds one for SS, TT and FF
+and picks it from the cell libraries read. They time every port and
+endpoint exactly as the block's own constraints do, in each mode and
+corner.
+
+Pins
+----
+
+Of the 253 signal pins, the 205 on the west and east edges are on M4 and
+the 48 on the north and south edges on M5. The document Pin order of mfp, generated from the final DEF, lists
+every pin by edge and in order, with its layer and position.
+
+====== ===== ================================================================
+Edge   Pins  Groups
+====== ===== ================================================================
+west   148   motion stream ``ms_*``
+east   57    requests and responses ``req_*``, ``rsp_*``
+north  20    register ring ``ring_*``
+south  28    ``vclk``, ``vrst_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+====== ===== ================================================================
+
+The supply pins are the M8 and M9 mesh, straps of 1.6 um every 9.6 um for
+each net, M8 running east-west and M9 north-south. The top's bumps or grid
+connect to them on M9.
+
+Requests and responses
+----------------------
+
+============================== ==============================================================
+Property                       Value
+============================== ==============================================================
+latency                        ``rsp_valid`` rises 5 cycles after the request is accepted, without contention
+throughput                     one request accepted per cycle while its records are in the window and ``rsp_ready`` is high
+response queue                 8 responses held while ``rsp_ready`` is low, then ``req_ready`` falls
+record load                    96 cycles (192 / ``LANES``, ``LANES`` = 2) plus a depth of 5, for each record loaded
+search                         2 cycles a step, 3 for each record retired unread
+frame start                    one ``req_first`` request for every committed setup, in order
+============================== ==============================================================
+
+The testbench measured 100% of the offered rate, a worst uncontended
+latency of 5 cycles and a longest wait of 110 cycles for one record load
+(run R08). A request meets the record-load wait when its column's records
+are not yet in the window: the first request in a new column normally
+waits for one load, and the first request of a band, a tile or a frame for
+two or three. While a request waits in R0, the block takes one more request
+into its spare register and then lowers ``req_ready``, and requests are
+always answered in order. Backpressure comes only through ``rsp_ready``:
+with it low, R0 stops issuing once the requests in the pipeline and the
+queue reach eight, and ``req_ready`` falls when the spare register is full.
+
+The predictor must send one request with ``req_first`` set for each
+committed setup, in the order of the commits, even for a frame in which it
+needs no vector. That request waits for the requests ahead of it and for a
+committed setup, and then clears the window. The interface specification
+(Frame setup and frame start, Latency and throughput) gives the rules in
+full.
+
+Clocks and budgets
+------------------
+
+Both clocks enter at the ports with no tree outside the block. The
+insertion delay is the mean clock arrival at the block's registers, from
+sign-off (run R08). Neighbours that share a budget with the block should
+match it.
+
+============ ============ ============ ============
+Clock        SS           TT           FF
+============ ============ ============ ============
+``vclk``     252.2 ps     177.1 ps     135.0 ps
+``ring_clk`` 134.7 ps     95.2 ps      73.0 ps
+============ ============ ============ ============
+
+The port registers arrive within 21.6 ps of their mean (sign-off, run R08),
+and the register files' clock pins within 19.7 ps of the flops' mean at SS
+(``scripts/measure.sh`` on the layout of R04, whose tree the ECO keeps). The port
+budgets below count from the mean arrival, so the time outside the block is
+counted from the clock at the registers, not at the port.
+
+========================== ========== ========================= =====
+Ports                      Clock      Budget outside the block  Edge
+========================== ========== ========================= =====
+``ms_*``                   vclk       500 ps in, 500 ps out     west
+``req_*``, ``rsp_*``       vclk       400 ps in, 400 ps out     east
+``ring_in_*``              ring_clk   4.5 ns in                 north
+``ring_out_*``             ring_clk   4.5 ns out                north
+``scan_in``, ``scan_out``  vclk       half the period           south
+========================== ========== ========================= =====
+
+Inputs are timed with a BUFx2 driver and outputs with 10 fF on the stream
+and ring ports and 5 fF on the request ports. Every minimum input and
+output delay is 0. ``vrst_n`` and ``ring_rst_n`` are asynchronous and are
+bounded only by a maximum delay of one ``vclk`` period into their
+synchronizers.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and synchronized into its own domain,
+where it acts synchronously. The internal reset is active from the third
+rising edge after the pin falls to the third after it rises.
+
+============== ======================= ==========================================================================
+Reset          Minimum low time        After the pin rises
+============== ======================= ==========================================================================
+``vrst_n``     4 ``vclk`` cycles       ``req_ready`` and ``ms_tready`` rise at the fourth edge, and the first transfer can take place at the fifth
+``ring_rst_n`` 4 ``ring_clk`` cycles   the ring node takes a packet's first byte from the fourth ``ring_clk`` cycle
+============== ======================= ==========================================================================
+
+At power-up both resets are held low together for their minimum times; no
+order between them is required. A commit request is ignored while
+``ring_rst_n`` is low and for two ``vclk`` cycles after it rises. The
+interface specification (Resets) gives the effect of each reset alone.
+
+Scan
+----
+
+The block has 12 scan chains of 624 flops each, from ``scan_in[i]`` to
+``scan_out[i]``, none of them inverting (``make scan-shift`` on the final
+netlist). In mode ``shift`` both ``scan_mode`` and ``scan_en`` are 1, and
+``vclk`` carries the 100 MHz shift clock, which also clocks the ring domain
+through the block's test clock mux, so the chains need no lockup latch and
+``ring_clk`` is ignored. A capture cycle has ``scan_en`` at 0 with
+``scan_mode`` still 1. In functional mode both must be 0. The chains' order
+is given by the layout, and ``scripts/scan_shift.py`` traces it from the
+netlist.
+
+Supplies
+--------
+
+VDD and VSS are the M8/M9 mesh. Sign-off fed it from an assumed flip-chip
+bump array, described in the specification (Power grid), until the chip's
+bump map is fixed.
+
+=========================== ===================== ===========
+Figure (SS, run R08)        Value                 Kind
+=========================== ===================== ===========
+power, workload at 1 GHz    16.2 mW               estimate
+of which register files     9.8 mW (1.5 mW each)  estimate
+leakage                     0.854 mW              estimate
+static IR drop, worst rail  1.48% (9.3 mV)        estimate
+=========================== ===================== ===========
+
+The register files' power is the requirements' assumed 1.5 mW each, and
+their leakage is the abstract Liberty's figure.
+
+Timing of the release
+---------------------
+
+Slack of the ECO'd layout with extracted parasitics, 5% derate and the
+specification's uncertainty, from sign-off (run R08):
+
+====== ======== ============ ============
+Mode   Corner   Setup        Hold
+====== ======== ============ ============
+func   SS       +26.6 ps     +37.7 ps
+func   TT       +184.5 ps    +26.8 ps
+func   FF       +263.1 ps    +16.1 ps
+shift  SS       +4,299.3 ps  +37.5 ps
+shift  TT       +4,527.5 ps  +20.3 ps
+shift  FF       +4,649.8 ps  +9.2 ps
+====== ======== ============ ============
+
+Vt mix and leakage
+------------------
+
+============================= ========================= =========================
+Figure                        signed-off layout (R07)   ECO'd layout (R08)
+============================= ========================= =========================
+RVT cells                     97.95%                    99.41%
+LVT cells                     1.69%                     0.44%
+SLVT cells                    0.36%                     0.14%
+leakage at SS (estimate)      0.874 mW                  0.854 mW
+============================= ========================= =========================
+
+The specification asks for at most 25% SLVT and at least 35% RVT, counted
+on the final netlist (``make vt-mix``). The register files hold 88.5% of
+the leakage, so the swap of 590 standard cells recovers 2.3% of it.

@@ -58,3 +58,29 @@ LEAKAGE_NETLIST ?= $(FLOW_BUILD)/final/6_final.v
 LEAKAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(REGFILE_LEF)
 leakage:
 	python3 scripts/leakage_report.py --power $(LEAKAGE_POWER) --netlist $(LEAKAGE_NETLIST) --lef $(LEAKAGE_LEFS)
+
+# the ECO'd layout through its own sign-off, with the release bars, and the project's own checks on it
+SIGNOFF_ECO_ARGS ?= --release
+# the deck checks a sample of the die's windows in each run, so two more draws cover more of them
+DRC_SEEDS = 3 4
+.PHONY: signoff-eco-run signoff-eco-drc scan-shift-eco fourstate-netlist-eco measure-eco
+signoff-eco-run: eco views $(REGFILE_LEF) $(REGFILE_LIB)
+	signoff run signoff/mfp_eco.toml --out build/signoff/eco -j 8 $(SIGNOFF_ECO_ARGS)
+signoff-eco-drc: eco $(REGFILE_LEF) $(REGFILE_LIB)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/mfp_eco.toml --only drc --seed $$seed --out build/signoff/eco-drc-$$seed -j 8 || exit 1; \
+	done
+scan-shift-eco: eco
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST)
+fourstate-netlist-eco: eco
+	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(ECO_NETLIST)
+measure-eco: eco
+	scripts/measure.sh final $(ECO_BUILD)/6_final.def
+SIGNOFF_STEPS += signoff-eco-run signoff-eco-drc scan-shift-eco fourstate-netlist-eco measure-eco \
+	vt-mix vt-mix-negative views-sdc-negative views-check-negative
+
+# picture of the ECO'd layout
+$(ECO_BUILD)/mfp_eco.png: $(ECO_BUILD)/mfp.gds flow/image.tcl
+	MFP_IMAGE_DEF=$(CURDIR)/$(ECO_BUILD)/6_final.def MFP_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	$(FLOW_MAKE_OPENROAD) run RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=image_eco
+image: $(ECO_BUILD)/mfp_eco.png

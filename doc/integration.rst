@@ -6,10 +6,10 @@ block on ASAP7 of 138.456 x 93.150 um with six register files inside. It
 answers the motion vector predictor at the east edge, takes saved motion
 from the fabric at the west edge and its frame setup from the register ring
 at the north edge. Release 1.0 is the layout after the leakage recovery ECO
-(run R08), whose cells and wires differ from the signed-off routed layout
-only in the threshold flavour of 590 cells. Every figure below names its
-run. Power, IR drop and every path through a register file rest on the
-register file's abstract model and are estimates.
+(commit 8c99ea2, run R09), whose cells and wires differ from the signed-off
+routed layout only in the threshold flavour of 590 cells. Every figure below
+names its run. Power, IR drop and every path through a register file rest on
+the register file's abstract model and are estimates.
 
 Views
 -----
@@ -37,8 +37,10 @@ Each Liberty model is written in a session with its own corner loaded,
 from constraints without a driving cell on the inputs, so the clock port's
 driver is not counted into the arcs. The models' delay arcs carry no
 on-chip variation, while their setup and hold arcs do: time the instance at
-the top with a 5% cell derate, which brought the model's port slacks within
-0.5 ps of flat timing in a trial (6.3 ps pessimistic at ``ms_tvalid``). The
+the top with a 5% cell derate. With that derate the model's port slacks
+came within 0.5 ps of flat timing of the block's netlist (6.3 ps
+pessimistic at ``ms_tvalid``), in a one-off comparison that is not part of
+the build. The
 models leave out the block's maximum delays on the reset pins, so those
 pins appear as single-cycle inputs with hold arcs, which is tighter than
 the block needs. They model mode ``func`` only.
@@ -86,7 +88,7 @@ frame start                    one ``req_first`` request for every committed set
 
 The testbench measured 100% of the offered rate, a worst uncontended
 latency of 5 cycles and a longest wait of 110 cycles for one record load
-(run R08). A request meets the record-load wait when its column's records
+(run R09). A request meets the record-load wait when its column's records
 are not yet in the window: the first request in a new column normally
 waits for one load, and the first request of a band, a tile or a frame for
 two or three. While a request waits in R0, the block takes one more request
@@ -107,7 +109,7 @@ Clocks and budgets
 
 Both clocks enter at the ports with no tree outside the block. The
 insertion delay is the mean clock arrival at the block's registers, from
-sign-off (run R08). Neighbours that share a budget with the block should
+sign-off (run R09). Neighbours that share a budget with the block should
 match it.
 
 ============ ============ ============ ============
@@ -117,9 +119,9 @@ Clock        SS           TT           FF
 ``ring_clk`` 134.7 ps     95.2 ps      73.0 ps
 ============ ============ ============ ============
 
-The port registers arrive within 21.6 ps of their mean (sign-off, run R08),
-and the register files' clock pins within 19.7 ps of the flops' mean at SS
-(``scripts/measure.sh`` on the layout of R04, whose tree the ECO keeps). The port
+The port registers arrive within 21.6 ps of their mean (sign-off, run R09),
+and the register files' clock pins within 18.8 ps of the flops' mean at SS
+(``scripts/measure.sh`` on the ECO'd layout, run R09). The port
 budgets below count from the mean arrival, so the time outside the block is
 counted from the clock at the registers, not at the port.
 
@@ -179,7 +181,7 @@ bump array, described in the specification (Power grid), until the chip's
 bump map is fixed.
 
 =========================== ===================== ===========
-Figure (SS, run R08)        Value                 Kind
+Figure (SS, run R09)        Value                 Kind
 =========================== ===================== ===========
 power, workload at 1 GHz    16.2 mW               estimate
 of which register files     9.8 mW (1.5 mW each)  estimate
@@ -194,7 +196,7 @@ Timing of the release
 ---------------------
 
 Slack of the ECO'd layout with extracted parasitics, 5% derate and the
-specification's uncertainty, from sign-off (run R08):
+specification's uncertainty, from sign-off (run R09):
 
 ====== ======== ============ ============
 Mode   Corner   Setup        Hold
@@ -211,7 +213,7 @@ Vt mix and leakage
 ------------------
 
 ============================= ========================= =========================
-Figure                        signed-off layout (R07)   ECO'd layout (R08)
+Figure                        signed-off layout (R07)   ECO'd layout (R09)
 ============================= ========================= =========================
 RVT cells                     97.95%                    99.41%
 LVT cells                     1.69%                     0.44%

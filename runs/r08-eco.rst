@@ -31,7 +31,8 @@ of setup and 5 ps of hold in its extraction, which reads the worst path 6 to
 10 ps below sign-off's. The flavours share their footprint, so no cell moves
 and no wire changes. 590 cells were swapped (502 LVT, 88 SLVT), and 233 were
 kept for timing (177 LVT, 56 SLVT), most of them in the lanes and at the
-stream and request inputs. Downsizing was left out: the standard cells leak
+stream and request inputs. Two SLVT cells were never candidates: the ring
+clock mux, which is part of the clock network, and a buffer on a scan port. Downsizing was left out: the standard cells leak
 0.081 mW after the swap, and moving every one to the smallest drive of its
 family, timing aside, would save at most 0.0045 mW (0.5% of the block, an
 estimate from the SS Liberty tables by a one-off script) for 3,479 footprint

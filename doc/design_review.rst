@@ -81,11 +81,13 @@ bit of a lane's last-block compare held at 1, which no source position of the
 bench's frames reaches.
 
 The hand-off views have limits of their own. The Liberty models' delay arcs
-carry no on-chip variation, so the top must derate the instance by 5%; the
-models leave out the maximum delays on the reset pins, which then appear as
-single-cycle inputs, and they model mode ``func`` only. The LEF abstract
-keeps the cells' threshold implant layers among its obstructions, and its
-M8/M9 obstructions overlap the supply pins. The standalone constraints pick
+carry no on-chip variation, so the top must derate the instance by 5%. The
+reset pins carry no arc in the models, because Liberty cannot hold their
+maximum delay into the synchronizers; the integration notes give that delay
+at each corner, and the top must apply the bound itself. The models leave
+out the block's internal crossings, which reach no port. Since release
+1.0.1 the abstract holds obstructions on routing layers only, clear of every
+pin of their layer, and the models cover both modes. The standalone constraints pick
 the reference register of each corner from the names of the cell libraries
 read, which holds for ASAP7's naming only. The layout tool's extraction reads
 about 11% more net capacitance than sign-off's with the same rules, so the

@@ -15,35 +15,107 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the ECO'd database into
-``build/views``. The LEF abstract and the three Liberty models are also
+``build/views``. The LEF abstract and the six Liberty models are also
 committed under ``views/``, and sign-off holds the committed copies to the
 rebuilt ones.
 
-=================== ============================================================
-View                Contents
-=================== ============================================================
-``mfp.gds``         layout, with the register files as empty cells of their LEF
-``mfp.lef``         abstract: outline, signal pins, the M8/M9 supply mesh as pins, obstructions
-``mfp_SS.lib``      timing model at SS (0.63 V, 100 C)
-``mfp_TT.lib``      timing model at TT
-``mfp_FF.lib``      timing model at FF
-``mfp.v``           the final netlist that sign-off judged
-``mfp_SS.spef``     parasitics of the final extraction (one RC model serves all three corners)
-``mfp_func.sdc``    constraints of mode ``func``, standing alone
-``mfp_shift.sdc``   constraints of mode ``shift``, standing alone
-=================== ============================================================
+===================== ============================================================
+View                  Contents
+===================== ============================================================
+``mfp.gds``           layout, with the register files as empty cells of their LEF
+``mfp.lef``           abstract: outline, signal pins, the M8/M9 supply mesh as pins, obstructions
+``mfp_func_SS.lib``   timing model of mode ``func`` at SS (0.63 V, 100 C)
+``mfp_func_TT.lib``   timing model of mode ``func`` at TT
+``mfp_func_FF.lib``   timing model of mode ``func`` at FF
+``mfp_shift_SS.lib``  timing model of mode ``shift`` at SS
+``mfp_shift_TT.lib``  timing model of mode ``shift`` at TT
+``mfp_shift_FF.lib``  timing model of mode ``shift`` at FF
+``mfp.v``             the final netlist that sign-off judged
+``mfp_SS.spef``       parasitics of the final extraction (one RC model serves all three corners)
+``mfp_func.sdc``      constraints of mode ``func``, standing alone
+``mfp_shift.sdc``     constraints of mode ``shift``, standing alone
+===================== ============================================================
+
+Abstract
+~~~~~~~~
+
+The abstract holds obstructions on the routing layers M1 to M7 only. The
+layout tool's abstract also lists the cells' threshold implant layers.
+These are removed, as is any other layer that the kit's technology LEF
+types as neither routing nor cut. Each pin is cleared of the obstructions of
+its layer by the widest spacing that the layer's rules can ask beside it,
+which is 72 nm on M4 and M5. The signal pins therefore lie bare on the
+outline's edge and are reached from outside it on their own track. M8 and
+M9 hold nothing but the supply straps, which are the pins, so these layers
+need no obstruction and the abstract has none there. The top can land its
+vias on every strap from above.
+
+``make views`` reads the abstract with the kit's technology LEF and fails
+on an obstruction on a base layer, an obstruction over a pin of its layer, a
+signal pin off the outline's edge and a supply strap that cannot be reached
+from above.
+
+============ ======================= ====================
+Layer        Obstruction rectangles  Pins
+============ ======================= ====================
+M1           8
+M2           141
+M3           1,987
+M4           1,389                   205 signal
+M5           2,465                   48 signal
+M6           1,064
+M7           982
+M8, M9       none                    VDD, VSS straps
+============ ======================= ====================
+
+Timing models
+~~~~~~~~~~~~~
 
 Each Liberty model is written in a session with its own corner loaded,
-from constraints without a driving cell on the inputs, so the clock port's
-driver is not counted into the arcs. The models' delay arcs carry no
-on-chip variation, while their setup and hold arcs do: time the instance at
-the top with a 5% cell derate. With that derate the model's port slacks
-came within 0.5 ps of flat timing of the block's netlist (6.3 ps
-pessimistic at ``ms_tvalid``), in a one-off comparison that is not part of
-the build. The
-models leave out the block's maximum delays on the reset pins, so those
-pins appear as single-cycle inputs with hold arcs, which is tighter than
-the block needs. They model mode ``func`` only.
+from the mode's standalone constraints without a driving cell on the
+inputs, so the clock port's driver is not counted into the arcs. The top
+times the block with the models of the mode that it is timing: the ``func``
+models in functional operation and the ``shift`` models while the chains
+shift, at SS and FF for setup and hold and at TT for typical figures. In the
+``shift`` models every port is timed against ``vclk``, the ring ports
+included, and ``ring_clk`` has no arc, because the test clock mux then
+clocks the ring domain from ``vclk``. Both modes hold ``scan_en`` and
+``scan_mode`` constant, so neither model carries an arc on them.
+
+The models' delay arcs carry no on-chip variation, while their setup and
+hold arcs do. The top must therefore time the instance with a 5% cell
+derate. With that derate the functional model's port slacks came within
+0.5 ps of flat timing of the block's netlist (6.3 ps pessimistic at
+``ms_tvalid``), in a one-off comparison that is not part of the build.
+
+``vrst_n`` and ``ring_rst_n`` have no timing arc in any model. They are
+asynchronous at the pin and bounded only by a maximum delay of one
+``vclk`` period into their synchronizers, which Liberty cannot express.
+The top must constrain its reset sources with that bound up to the
+block's pin and leave room for the delay inside the block and the
+synchronizer's setup time. These were measured on the views' netlist and
+parasitics with the block's standalone ``func`` constraints, which include
+the 5% derate and a BUFx2 driver at the pin, from the first pin after the
+port (``make views``):
+
+============== ========================= ========== ========== ==========
+Reset          Part of the bound         SS         TT         FF
+============== ========================= ========== ========== ==========
+``vrst_n``     delay to synchronizer     67.3 ps    43.7 ps    30.3 ps
+``vrst_n``     synchronizer setup        38.1 ps    24.3 ps    19.3 ps
+``ring_rst_n`` delay to synchronizer     30.8 ps    20.9 ps    15.3 ps
+``ring_rst_n`` synchronizer setup        34.3 ps    21.3 ps    17.5 ps
+============== ========================= ========== ========== ==========
+
+At SS the top thus has 894.7 ps of the 1 ns bound for ``vrst_n`` and
+934.9 ps for ``ring_rst_n``, up to the pin. The path in mode ``shift`` is
+the same, and its bound is the 10 ns shift period. The ``vrst_n`` pin
+loads its driver with 11.0 fF, and that driver's delay falls in the top's
+part.
+
+Apart from the reset bounds, the models leave out the maximum delays of
+the block's internal clock-domain crossings, which are closed inside the
+block and reach no port.
 
 The standalone constraints resolve the mean clock arrival that the block's
 own constraints compute to the register whose clock pin lies nearest it.

@@ -26,5 +26,25 @@ committed = "views/mfp.lef"
 built = "build/views/mfp.lef"
 
 [[rebuilt]]
-committed = "views/mfp_*.lib"
-built = "build/views/mfp_*.lib"
+committed = "views/mfp_func_SS.lib"
+built = "build/views/mfp_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/mfp_func_TT.lib"
+built = "build/views/mfp_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/mfp_func_FF.lib"
+built = "build/views/mfp_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/mfp_shift_SS.lib"
+built = "build/views/mfp_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/mfp_shift_TT.lib"
+built = "build/views/mfp_shift_TT.lib"
+
+[[rebuilt]]
+committed = "views/mfp_shift_FF.lib"
+built = "build/views/mfp_shift_FF.lib"

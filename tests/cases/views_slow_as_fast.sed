@@ -1,1 +1,1 @@
-s/mfp_SS/mfp_FF/
+s/mfp_func_SS/mfp_func_FF/

@@ -7,7 +7,11 @@ answers the motion vector predictor at the east edge, takes saved motion
 from the fabric at the west edge and its frame setup from the register ring
 at the north edge. Release 1.0 is the layout after the leakage recovery ECO
 (commit 8c99ea2, run R09), whose cells and wires differ from the signed-off
-routed layout only in the threshold flavour of 590 cells. Every figure below
+routed layout only in the threshold flavour of 590 cells. Release 1.0.1
+(commit b9ab820, run R10) has the same layout by checksum and new views: an
+abstract without implant layers or obstructions over its pins, and timing
+models of both modes with the reset pins left asynchronous. Integration
+should take the views of 1.0.1 in place of those of 1.0. Every figure below
 names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 

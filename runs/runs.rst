@@ -27,6 +27,7 @@ R05    2b54987     make signoff  0 (+36.0) 0       +9.3     2 edges      0      
 R07    367c051+    sign-off      0 (+36.0) 0       +9.3     2 edges      0         40,166 cells     7,542
 R08    39eb649+    ECO sign-off  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
 R09    8c99ea2     make signoff  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
+R10    b9ab820     make signoff  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -71,4 +72,5 @@ Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``,
 ``r02-first-signoff.rst``, ``r03-grid.rst``, ``r04-signoff.rst``,
 ``r05-clean-signoff.rst``, ``r06-paths.rst`` (the worst paths of R04's
 layout and what limits the clock), ``r07-outline-goal.rst``,
-``r08-eco.rst``, ``r09-release.rst`` (release 1.0).
+``r08-eco.rst``, ``r09-release.rst`` (release 1.0), ``r10-release.rst``
+(release 1.0.1).

@@ -1,6 +1,6 @@
 # scan shift and four-state simulation
 FLOW_HOME ?= /opt/orfs/flow
-SIM_BUILD = build/sim
+SIM_BUILD = $(GRADE_BUILD)/sim
 SIM_THREADS = 4
 SIM_SEED ?= 1
 SIM_LIMIT_S = 120
@@ -8,8 +8,8 @@ CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asa
 MACRO_MODEL = macros/fakeregfile_128x64.sv
 POPPY = timeout $(SIM_LIMIT_S) poppy sim -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
-# the placed netlist unless NETLIST is given on the command line
-SCAN_NETLIST = build/flow/place/mfp_placed.v
+# the grade's placed netlist unless NETLIST is given on the command line
+SCAN_NETLIST = $(PLACED_NETLIST)
 ifeq ($(origin NETLIST),command line)
 SCAN_NETLIST = $(NETLIST)
 endif

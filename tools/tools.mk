@@ -1,13 +1,13 @@
 # synthesis and equivalence
 FLOW_HOME ?= /opt/orfs/flow
-SYNTH_BUILD = build/synth
+SYNTH_BUILD = $(GRADE_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_BUILD)/mfp.v
-PLACED_NETLIST = build/flow/place/mfp_placed.v
+PLACED_NETLIST = $(GRADE_BUILD)/flow/place/mfp_placed.v
 LANES ?= default
 EQ_WALL_S ?= 3600
 
-# rtl in the order of design.json, else of the folder
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+# rtl in the order of the design description, else of the folder
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(GRADE_DESIGN)"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
@@ -23,7 +23,7 @@ EQ_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),'$(lib
 synth: $(SYNTH_NETLIST)
 
 # redone when the content of an input changes, not its date
-$(SYNTH_BUILD)/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(wildcard design.json) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+$(SYNTH_BUILD)/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(wildcard $(GRADE_DESIGN)) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_BUILD)/inputs.sha256: STAGE_SETTINGS = LANES=$(LANES)
 
@@ -35,8 +35,8 @@ $(SYNTH_NETLIST): $(SYNTH_BUILD)/inputs.sha256
 	grep -h "FLOW-040\|ERROR" $(SYNTH_BUILD)/synth.log
 
 # eqcheck refuses links and inputs in its own folder: it runs in the real folder, inputs one below
-EQ_SYNTH = $(realpath build)/synth/eq_synth
-EQ_PLACED = $(realpath build)/synth/eq_placed
+EQ_SYNTH = $(realpath $(SYNTH_BUILD))/eq_synth
+EQ_PLACED = $(realpath $(SYNTH_BUILD))/eq_placed
 
 define eq_reference
 	rm -rf $(1) && mkdir -p $(1)/in

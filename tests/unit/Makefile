@@ -11,9 +11,17 @@ VFLAGS := --binary --timing --threads 1 -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 BENCHES := mfp_lane mfp_window mfp_pick mfp_smoke
 
+# the speed grade's own units, with benches of their own
+FAST := $(RTL)/fast
+FAST_BENCHES := mfp_lane_fast mfp_ring_ctrl_fast mfp_ingest_fast
+BENCHES += $(FAST_BENCHES)
+
 mfp_lane_SOURCES := $(RTL)/mfp_lane.sv
 mfp_window_SOURCES := $(RTL)/mfp_window.sv
 mfp_pick_SOURCES := $(RTL)/mfp_window.sv $(RTL)/mfp_pick.sv
+mfp_lane_fast_SOURCES := $(FAST)/mfp_lane.sv
+mfp_ring_ctrl_fast_SOURCES := ../../tb/mfp_model_pkg.sv $(filter-out $(CLOCK_GATE) $(patsubst $(FAST)/%,$(RTL)/%,$(wildcard $(FAST)/*.sv)),$(wildcard $(RTL)/*.sv)) $(wildcard $(FAST)/*.sv) ../../macros/fakeregfile_128x64.sv $(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+mfp_ingest_fast_SOURCES := $(FAST)/mfp_ingest.sv
 # the whole block, with the register file model and the cells of the test clock mux
 mfp_smoke_SOURCES := $(filter-out $(CLOCK_GATE),$(wildcard $(RTL)/*.sv)) ../../macros/fakeregfile_128x64.sv \
   $(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v

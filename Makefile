@@ -1,11 +1,39 @@
+# speed grade: release 1.0 unless GRADE=mfp_fast, each with its own design description and build folder
+GRADE ?= mfp
+grade_build = $(if $(filter mfp,$(1)),build,build/$(patsubst mfp_%,%,$(1)))
+GRADE_BUILD = $(call grade_build,$(GRADE))
+ifeq ($(GRADE),mfp)
+GRADE_DESIGN = design.json
+override MFP_PINS =
+unexport MFP_PINS
+else
+GRADE_DESIGN = designs/$(GRADE).json
+# a grade drops in for release 1.0, so its pins are placed where release 1.0's placement put them
+RELEASE_PINS = build/flow/place/mfp_pins.tcl
+export MFP_PINS = $(CURDIR)/$(RELEASE_PINS)
+endif
+ifeq ($(wildcard $(GRADE_DESIGN)),)
+$(error GRADE=$(GRADE) has no design description $(GRADE_DESIGN))
+endif
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_BUILD = $(GRADE_BUILD)/signoff
+
+# the constraints read the grade's vclk period, in ps, from the environment
+export MFP_VCLK_PERIOD := $(shell python3 -c 'import json, sys; \
+	print(*[round(1000 * clock["period_ns"]) for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "vclk"])' $(GRADE_DESIGN))
+ifeq ($(MFP_VCLK_PERIOD),)
+$(error $(GRADE_DESIGN) gives no vclk period)
+endif
+
 include tools/tools.mk
 include tools/flow.mk
 include tools/sim.mk
 
-FLOW_BUILD = build/flow
-FLOW_THREADS = 8
+FLOW_BUILD = $(GRADE_BUILD)/flow
+FLOW_THREADS ?= 8
+SIGNOFF_JOBS ?= 8
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mfp/base
-NETLIST = build/synth/mfp.v
+NETLIST = $(SYNTH_NETLIST)
 SDC = constraints/mfp.sdc
 
 REGFILE_LEF = build/macros/fakeregfile_128x64.lef
@@ -13,7 +41,7 @@ REGFILE_LIB = build/macros/fakeregfile_128x64.lib
 FLOORPLAN_INPUTS = Makefile tools/flow.mk flow/config.mk $(NETLIST) $(REGFILE_LEF) $(wildcard constraints/*.sdc) \
 	flow/outline.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl flow/check_stage.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan/inputs.sha256 \
-	flow/pin_place.tcl flow/scan_stitch.tcl flow/write_placed.tcl flow/report_place.tcl
+	flow/pin_place.tcl flow/scan_stitch.tcl flow/write_placed.tcl flow/report_place.tcl $(MFP_PINS)
 
 .PHONY: floorplan place check-floorplan check-floorplan-negative early image FORCE
 
@@ -22,13 +50,20 @@ FORCE:
 # stages are redone when the content of their inputs changes
 %/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAGE_INPUTS); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(STAGE_INPUTS); echo "settings: $(STAGE_SETTINGS)"; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_SETTINGS = MFP_VCLK_PERIOD=$(MFP_VCLK_PERIOD)
 $(FLOW_BUILD)/floorplan/inputs.sha256: | $(NETLIST) $(REGFILE_LEF)
 $(FLOW_BUILD)/place/inputs.sha256: STAGE_INPUTS = $(PLACE_INPUTS)
-$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256
+$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256 $(RELEASE_PINS)
+
+# release 1.0's placement, from the same checkout, gives a grade its pins
+ifneq ($(GRADE),mfp)
+$(RELEASE_PINS): FORCE
+	$(MAKE) --no-print-directory GRADE=mfp place
+endif
 
 floorplan: $(FLOW_BUILD)/floorplan/mfp_floorplan.odb
 
@@ -126,24 +161,39 @@ $(FLOW_BUILD)/final/mfp.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/rou
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(@D)/
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
+# release 1.0 is held to the utilization its outline came from, a grade to release 1.0's core
+FLOORPLAN_CHECK = MFP_GRADE=$(GRADE) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
 check-floorplan: place
 	MFP_FLOORPLAN_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def \
 	MFP_PLACED_DEF=$(CURDIR)/$(FLOW_BUILD)/place/mfp_placed.def \
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan
 
-# the check must reject a macro turned to face east
+# each case edits one layout and must fail for its reason: a macro turned to face east,
+# every x1 scan flop of the RVT library taken at x4, and a grade's core one site narrow
+FLOORPLAN_CASES = macro_facing_east:place:orientation scan_flops_upsized:floorplan:utilization
+ifneq ($(GRADE),mfp)
+FLOORPLAN_CASES += core_site_short:floorplan:release.1.0
+endif
 check-floorplan-negative: place
-	mkdir -p $(FLOW_BUILD)/check
-	sed -f tests/cases/macro_facing_east.sed $(FLOW_BUILD)/place/mfp_placed.def > $(FLOW_BUILD)/check/macro_facing_east.def
-	if MFP_FLOORPLAN_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def \
-	   MFP_PLACED_DEF=$(CURDIR)/$(FLOW_BUILD)/check/macro_facing_east.def \
-	   $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_negative \
-	   > $(FLOW_BUILD)/check/macro_facing_east.log 2>&1; then \
-	  echo "the floorplan check passed a macro facing east"; exit 1; fi
-	grep "orientation" $(FLOW_BUILD)/check/macro_facing_east.log
+	@mkdir -p $(FLOW_BUILD)/check
+	@for case in $(FLOORPLAN_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; reason=$${rest#*:}; \
+	  floorplan=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def; placed=$(CURDIR)/$(FLOW_BUILD)/place/mfp_placed.def; \
+	  edited=$(CURDIR)/$(FLOW_BUILD)/check/$$name.def; \
+	  if [ $$stage = floorplan ]; then sed -f tests/cases/$$name.sed $$floorplan > $$edited; source=$$floorplan; floorplan=$$edited; \
+	  else sed -f tests/cases/$$name.sed $$placed > $$edited; source=$$placed; placed=$$edited; fi; \
+	  if cmp -s $$source $$edited; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  if MFP_FLOORPLAN_DEF=$$floorplan MFP_PLACED_DEF=$$placed $(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan_$$name \
+	     > $(FLOW_BUILD)/check/$$name.log 2>&1; then \
+	    echo "$$name: the floorplan check passed a bad layout"; exit 1; fi; \
+	  if ! grep -m 3 "FAULT.*$$reason" $(FLOW_BUILD)/check/$$name.log; then \
+	    echo "$$name: the floorplan check failed without its reason"; tail -n 20 $(FLOW_BUILD)/check/$$name.log; exit 1; fi; \
+	  echo "$$name: failed as expected"; \
+	done
 
 early: place $(REGFILE_LIB)
-	signoff run signoff/mfp.toml --early $(FLOW_BUILD)/place/mfp_placed.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/mfp_placed.def --out $(SIGNOFF_BUILD)/early -j $(SIGNOFF_JOBS)
 
 image: $(FLOW_BUILD)/place/mfp_placed.png $(FLOW_BUILD)/final/mfp_final.png
 
@@ -165,7 +215,27 @@ measure-grt: grt
 measure-route: route
 measure-final: final
 $(addprefix measure-,$(MEASURE_STAGES)):
-	scripts/measure.sh $(@:measure-%=%)
+	MFP_GRADE=$(GRADE) MFP_BUILD=$(CURDIR)/$(GRADE_BUILD) scripts/measure.sh $(@:measure-%=%)
+
+# the start figures of placement must fail on the floorplan check's bad starts
+MEASURE_PLACE_CASES = scan_flops_upsized:utilization_start
+ifneq ($(GRADE),mfp)
+MEASURE_PLACE_CASES += core_site_short:core_size
+endif
+.PHONY: measure-place-negative
+measure-place-negative: place
+	@mkdir -p $(GRADE_BUILD)/measure/cases
+	@for case in $(MEASURE_PLACE_CASES); do \
+	  name=$${case%%:*}; target=$${case#*:}; out=$(CURDIR)/$(GRADE_BUILD)/measure/cases/$$name; \
+	  sed -f tests/cases/$$name.sed $(FLOW_BUILD)/floorplan/mfp_floorplan.def > $$out.def; \
+	  if cmp -s $(FLOW_BUILD)/floorplan/mfp_floorplan.def $$out.def; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  if MFP_GRADE=$(GRADE) MFP_BUILD=$(CURDIR)/$(GRADE_BUILD) MFP_MEASURE_START=$$out.def MFP_MEASURE_OUT=$$out \
+	     scripts/measure.sh place > $$out.log 2>&1; then \
+	    echo "$$name: the measurement passed a bad start"; exit 1; fi; \
+	  if ! grep -m 3 "^TARGET $$target fail " $$out.log; then \
+	    echo "$$name: the measurement failed, but not on $$target"; tail -n 20 $$out.log; exit 1; fi; \
+	  echo "$$name: failed as expected"; \
+	done
 
 # each measurement must fail on its bad input
 measure-negative: cts
@@ -179,29 +249,29 @@ SIGNOFF_STEPS = signoff-run scan-shift-final scan-shift-negative fourstate fours
 	measure-final measure-negative
 .PHONY: signoff signoff-run scan-shift-final fourstate-netlist-final
 signoff-run: final $(REGFILE_LEF) $(REGFILE_LIB)
-	signoff run signoff/mfp.toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
 fourstate-netlist-final: final
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(FINAL_NETLIST)
 signoff: final
-	@mkdir -p build/signoff
+	@mkdir -p $(SIGNOFF_BUILD)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_BUILD)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "pass $$step"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$step"; \
 	  fi; \
-	  grep -E "^(SIGNOFF|PASS|FAIL|OPEN|ERROR|TARGET) |passed, [0-9]+ failed|failed as expected" build/signoff/$$step.log | tail -n 40; \
+	  grep -E "^(SIGNOFF|PASS|FAIL|OPEN|ERROR|TARGET) |passed, [0-9]+ failed|failed as expected" $(SIGNOFF_BUILD)/$$step.log | tail -n 40; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # worst path into and out of each port group, on a sign-off run's own netlist, parasitics and constraints
-PATHS_RUN ?= build/signoff/full
-PATHS_BUILD = build/paths
+PATHS_RUN ?= $(SIGNOFF_BUILD)/full
+PATHS_BUILD = $(GRADE_BUILD)/paths
 .PHONY: port-paths
 port-paths:
 	mkdir -p $(PATHS_BUILD)
@@ -221,24 +291,94 @@ unit:
 # sign-off's function group on the RTL: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 function: $(REGFILE_LEF) $(REGFILE_LIB)
-	signoff run signoff/mfp.toml --only $(FUNCTION_CHECKS) --out build/signoff/function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_BUILD)/function -j $(SIGNOFF_JOBS)
 
-# every check of a landing, in order; a failed step does not stop the others
-CI_STEPS = unit function synth equiv place equiv-placed early check-floorplan check-floorplan-negative \
-	measure-place scan-shift scan-shift-negative fourstate fourstate-negative fourstate-netlist
+# release 1.0's synthesized netlist and final DEF, which its selection must rebuild exactly
+RELEASE_SUMS = tests/cases/release_1.0.sha256
+RELEASE_BUILD ?= build
+.PHONY: release-sums release-synth release-final release-synth-negative
+release-sums:
+	{ echo "# make release-sums writes these from a build of release 1.0 in RELEASE_BUILD (default build)"; \
+	  cd $(RELEASE_BUILD) && sha256sum synth/mfp.v flow/final/6_final.def | sed 's|  |  build/|'; } > $(RELEASE_SUMS).new
+	mv $(RELEASE_SUMS).new $(RELEASE_SUMS)
+
+release-synth: synth
+	@test "$(GRADE)" = mfp || { echo "release-synth checks release 1.0's selection, not GRADE=$(GRADE)"; exit 1; }
+	scripts/release_sum.sh $(RELEASE_SUMS) build/synth/mfp.v $(SYNTH_NETLIST)
+
+release-final: final
+	@test "$(GRADE)" = mfp || { echo "release-final checks release 1.0's selection, not GRADE=$(GRADE)"; exit 1; }
+	scripts/release_sum.sh $(RELEASE_SUMS) build/flow/final/6_final.def $(FLOW_BUILD)/final/6_final.def
+
+# the check must reject a netlist with one inverter resized
+release-synth-negative: synth
+	mkdir -p $(GRADE_BUILD)/check
+	sed -f tests/cases/release_netlist_resized.sed $(SYNTH_NETLIST) > $(GRADE_BUILD)/check/release_netlist_resized.v
+	! cmp -s $(SYNTH_NETLIST) $(GRADE_BUILD)/check/release_netlist_resized.v
+	if scripts/release_sum.sh $(RELEASE_SUMS) build/synth/mfp.v $(GRADE_BUILD)/check/release_netlist_resized.v \
+	   > $(GRADE_BUILD)/check/release_netlist_resized.log 2>&1; then \
+	  echo "the release check passed a changed netlist"; exit 1; fi
+	grep "release 1.0 has" $(GRADE_BUILD)/check/release_netlist_resized.log
+
+ifeq ($(GRADE),mfp)
+SIGNOFF_STEPS += release-final
+RELEASE_STEPS = release-synth release-synth-negative
+endif
+
+# every check of a landing: release 1.0 and the grade side by side, each step in the order given and
+# each list with its own log folder; a failed step does not stop the others
+CI_GRADES = mfp mfp_fast
+CI_STEPS.mfp = unit function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
+	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
+	fourstate fourstate-negative fourstate-netlist
+CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan check-floorplan-negative \
+	measure-place measure-place-negative scan-shift scan-shift-negative fourstate fourstate-netlist
+# release 1.0's coverage and mutants were closed at its freeze, and its RTL is unchanged
+CI_CHECKS.mfp = lock,design,bench
+CI_CHECKS.mfp_fast = lock,design,bench,coverage,mutants
+# the grade's function checks take longest, so they run apart from its list and the others fill the second job
+CI_APART.mfp_fast = function
+# two lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each
+CI_SETTINGS = FLOW_THREADS=4 SIGNOFF_JOBS=4
+CI_STEP_LIMIT_S = 1200
+
+ci_status = $(foreach step,$(CI_STEPS.$(1)),$(call grade_build,$(1))/ci/$(step).status)
+CI_STATUS = $(foreach grade,$(CI_GRADES),$(call ci_status,$(grade)))
+$(foreach grade,$(CI_GRADES),$(eval $(call ci_status,$(grade)): CI_GRADE = $(grade)))
+
+# each list runs in order, and the grade places after release 1.0, whose pins it takes
+ci_chain = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+ci_apart = $(foreach step,$(CI_APART.$(1)),$(call grade_build,$(1))/ci/$(step).status)
+$(foreach grade,$(CI_GRADES),$(call ci_chain,$(filter-out $(call ci_apart,$(grade)),$(call ci_status,$(grade)))))
+$(call grade_build,mfp_fast)/ci/place.status: | $(call grade_build,mfp)/ci/place.status
+
+# both lists read the register file's views, so they are made once before
+$(CI_STATUS): | $(REGFILE_LEF) $(REGFILE_LIB)
+
+$(CI_STATUS): %.status:
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	if timeout --kill-after=30 $(CI_STEP_LIMIT_S) $(MAKE) --no-print-directory -j1 GRADE=$(CI_GRADE) $(CI_SETTINGS) \
+	   FUNCTION_CHECKS=$(CI_CHECKS.$(CI_GRADE)) $(notdir $*) > $*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	echo "$$result $(CI_GRADE) $(notdir $*) $$(($$(date +%s) - start)) s" > $@; \
+	cat $@; \
+	if [ $$result = FAIL ]; then tail -n 30 $*.log; fi; \
+	grep -E "^(SIGNOFF|PASS|FAIL|OPEN) |passed, [0-9]+ failed|slack|utilization|scan chains" $*.log | tail -n 12; true
+
+.PHONY: ci-steps
+ci-steps: $(foreach grade,$(CI_GRADES),$(call ci_apart,$(grade))) $(CI_STATUS)
+
 ci:
-	@mkdir -p build/ci
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "pass $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 30 build/ci/$$step.log; \
-	  fi; \
-	  grep -E "^(SIGNOFF|PASS|FAIL|OPEN) |passed, [0-9]+ failed|slack|utilization|scan chains" build/ci/$$step.log | tail -n 12; \
+	@rm -f $(CI_STATUS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-steps; \
+	echo "=== ci summary"; \
+	passed=0; failed=0; \
+	for status in $(CI_STATUS); do \
+	  if [ -f $$status ]; then cat $$status; else echo "FAIL $$status was not written"; fi; \
+	  if grep -qs "^pass " $$status; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - start)) s"; \
 	test $$failed -eq 0
 
 # the ECO on the routed database and the hand-off views

@@ -3,8 +3,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # scan enable held off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
-# clocks
+# clocks; a speed grade gives its vclk period in ps through MFP_VCLK_PERIOD
 set vclk_period 1000
+if {[info exists ::env(MFP_VCLK_PERIOD)]} {
+    set vclk_period $::env(MFP_VCLK_PERIOD)
+}
 set ring_period 10000
 create_clock -name vclk -period $vclk_period [get_ports vclk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -34,19 +37,23 @@ source /opt/signoff/sdc.tcl
 set vclk_edge [at_mean_arrival vclk]
 set ring_edge [at_mean_arrival ring_clk]
 
+# port budgets keep their share of the period, rounded up to the ps
+set stream_budget [expr {($vclk_period + 1) / 2}]
+set request_budget [expr {(4 * $vclk_period + 9) / 10}]
+
 # motion stream, west
 set stream_in [get_ports {ms_tdata* ms_tvalid ms_tlast ms_tuser*}]
-set_input_delay {*}$vclk_edge -max 500 $stream_in
+set_input_delay {*}$vclk_edge -max $stream_budget $stream_in
 set_input_delay {*}$vclk_edge -min 0 $stream_in
-set_output_delay {*}$vclk_edge -max 500 [get_ports ms_tready]
+set_output_delay {*}$vclk_edge -max $stream_budget [get_ports ms_tready]
 set_output_delay {*}$vclk_edge -min 0 [get_ports ms_tready]
 
 # requests and responses, east
 set request_in [get_ports {req_valid req_row* req_col* req_first rsp_ready}]
 set request_out [get_ports {req_ready rsp_valid rsp_data*}]
-set_input_delay {*}$vclk_edge -max 400 $request_in
+set_input_delay {*}$vclk_edge -max $request_budget $request_in
 set_input_delay {*}$vclk_edge -min 0 $request_in
-set_output_delay {*}$vclk_edge -max 400 $request_out
+set_output_delay {*}$vclk_edge -max $request_budget $request_out
 set_output_delay {*}$vclk_edge -min 0 $request_out
 
 # register ring, north
@@ -55,10 +62,10 @@ set_input_delay {*}$ring_edge -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_edge -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 
-# scan chain ends, south, half the period on the tester side
-set_input_delay {*}$vclk_edge -max [expr {$vclk_period / 2}] [get_ports scan_in*]
+# scan chain ends, south, 500 ps on the tester side whatever the vclk period
+set_input_delay {*}$vclk_edge -max 500 [get_ports scan_in*]
 set_input_delay {*}$vclk_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$vclk_edge -max [expr {$vclk_period / 2}] [get_ports scan_out*]
+set_output_delay {*}$vclk_edge -max 500 [get_ports scan_out*]
 set_output_delay {*}$vclk_edge -min 0 [get_ports scan_out*]
 
 # resets
@@ -95,3 +102,27 @@ set_false_path -hold -to $status_sync
 set_max_delay -ignore_clock_latency [expr {2 * $vclk_period}] -from [get_clocks ring_clk] -to $pending_setup
 # the captured setup cannot change near the capturing edge, so there is no hold requirement
 set_false_path -hold -from [get_clocks ring_clk] -to $pending_setup
+
+# scan hops between the two clocks, on scan inputs that exist from the scan swap on
+set ring_scan_inputs {}
+set vclk_scan_inputs {}
+foreach pin [get_pins -quiet */SI] {
+    if {[regexp {^(u_cfg_node\.|u_ring_reset_sync\.|ring_reset\$)} [get_full_name $pin]]} {
+        lappend ring_scan_inputs $pin
+    } else {
+        lappend vclk_scan_inputs $pin
+    }
+}
+
+# where the ring period is not a whole number of vclk periods, the nearest edges of the two clocks come as close as 1 ps
+if {$ring_period % $vclk_period != 0 && [llength $ring_scan_inputs] > 0} {
+    # scan_en is 0 in func, so no scan input takes data, and shift times these hops on vclk alone;
+    # they keep a bound like the crossings above, since a false path or asynchronous groups would leave them none
+    set_max_delay -ignore_clock_latency $vclk_period -from [get_clocks vclk] -to $ring_scan_inputs
+    # the hops take no data in func, so there is no hold requirement
+    set_false_path -hold -from [get_clocks vclk] -to $ring_scan_inputs
+    # the same hops from ring_clk registers into vclk registers, bounded alike
+    set_max_delay -ignore_clock_latency $vclk_period -from [get_clocks ring_clk] -to $vclk_scan_inputs
+    # no hold requirement on them either
+    set_false_path -hold -from [get_clocks ring_clk] -to $vclk_scan_inputs
+}

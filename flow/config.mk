@@ -46,8 +46,8 @@ export MACRO_ROWS_HALO_Y = $(MFP_MACRO_HALO)
 # power grid: rails, straps on M5 to M7, and the M8 and M9 mesh as the block's supply pins
 export PDN_TCL = $(MFP_FLOW)/pdn.tcl
 
-# pins by edge, and scan chains stitched by location after the first placement
-export PRE_IO_PLACEMENT_TCL = $(MFP_FLOW)/pin_place.tcl
+# pins by edge, or those of MFP_PINS, and scan chains stitched by location after the first placement
+export PRE_IO_PLACEMENT_TCL = $(if $(MFP_PINS),$(MFP_PINS),$(MFP_FLOW)/pin_place.tcl)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MFP_FLOW)/scan_stitch.tcl
 export MFP_SCAN_CHAINS = 12
 

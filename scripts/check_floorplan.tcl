@@ -8,6 +8,12 @@ set chain_count 12
 set chain_balance 0.05
 set top_signal_layer M7
 set supply_pin_layers {M8 M9}
+# a speed grade keeps release 1.0's core, 136.296 x 90.990 um
+set release_core_sites 2524
+set release_core_rows 337
+# placement's density target of 0.60 over the core less the macros, halos and channels is 60.6% on this
+# count, and its own repair adds about 3% to the cells, so a start above 60% leaves it no room
+set grade_utilization_ceiling 0.60
 
 set faults {}
 proc fault { text } {
@@ -33,7 +39,7 @@ proc inside { box x0 y0 x1 y1 } {
 }
 
 # settings
-foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MFP_MACRO_MASTER MFP_MACRO_CHANNEL MFP_MACRO_HALO MFP_SCAN_CHAINS} {
+foreach name {MFP_GRADE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MFP_MACRO_MASTER MFP_MACRO_CHANNEL MFP_MACRO_HALO MFP_SCAN_CHAINS} {
   if { ![info exists ::env($name)] } {
     fault "setting $name is missing"
   }
@@ -57,8 +63,22 @@ foreach inst [$block getInsts] {
 set utilization [expr { $area / $core_area }]
 set aspect [expr { double([$core dx]) / [$core dy] }]
 puts [format "utilization %.2f%% (%.1f of %.1f um2), aspect %.4f" [expr { 100 * $utilization }] $area $core_area $aspect]
-if { abs($utilization - $target_utilization) > $utilization_tolerance } {
-  fault [format "utilization %.2f%% is not within 1 point of 56%%" [expr { 100 * $utilization }]]
+if { $::env(MFP_GRADE) == "mfp" } {
+  if { abs($utilization - $target_utilization) > $utilization_tolerance } {
+    fault [format "utilization %.2f%% is not within 1 point of 56%%" [expr { 100 * $utilization }]]
+  }
+} else {
+  set site [[lindex [$block getRows] 0] getSite]
+  set sites [expr { double([$core dx]) / [$site getWidth] }]
+  set rows [expr { double([$core dy]) / [$site getHeight] }]
+  puts [format "core %.3f x %.3f um, %g sites by %g rows" [microns [$core dx]] [microns [$core dy]] $sites $rows]
+  if { $sites != $release_core_sites || $rows != $release_core_rows } {
+    fault [format "the core of %g sites by %g rows is not release 1.0's %d by %d" $sites $rows $release_core_sites $release_core_rows]
+  }
+  if { $utilization > $grade_utilization_ceiling } {
+    fault [format "utilization %.2f%% after scan replacement is above the grade's ceiling of %.0f%%" \
+      [expr { 100 * $utilization }] [expr { 100 * $grade_utilization_ceiling }]]
+  }
 }
 if { abs($aspect / $target_aspect - 1) > $aspect_tolerance } {
   fault [format "core aspect %.4f is not within 2%% of 3:2" $aspect]

@@ -4,7 +4,8 @@ set -u
 usage="usage: scripts/measure.sh floorplan|place|cts|grt|route|final [DEF]"
 stage=${1:?$usage}
 root=$(cd "$(dirname "$0")/.." && pwd)
-flow_build=${MFP_FLOW_BUILD:-$root/build/flow}
+build=${MFP_BUILD:-$root/build}
+flow_build=${MFP_FLOW_BUILD:-$build/flow}
 flow_results=$flow_build/results/asap7/mfp/base
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
@@ -22,11 +23,11 @@ case $stage in
 esac
 
 # a layout given by hand is measured apart from the stage's own results
-out=$root/build/measure/$stage
+out=$build/measure/$stage
 if [ $# -ge 2 ]; then
   layout=$(realpath "$2")
   spef=""
-  out=$root/build/measure/$stage-$(basename "$2" .def)
+  out=$build/measure/$stage-$(basename "$2" .def)
 fi
 out=${MFP_MEASURE_OUT:-$out}
 mkdir -p "$out"
@@ -34,7 +35,7 @@ rm -rf "$out/inputs" "$out"/*.log "$out"/*.status "$out/settings.txt" "$out/figu
 mkdir -p "$out/inputs"
 
 # the flow may rewrite its results while this runs, so every script reads one copy
-start=$flow_build/floorplan/mfp_floorplan.def
+start=${MFP_MEASURE_START:-$flow_build/floorplan/mfp_floorplan.def}
 for file in "$start" "$layout" $spef; do
   if [ ! -f "$file" ]; then
     echo "TARGET inputs fail $file is missing" | tee "$out/figures.txt"
@@ -67,6 +68,7 @@ for name in $settings; do
   export "$name=$value"
 done
 export MFP_MACRO_MASTER=${MFP_MACRO_MASTER:-fakeregfile_128x64}
+export MFP_GRADE=${MFP_GRADE:-mfp}
 export MFP_MEASURE_SDC=${MFP_MEASURE_SDC:-$root/constraints/mfp_func.sdc}
 
 # scripts by stage: chains exist from placement on, the clock tree from cts on

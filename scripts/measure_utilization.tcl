@@ -3,6 +3,13 @@ source [file join [file dirname [info script]] measure_common.tcl]
 set target_utilization [setting MFP_UTILIZATION_TARGET 0.56]
 set tolerance [setting MFP_UTILIZATION_TOLERANCE 0.01]
 
+# a speed grade keeps release 1.0's core, and its start must leave placement the room that
+# its density target of 0.60 and its own repair take (see the floorplan check)
+set grade [setting MFP_GRADE mfp]
+set release_core_sites 2524
+set release_core_rows 337
+set ceiling [setting MFP_UTILIZATION_CEILING 0.60]
+
 # fillers, decaps and taps are physical only and not part of the figure
 proc utilization { block } {
   set core [$block getCoreArea]
@@ -53,16 +60,37 @@ if { $role == "start" } {
 } else {
   set prefix utilization_layout
 }
-set def [input_file MFP_MEASURE_DEF $prefix]
-set figures [utilization [read_layout $def $prefix]]
+set targets $prefix
+if { $role == "start" && $grade != "mfp" } {
+  lappend targets core_size
+}
+set def [input_file MFP_MEASURE_DEF $targets]
+set block [read_layout $def $targets]
+set figures [utilization $block]
 if { [dict get $figures cells] == 0 || [dict get $figures macros] == 0 || [dict get $figures core] <= 0 } {
-  abandon $prefix "$def has [dict get $figures cells] cells and [dict get $figures macros] macros in a core of [dict get $figures core] um2"
+  abandon $targets "$def has [dict get $figures cells] cells and [dict get $figures macros] macros in a core of [dict get $figures core] um2"
 }
 report $prefix $figures
 set utilization [expr { ([dict get $figures cell_area] + [dict get $figures macro_area]) / [dict get $figures core] }]
-if { $role == "start" } {
+if { $role == "start" && $grade == "mfp" } {
   target utilization_start [expr { abs($utilization - $target_utilization) <= $tolerance }] \
     [format "%.2f%% against %.0f%% +- %.1f points" [expr { 100 * $utilization }] [expr { 100 * $target_utilization }] [expr { 100 * $tolerance }]]
+} elseif { $role == "start" } {
+  set rows [$block getRows]
+  if { [llength $rows] == 0 } {
+    abandon core_size "$def has no rows"
+  }
+  set site [[lindex $rows 0] getSite]
+  set core [$block getCoreArea]
+  set sites [expr { double([$core dx]) / [$site getWidth] }]
+  set rows [expr { double([$core dy]) / [$site getHeight] }]
+  figure core_sites [format %g $sites]
+  figure core_rows [format %g $rows]
+  target core_size [expr { $sites == $release_core_sites && $rows == $release_core_rows }] \
+    [format "%g sites by %g rows (%.3f x %.3f um) against release 1.0's %d by %d" $sites $rows \
+      [microns [$core dx]] [microns [$core dy]] $release_core_sites $release_core_rows]
+  target utilization_start [expr { $utilization <= $ceiling }] \
+    [format "%.2f%% after scan replacement against a ceiling of %.0f%%" [expr { 100 * $utilization }] [expr { 100 * $ceiling }]]
 }
 
 finish

@@ -1,0 +1,56 @@
+{
+  "top": "mfp",
+  "files": [
+    "rtl/mfp_sync.sv",
+    "rtl/mfp_clock_gate.sv",
+    "rtl/mfp_clock_mux.sv",
+    "rtl/mfp_sram.sv",
+    "rtl/fast/mfp_lane.sv",
+    "rtl/mfp_window.sv",
+    "rtl/mfp_pick.sv",
+    "rtl/mfp_read.sv",
+    "rtl/fast/mfp_ingest.sv",
+    "rtl/fast/mfp_ring_ctrl.sv",
+    "rtl/mfp_cfg_node.sv",
+    "rtl/mfp_cfg_cdc.sv",
+    "rtl/mfp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "vclk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "vrst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mfp_tb",
+    "files": ["tb/mfp_model_pkg.sv", "tb/mfp_tb_pkg.sv", "tb/mfp_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=order +seed=2",
+      "+test=sb128 +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=frames +seed=5",
+      "+test=values +seed=6",
+      "+test=errors +seed=7",
+      "+test=ring +seed=8",
+      "+test=commit_reset +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_min +seed=11",
+      "+test=random +seed=12"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mfp_model_pkg.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mfp_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

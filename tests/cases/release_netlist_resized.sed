@@ -1,0 +1,1 @@
+0,/INVx1_ASAP7_75t_R /s//INVx2_ASAP7_75t_R /

@@ -69,6 +69,40 @@ L-2 high     The register file's abstract starts its M4 supply stripes 24 nm  Th
              210 pins could not be reached cleanly (1,056 router markers)     must keep that spacing
 === ======== ================================================================ ========================================================================== ==========================
 
+Review of the speed grade
+-------------------------
+
+The speed grade ``mfp_fast`` (specification, section Speed grade
+``mfp_fast``) changes the lanes, R0, the ingest and the record search, so its
+plan was reviewed twice: once with the worst-path record of release 1.0, and
+once more by a reviewer who read only the requirements, both specifications
+and the grade's plan, and stopped at five findings (G-1 to G-5).
+
+==== ======== ================================================================ ======================================================================== ==================================
+No.  Severity Failing case                                                     Fix                                                                      Covered by
+==== ======== ================================================================ ======================================================================== ==================================
+FG-1 high     In ``func`` the scan hops between ``vclk`` and ``ring_clk``      Exactly these scan-input hops are bounded by one ``vclk`` period without the grade's ``--early`` run in CI
+              registers are timed on the nearest edges, 1 ps apart at 0.909    clock latency and have no hold check, both ways; sign-off wants a bound  (``constrained``, ``exceptions``),
+              ns, and fail by about 665 ps                                     on every path between the clocks, so no false path or clock groups       110 pins
+FG-2 medium   A frame start clears the window without a load, so results       The clear resets the prepared results in the same cycle                  ``frames``; ``mfp_ring_ctrl_fast``
+              prepared at a tag write stay valid, and back-to-back one-band                                                                             unit bench
+              frames of two columns skip their loads
+G-1  high     Ready from occupancy alone: the last beat of the eighth record   ``ms_tlast`` still reaches the ready register and ``ms_tvalid`` does     ``errors``; ``mfp_ingest_fast``
+              is taken, ready rises, and the ninth record's first beat is      not; while ready is high the beat on offer counts as taken               unit bench
+              accepted with all eight places taken
+G-2  high     A retire frees a window position's record; with results prepared The retire of a record held in the window drops that position's prepared ``order``, ``random``
+              only at loads and clears, a request that goes back to it is      results in the same cycle as its tag
+              answered from a place that now holds another record
+G-3  high     The retimed search sees a record's arrival one cycle late while  The search reads a registered copy of the head's tag, written with it;   ``sb128``, ``order``; the directed
+              the count of complete places already includes it, and answers    the directed case with the last beat in each cycle of a search step is   case is open
+              status 4 instead of loading                                      not written yet
+G-4  medium   One register between the products and the carry-save tree leaves The table and the first carry-save level move into stage 2 and the       ``mfp_lane_fast`` unit bench
+              the factor stage failing, and gate enables with the release's    recoding into stage 3; the lane's gate stays open while any stage holds
+              timing corrupt the last pair of each load                        an entry
+G-5  medium   ``LOAD_DEPTH`` 6 changes a figure that the interface             The interface specification gives the depth of each grade; the bench     ``workload`` (``load_cycles``);
+              specification gives                                              checks the load as a lower bound, which holds for both                   ``mfp_lane_fast`` (depth 5)
+==== ======== ================================================================ ======================================================================== ==================================
+
 Known weaknesses
 ----------------
 

@@ -20,7 +20,7 @@ All ports except the ring ports are sampled and driven on the rising edge of
 ================== ===== ===== ===== ==================================================
 Port               Dir   Width Edge  Function
 ================== ===== ===== ===== ==================================================
-``vclk``           in    1     south video clock, 1.0 GHz (scan shift clock in mode ``shift``)
+``vclk``           in    1     south video clock, 1.0 GHz, 1.1 GHz in ``mfp_fast`` (scan shift clock in mode ``shift``)
 ``vrst_n``         in    1     south ``vclk`` domain reset, active low, asynchronous at the pin
 ``ms_tdata``       in    128   west  four saved-motion entries, entry 0 in bits 31:0
 ``ms_tvalid``      in    1     west  stream beat valid
@@ -159,6 +159,12 @@ Ring capacity
 The block holds eight records. ``ms_tready`` is low at the start of a record
 while all eight places are taken, and within a record it may be low for any
 number of cycles. A record's place is freed when the block retires the record.
+
+In the speed grade ``mfp_fast`` the ready register does not see
+``ms_tvalid``. After a cycle with ``ms_tready`` high, ``ms_tvalid`` low and
+``ms_tlast`` high, ``ms_tready`` can also be low for one cycle at the start
+of a record while exactly one place is free. A source that offers a beat in
+every cycle sees the same ``ms_tready`` as in release 1.0.
 
 Requests
 --------
@@ -338,7 +344,7 @@ accepted at one per cycle while their records are in the window and
 
 A request that needs a load waits for the requests ahead to drain, for the
 search, and for each load of ``192/LANES + LOAD_DEPTH`` cycles, where
-``LOAD_DEPTH`` is 5. Each search step takes two cycles and each retired record
+``LOAD_DEPTH`` is 5 in release 1.0 and 6 in the speed grade ``mfp_fast``. Each search step takes two cycles and each retired record
 three. The first
 request in a new column normally needs one load, and the first request of a
 band, a tile or a frame two or three.

@@ -362,6 +362,87 @@ delay of one ``vclk`` period without clock latency (two for the setup that
 the ``vclk`` side captures) and have no hold check. The reset pins are
 bounded in the same way into their synchronizers.
 
+Speed grade ``mfp_fast``
+------------------------
+
+The speed grade is the same block with ``vclk`` at 1.1 GHz (0.909 ns), made to
+replace release 1.0 in the SoC. The outline, every signal pin, the six
+register files, ``LANES``, the protocol, one request per cycle and the
+uncontended latency of 5 cycles stay as they are. Its RTL is selected by its
+own design description (``designs/mfp_fast.json``), which takes the grade's
+lane, ring control and ingest from ``rtl/fast/`` and every other unit from
+``rtl/``. It is built with ``make GRADE=mfp_fast`` in ``build/fast``, through
+the same scripts, and signed off with ``signoff/mfp_fast.toml``.
+
+================================ ============== ===================================
+Item                             Release 1.0    ``mfp_fast``
+================================ ============== ===================================
+``vclk`` in ``func``             1.000 ns       0.909 ns
+``ms_*`` budget, in and out      500 ps         455 ps (half the period, rounded up)
+``req_*``, ``rsp_*`` budget      400 ps         364 ps (40% of the period, rounded up)
+``LOAD_DEPTH``                   5              6
+register-file power (estimate)   1.5 mW each    1.65 mW each, scaled with the clock
+================================ ============== ===================================
+
+The port budgets keep their share of the period, because the neighbours run
+on the same clock. The ring clock, scan shift, uncertainty, derates, IR drop,
+Vt mix and layers are those of release 1.0. The constraints take the period
+from ``MFP_VCLK_PERIOD`` (ps) and derive the budgets from it.
+
+Each internal path loses 91 ps at the faster clock, and the port paths also
+lose what the smaller budgets take (45 ps on the stream, 36 ps on requests
+and responses). From the worst slack of each class at 1.0 GHz (record R06)
+the lanes' stages 2 and 3 (-52 and -55 ps), R0's tag compare (-44 ps), the
+record search (-22 ps), the request inputs (-7 ps) and the stream handshake
+(-4 ps) fail. The compare tree, the pick, the register-file read and the
+slot enables keep 57 to 118 ps, so the request pipeline keeps its stages.
+
+Lanes. The lane has five register stages instead of four, so a record load
+takes ``192/LANES + 6`` cycles (102). Stage 1 is release 1.0's. Stage 2 reads
+the reciprocal from the table and adds the partial products of numerator
+bits 2 to 0 into one carry-save pair, and forms both magnitudes and the
+landing limits. Stage 3 adds the partial products of bits 3 and 4, resolves
+the factor and recodes both magnitudes into radix-4 digits. Stage 4 selects
+the multiples of the factor by the registered digits and reduces each
+product in carry-save form. Stage 5 resolves the offsets, checks the landing
+limits and forms the codes. The lane's clock gate stays open while any stage
+holds an entry. Two lanes take 266 more registers than in release 1.0.
+
+R0 and the record search. The window tags change only on a load, a retire
+and a window clear. The neighbour columns that each window position can
+serve, and whether its record completes a window, are registered with the
+tags, so R0 compares the request's band and column with registered results
+only. A frame start clears them in the same cycle as the window (design
+review, FG-2). The request inputs pass only half of the frame check before
+their register, and R0 finishes it. The search works from a registered copy
+of the ring head's tag.
+
+Ingest. The ``ms_tready`` register no longer depends on ``ms_tvalid``. While
+``ms_tready`` is high the beat on offer counts as taken, and the ``ms_tlast``
+shown with it decides whether the next beat could start a record that finds
+no free place (interface specification, Ring capacity). A record's place is
+claimed in the cycle after its first beat. SRAM writes and record reports
+follow three cycles after each beat, as in release 1.0.
+
+Scan hops between the clocks. In ``func`` the scan inputs are timed as well,
+and at 0.909 ns eleven ``vclk`` periods end 1 ps before a ``ring_clk`` edge,
+so the hops of the chains between ``vclk`` and ``ring_clk`` registers would
+fail by about 665 ps. Where the ring period is no whole multiple of the
+``vclk`` period, the constraints bound exactly these scan-input hops, in both
+directions, by one ``vclk`` period without clock latency and drop their hold
+check, because ``scan_en`` is 0 in ``func`` and ``shift`` times them on one
+clock (design review, FG-1). Sign-off requires a bound on every path between
+the two clocks, so a false path is not used. Release 1.0 gets no such
+exception.
+
+The outline is fixed, so the added registers come out of the spare area: the
+grade starts at 57.9% utilization after scan replacement against release
+1.0's 56.3%. The floorplan check holds the grade to release 1.0's core and
+to at most 60% at the start, the density that placement aims at. Its pins
+are placed where release 1.0's placement put them, and sign-off's
+``[frozen]`` table holds ports, pins, pin order and outline to release 1.0's
+final DEF.
+
 RTL freeze
 ----------
 

@@ -28,6 +28,7 @@ R07    367c051+    sign-off      0 (+36.0) 0       +9.3     2 edges      0      
 R08    39eb649+    ECO sign-off  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
 R09    8c99ea2     make signoff  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
 R10    b9ab820     make signoff  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
+P04    d52f5b9-    placement     0 (+25.9) 0       not run  not read     not run   34,817 cells     not read
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -35,7 +36,8 @@ route; the later runs count the kit's deck beyond a stock block's rules (R02:
 two rules). R01 to R03 ran on working trees after the commit named, with the
 sign-off configuration that a6cafad committed, and so did R07 (with the
 outline goal) and R08 (the ECO). R06 is no run: its record reads the worst
-paths of R04's sign-off.
+paths of R04's sign-off. P04 is the speed grade at 0.909 ns, placed on a
+working tree before commit d52f5b9, and counts cells after synthesis.
 
 Closure from R01 to R04
 -----------------------
@@ -73,4 +75,4 @@ Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``,
 ``r05-clean-signoff.rst``, ``r06-paths.rst`` (the worst paths of R04's
 layout and what limits the clock), ``r07-outline-goal.rst``,
 ``r08-eco.rst``, ``r09-release.rst`` (release 1.0), ``r10-release.rst``
-(release 1.0.1).
+(release 1.0.1), ``p04-fast-placed.rst`` (the speed grade placed, at 0.909 ns).

@@ -239,7 +239,7 @@ measure-place-negative: place
 
 # each measurement must fail on its bad input
 measure-negative: cts
-	tests/cases/measure_negative.sh
+	MFP_GRADE=$(GRADE) MFP_BUILD=$(CURDIR)/$(GRADE_BUILD) tests/cases/measure_negative.sh
 
 # the routed layout through the whole sign-off and the project's own checks, outside CI;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
@@ -247,14 +247,14 @@ SIGNOFF_ARGS ?=
 FINAL_NETLIST = $(FLOW_BUILD)/final/6_final.v
 SIGNOFF_STEPS = signoff-run scan-shift-final scan-shift-negative fourstate fourstate-negative fourstate-netlist-final \
 	measure-final measure-negative
-.PHONY: signoff signoff-run scan-shift-final fourstate-netlist-final
+.PHONY: signoff signoff-grade signoff-run scan-shift-final fourstate-netlist-final
 signoff-run: final $(REGFILE_LEF) $(REGFILE_LIB)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
 fourstate-netlist-final: final
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(FINAL_NETLIST)
-signoff: final
+signoff-grade: final
 	@mkdir -p $(SIGNOFF_BUILD)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -266,8 +266,19 @@ signoff: final
 	  fi; \
 	  grep -E "^(SIGNOFF|PASS|FAIL|OPEN|ERROR|TARGET) |passed, [0-9]+ failed|failed as expected" $(SIGNOFF_BUILD)/$$step.log | tail -n 40; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff $(GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# release 1.0 first, whose pins and checksums the grade reads, then the grade; one sign-off at a time
+SIGNOFF_GRADES = mfp mfp_fast
+signoff:
+	@passed=; failed=; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "##### $$grade"; \
+	  if $(MAKE) --no-print-directory GRADE=$$grade signoff-grade; then passed="$$passed $$grade"; else failed="$$failed $$grade"; fi; \
+	done; \
+	echo "signoff: passed:$${passed:- none}, failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # worst path into and out of each port group, on a sign-off run's own netlist, parasitics and constraints
 PATHS_RUN ?= $(SIGNOFF_BUILD)/full

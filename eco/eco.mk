@@ -1,5 +1,5 @@
 # leakage recovery on the routed database
-ECO_BUILD = build/eco
+ECO_BUILD = $(GRADE_BUILD)/eco
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/mfp/eco
 ECO_INPUTS = $(FLOW_BUILD)/final/inputs.sha256 $(sort $(wildcard eco/*))
 
@@ -53,7 +53,7 @@ vt-mix-negative: $(ECO_BUILD)/mfp.gds
 	done
 
 # leakage at SS by cell class, unit and flavour, from a sign-off power table and its layout's netlist
-LEAKAGE_POWER ?= build/signoff/full/power/instances.tsv
+LEAKAGE_POWER ?= $(SIGNOFF_BUILD)/full/power/instances.tsv
 LEAKAGE_NETLIST ?= $(FLOW_BUILD)/final/6_final.v
 LEAKAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(REGFILE_LEF)
 leakage:
@@ -64,11 +64,12 @@ SIGNOFF_ECO_ARGS ?= --release
 # the deck checks a sample of the die's windows in each run, so two more draws cover more of them
 DRC_SEEDS = 3 4
 .PHONY: signoff-eco-run signoff-eco-drc scan-shift-eco fourstate-netlist-eco measure-eco
+SIGNOFF_ECO_CONFIG = signoff/$(GRADE)_eco.toml
 signoff-eco-run: eco views $(REGFILE_LEF) $(REGFILE_LIB)
-	signoff run signoff/mfp_eco.toml --out build/signoff/eco -j 8 $(SIGNOFF_ECO_ARGS)
+	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_BUILD)/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_ARGS)
 signoff-eco-drc: eco $(REGFILE_LEF) $(REGFILE_LIB)
 	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/mfp_eco.toml --only drc --seed $$seed --out build/signoff/eco-drc-$$seed -j 8 || exit 1; \
+	  signoff run $(SIGNOFF_ECO_CONFIG) --only drc --seed $$seed --out $(SIGNOFF_BUILD)/eco-drc-$$seed -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 scan-shift-eco: eco
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST)

@@ -1,6 +1,5 @@
-include = ["signoff/mfp_fast.limits.toml", "signoff/mfp_block.toml"]
+include = ["signoff/mfp_fast.limits.toml", "signoff/mfp_fast_common.toml"]
 name = "mfp_fast"
-design = "designs/mfp_fast.json"
 
 # -D layout=... takes the DEF of an earlier stage, -D release=... release 1.0's final DEF from elsewhere
 [vars]
@@ -11,20 +10,6 @@ release = "build/flow/final/6_final.def"
 synth = "build/fast/synth/mfp.v"
 def = "$layout"
 gds = "build/fast/flow/final/mfp.gds"
-
-# the constraints take the grade's vclk period in ps
-[[mode]]
-name = "func"
-sdc = ["constraints/mfp_func.sdc"]
-vars = { MFP_VCLK_PERIOD = "909" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mfp_shift.sdc"]
-
-# release 1.0's 1.5 mW for each register file, scaled with the clock, an estimate
-[power]
-macro_mw.fakeregfile_128x64 = 1.65
 
 # the grade drops into the SoC in place of release 1.0
 [frozen]

@@ -2,7 +2,9 @@
 # the database that the views are written from, the ECO's, with its GDS and DEF beside it
 VIEWS_DB ?= $(ECO_BUILD)/6_final.odb
 VIEWS_GDS ?= $(dir $(VIEWS_DB))mfp.gds
-VIEWS_BUILD ?= build/views
+VIEWS_BUILD ?= $(GRADE_BUILD)/views
+# committed views: release 1.0's in views/, a grade's in a folder named after it
+VIEWS_COMMITTED = $(if $(filter mfp,$(GRADE)),views,views/$(GRADE))
 VIEWS_WORK = $(VIEWS_BUILD)/work
 VIEWS_LOGS = $(VIEWS_WORK)/flow/logs/asap7/mfp/base
 VIEWS_THREADS = 1
@@ -197,7 +199,8 @@ SIGNOFF_STEPS += views-abstract-negative
 
 # the committed abstract and models, which sign-off holds to the rebuilt ones
 views-update: views
-	cp $(VIEWS_BUILD)/mfp.lef $(foreach model,$(VIEWS_MODELS),$(VIEWS_BUILD)/mfp_$(model).lib) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_BUILD)/mfp.lef $(foreach model,$(VIEWS_MODELS),$(VIEWS_BUILD)/mfp_$(model).lib) $(VIEWS_COMMITTED)/
 
 PIN_TABLE_DEF ?= $(dir $(VIEWS_DB))6_final.def
 pin-table:

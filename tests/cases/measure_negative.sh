@@ -2,7 +2,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-cases=$root/build/measure/cases
+build=${MFP_BUILD:-$root/build}
+cases=$build/measure/cases
 rm -rf "$cases"
 mkdir -p "$cases"
 misses=0
@@ -31,7 +32,7 @@ expect utilization_target utilization_start \
   make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG="$root/flow/config.mk" \
     WORK_HOME="$cases/flow" print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS > "$cases/settings.txt"
   eval "$(sed -n 's/^\([A-Z_]*\): *\(.*\)/export \1="\2"/p' "$cases/settings.txt")"
-  MFP_CASE_DEF=$root/build/flow/place/mfp_placed.def MFP_CASE_OUT=$cases/scan_moved.def \
+  MFP_CASE_DEF=$build/flow/place/mfp_placed.def MFP_CASE_OUT=$cases/scan_moved.def \
     openroad -threads 1 -no_init -no_splash -exit "$root/tests/cases/scan_move_segment.tcl"
 ) > "$cases/scan_move_segment.log" 2>&1
 expect scan_moved scan_balance \
@@ -50,7 +51,7 @@ expect insertion_limit insertion_vclk_slow \
 
 # the placed layout has no clock tree
 expect no_tree 'insertion_vclk_slow' \
-  env MFP_MEASURE_OUT="$cases/no_tree" "$root/scripts/measure.sh" cts "$root/build/flow/place/mfp_placed.def"
+  env MFP_MEASURE_OUT="$cases/no_tree" "$root/scripts/measure.sh" cts "$build/flow/place/mfp_placed.def"
 
 # a stage that has not been run
 expect missing_layout inputs \

@@ -383,6 +383,30 @@ module mfp_lane_fast_tb;
     end
   endtask
 
+  // frames whose last block number has bit 2 clear and whose last column is partial: sources in the
+  // last two blocks moving right across the frame's edge and up to it
+  task automatic run_last_block_cases();
+    int last_blocks [] = '{1, 2, 3, 8, 9, 10, 11, 16, 120, 122};
+    job_t job;
+    foreach (last_blocks[i]) begin
+      for (int edge_unit = 0; edge_unit < 7; edge_unit++) begin
+        for (int block = last_blocks[i] - 1; block <= last_blocks[i]; block++) begin
+          for (int unit = 0; unit < 8; unit++) begin
+            for (int col_offset = 0; col_offset <= 16; col_offset++) begin
+              job = base_job();
+              job.w8 = 8 * last_blocks[i] + edge_unit + 1;
+              job.x = 8 * block + unit;
+              job.sign = 1'($urandom);
+              job.cur_dist = job.sign ? -1 : 1;
+              job.entry = make_entry(2, component_for($urandom_range(0, 4) - 2), component_for(col_offset));
+              drive(job, "last block");
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   // products next to a rounding step of the offset, on either side and at the tie
   task automatic run_rounding_cases();
     job_t job;
@@ -589,6 +613,7 @@ module mfp_lane_fast_tb;
     run_frame_select();
     run_edge_cases();
     run_outside_sweep();
+    run_last_block_cases();
     run_table_cases();
     run_rounding_cases();
     run_product_sweep();

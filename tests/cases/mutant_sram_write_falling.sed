@@ -1,0 +1,1 @@
+s/^    \.wclk      (clk),$/    .wclk      (~clk),/

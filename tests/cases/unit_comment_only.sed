@@ -1,0 +1,1 @@
+s/^  \/\/ every write covers a whole word$/  \/\/ each write covers a whole word/

@@ -6,11 +6,15 @@ ifeq ($(GRADE),mfp)
 GRADE_DESIGN = design.json
 override MFP_PINS =
 unexport MFP_PINS
+override MFP_LAYOUT_SHIFT_RING_PORTS =
+unexport MFP_LAYOUT_SHIFT_RING_PORTS
 else
 GRADE_DESIGN = designs/$(GRADE).json
 # a grade drops in for release 1.0, so its pins are placed where release 1.0's placement put them
 RELEASE_PINS = build/flow/place/mfp_pins.tcl
 export MFP_PINS = $(CURDIR)/$(RELEASE_PINS)
+# the layout's constraints time the ring node's ports on vclk as well, for shift's hold
+export MFP_LAYOUT_SHIFT_RING_PORTS = 1
 endif
 ifeq ($(wildcard $(GRADE_DESIGN)),)
 $(error GRADE=$(GRADE) has no design description $(GRADE_DESIGN))
@@ -54,7 +58,7 @@ FORCE:
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
-$(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_SETTINGS = MFP_VCLK_PERIOD=$(MFP_VCLK_PERIOD)
+$(FLOW_BUILD)/floorplan/inputs.sha256: STAGE_SETTINGS = MFP_VCLK_PERIOD=$(MFP_VCLK_PERIOD) MFP_LAYOUT_SHIFT_RING_PORTS=$(MFP_LAYOUT_SHIFT_RING_PORTS)
 $(FLOW_BUILD)/floorplan/inputs.sha256: | $(NETLIST) $(REGFILE_LEF)
 $(FLOW_BUILD)/place/inputs.sha256: STAGE_INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256 $(RELEASE_PINS)
@@ -299,6 +303,12 @@ port-paths:
 unit:
 	$(MAKE) -C tests/unit BUILD=$(CURDIR)/build/unit
 
+# each unit case edits the RTL and its bench must fail; the target must fail on an edit no bench sees
+.PHONY: unit-negative
+unit-negative:
+	$(MAKE) -C tests/unit BUILD=$(CURDIR)/build/unit negative
+	$(MAKE) -C tests/unit BUILD=$(CURDIR)/build/unit negative-check
+
 # sign-off's function group on the RTL: lock, design, bench, coverage and mutants
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 function: $(REGFILE_LEF) $(REGFILE_LIB)
@@ -339,7 +349,7 @@ endif
 # every check of a landing: release 1.0 and the grade side by side, each step in the order given and
 # each list with its own log folder; a failed step does not stop the others
 CI_GRADES = mfp mfp_fast
-CI_STEPS.mfp = unit function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
+CI_STEPS.mfp = unit unit-negative function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
 	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
 	fourstate fourstate-negative fourstate-netlist
 CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan check-floorplan-negative \

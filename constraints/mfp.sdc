@@ -18,3 +18,10 @@ set_input_delay {*}$vclk_edge -min 0 [get_ports scan_en]
 
 # scan_en is 0 whenever ring_clk clocks the ring domain, and in shift vclk_test clocks it instead
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# in shift the ring node's ports are timed on vclk, which reaches their registers through vclk_test, so their hold
+# is repaired against vclk too; release 1.0's layout is held to its checksum and was closed without these
+if {[info exists ::env(MFP_LAYOUT_SHIFT_RING_PORTS)] && $::env(MFP_LAYOUT_SHIFT_RING_PORTS)} {
+    set_input_delay {*}$vclk_edge -min 0 -add_delay [get_ports ring_in_*]
+    set_output_delay {*}$vclk_edge -min 0 -add_delay [get_ports ring_out_*]
+}

@@ -1,3 +1,5 @@
+# the functional constraints, with the layout's form of their exceptions where it differs
+set ::mfp_layout_constraints 1
 source [file join [file dirname [info script]] mfp_func.sdc]
 
 # both test inputs stay free in the layout flow, so that the scan paths and the vclk-clocked ring domain of shift get hold repair too

@@ -119,9 +119,13 @@ if {$ring_period % $vclk_period != 0 && [llength $ring_scan_inputs] > 0} {
     # scan_en is 0 in func, so no scan input takes data, and shift times these hops on vclk alone;
     # they keep a bound like the crossings above, since a false path or asynchronous groups would leave them none
     set_max_delay -ignore_clock_latency $vclk_period -from [get_clocks vclk] -to $ring_scan_inputs
-    # the hops take no data in func, so there is no hold requirement; the capture clock is named because
-    # the layout's constraints clock the ring domain by vclk_test too, in shift, where these hops need hold repair
-    set_false_path -hold -from [get_clocks vclk] -through $ring_scan_inputs -to [get_clocks ring_clk]
+    # the hops take no data in func, so there is no hold requirement
+    if {[info exists ::mfp_layout_constraints]} {
+        # the layout's constraints clock the ring domain by vclk_test too, as in shift, where these hops need hold repair
+        set_false_path -hold -from [get_clocks vclk] -through $ring_scan_inputs -to [get_clocks ring_clk]
+    } else {
+        set_false_path -hold -from [get_clocks vclk] -to $ring_scan_inputs
+    }
     # the same hops from ring_clk registers into vclk registers, bounded alike
     set_max_delay -ignore_clock_latency $vclk_period -from [get_clocks ring_clk] -to $vclk_scan_inputs
     # no hold requirement on them either

@@ -82,8 +82,12 @@ and the grade's plan, and stopped at five findings (G-1 to G-5).
 No.  Severity Failing case                                                     Fix                                                                      Covered by
 ==== ======== ================================================================ ======================================================================== ==================================
 FG-1 high     In ``func`` the scan hops between ``vclk`` and ``ring_clk``      Exactly these scan-input hops are bounded by one ``vclk`` period without the grade's ``--early`` run in CI
-              registers are timed on the nearest edges, 1 ps apart at 0.909    clock latency and have no hold check, both ways; sign-off wants a bound  (``constrained``, ``exceptions``),
-              ns, and fail by about 665 ps                                     on every path between the clocks, so no false path or clock groups       110 pins
+              registers are timed on the nearest edges, 1 ps apart at 0.909    clock latency and have no hold check against the other clock, both ways; (``constrained``, ``exceptions``),
+              ns, and fail by about 665 ps                                     sign-off wants a bound on every path between the clocks, so no false     110 pins; run R11 (``slack``)
+                                                                               path or clock groups. The hold exception names ``ring_clk`` as capture
+                                                                               clock, since the layout's constraints clock the ring domain by
+                                                                               ``vclk_test`` too, where shift needs these hops repaired (six shift FF
+                                                                               misses of up to 2.8 ps while it named the pins alone)
 FG-2 medium   A frame start clears the window without a load, so results       The clear resets the prepared results in the same cycle                  ``frames``; ``mfp_ring_ctrl_fast``
               prepared at a tag write stay valid, and back-to-back one-band                                                                             unit bench
               frames of two columns skip their loads
@@ -93,9 +97,11 @@ G-1  high     Ready from occupancy alone: the last beat of the eighth record   `
 G-2  high     A retire frees a window position's record; with results prepared The retire of a record held in the window drops that position's prepared ``order``, ``random``
               only at loads and clears, a request that goes back to it is      results in the same cycle as its tag
               answered from a place that now holds another record
-G-3  high     The retimed search sees a record's arrival one cycle late while  The search reads a registered copy of the head's tag, written with it;   ``sb128``, ``order``; the directed
-              the count of complete places already includes it, and answers    the directed case with the last beat in each cycle of a search step is   case is open
-              status 4 instead of loading                                      not written yet
+G-3  high     The retimed search sees a record's arrival one cycle late while  The search reads a registered copy of the head's tag, written with it    ``sb128``, ``order``;
+              the count of complete places already includes it, and answers                                                                             ``mfp_ring_ctrl_fast`` unit bench
+              status 4 instead of loading                                                                                                               (last beat at offsets -6 to +13 of
+                                                                                                                                                        the request, and in a full sb128
+                                                                                                                                                        ring); ``make unit-negative``
 G-4  medium   One register between the products and the carry-save tree leaves The table and the first carry-save level move into stage 2 and the       ``mfp_lane_fast`` unit bench
               the factor stage failing, and gate enables with the release's    recoding into stage 3; the lane's gate stays open while any stage holds
               timing corrupt the last pair of each load                        an entry
@@ -110,9 +116,22 @@ The bench predicts status 4 only in directed cases, since it does not
 model the record search. For a request that goes back to an earlier band
 with the ring not full, it accepts either the model's answer or status 4 for
 the requests that follow, as the interface specification allows. Two mutants
-of the last draw survive: the register file's write clock inverted, and one
+of release 1.0's last draw survive: the register file's write clock inverted, and one
 bit of a lane's last-block compare held at 1, which no source position of the
 bench's frames reaches.
+
+On the speed grade's RTL, four mutants survive the locked bench: the register
+file's write clock inverted, the same last-block bit in the grade's lane, a
+load at window position 0 that also drops position 1, and the inside-frame
+flag of position 1 never updated. Each has a case in ``tests/cases`` that a
+unit bench catches (``make unit-negative``). The first two cannot be seen at
+the block's ports, since the block never reads a word in the cycle it writes
+it and the extra landings fall outside the frame. The window drop costs only
+an extra load, which the locked bench's frames of at most three columns never
+show. The inside-frame flag has no reset and every legal load writes 1 to it,
+so its mutant shows only from a power-up with that bit at 0: the unit bench
+catches it from the simulator's default start of zeros, and passes it from a
+start of all ones, which sign-off's mutant runs use.
 
 The hand-off views have limits of their own. The Liberty models' delay arcs
 carry no on-chip variation, so the top must derate the instance by 5%. The

@@ -14,8 +14,12 @@ HELPER = re.compile(r"^source\s+/opt/signoff/sdc\.tcl\s*$")
 ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 TREE_BUILT = re.compile(
     r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n((?:    .*\n)+?)\}\n", re.M)
+ENV_DEFAULT = re.compile(
+    r"^set (\w+) (\S+)\nif \{\[info exists ::env\((\w+)\)\]\} \{\n    set \1 \$::env\(\3\)\n\}\n", re.M)
+LAYOUT_FORM = re.compile(
+    r"^( *)if \{\[info exists ::mfp_layout_constraints\]\} \{\n(?:\1    .*\n)+?\1\} else \{\n((?:\1    .*\n)+?)\1\}\n", re.M)
 OUTSIDE = re.compile(r"(?:^|[;\[{])\s*(?:source|read_sdc|include|open)\b"
-                     r"|at_mean_arrival|mean_clock_arrival|clock_tree_built|/opt/|::env")
+                     r"|at_mean_arrival|mean_clock_arrival|clock_tree_built|/opt/|::env|::mfp_")
 
 
 def fail(message):
@@ -66,12 +70,26 @@ def main():
     for corner in CORNERS:
         parser.add_argument(f"--{corner}", required=True, metavar="REPORT",
                             help=f"timing report of the constraints with the {corner} libraries")
+    parser.add_argument("--env", action="append", default=[], metavar="NAME=VALUE",
+                        help="value of an environment variable that the constraints read")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
+    values = dict(item.split("=", 1) for item in args.env)
 
     with open(args.constraints) as sdc:
         text = sdc.read()
     found = {corner: references(getattr(args, corner)) for corner in CORNERS}
+
+    # settings from the environment become the values the views were written with
+    def setting(match):
+        variable, default, name = match.groups()
+        if name not in values:
+            fail(f"{args.constraints}: {name} is read from the environment, and --env gives no value")
+        return f"set {variable} {values[name]}\n"
+    text = ENV_DEFAULT.sub(setting, text)
+
+    # the layout's form of an exception is left out, the sign-off form kept
+    text = LAYOUT_FORM.sub(lambda match: re.sub(r"^    ", "", match.group(2), flags=re.M), text)
 
     text, count = TREE_BUILT.subn(lambda match: re.sub(r"^    ", "", match.group(1), flags=re.M), text)
     if count == 0:

@@ -92,7 +92,7 @@ $(VIEWS_WORK)/timing/resets_%.txt: $(VIEWS_TIMING_INPUTS) $(VIEWS_BUILD)/mfp_fun
 # constraints that stand alone, with the reference registers that the project's constraints found at each corner
 $(VIEWS_BUILD)/mfp_%.sdc: constraints/mfp_%.sdc views/standalone_sdc.py \
 		$(foreach session,$(VIEWS_SESSIONS),$(VIEWS_WORK)/timing/project_%_$(session).txt)
-	python3 views/standalone_sdc.py --constraints $< \
+	python3 views/standalone_sdc.py --constraints $< --env MFP_VCLK_PERIOD=$(MFP_VCLK_PERIOD) \
 	  $(foreach session,$(VIEWS_SESSIONS),--$(session) $(VIEWS_WORK)/timing/project_$*_$(session).txt) --output $@
 
 # the model would count a driving cell at the clock port into every arc

@@ -22,9 +22,14 @@ expect() {
   fi
 }
 
-# utilization held to a start figure of 60%
+# release 1.0's start held to 60%, a grade's to a ceiling of 55%
+if [ "${MFP_GRADE:-mfp}" = mfp ]; then
+  utilization_setting=MFP_UTILIZATION_TARGET=0.60
+else
+  utilization_setting=MFP_UTILIZATION_CEILING=0.55
+fi
 expect utilization_target utilization_start \
-  env MFP_UTILIZATION_TARGET=0.60 MFP_MEASURE_OUT="$cases/utilization_target" \
+  env $utilization_setting MFP_MEASURE_OUT="$cases/utilization_target" \
   "$root/scripts/measure.sh" floorplan
 
 # 40 flops moved from chain 0 to chain 1 unbalance the chains

@@ -252,7 +252,13 @@ FINAL_NETLIST = $(FLOW_BUILD)/final/6_final.v
 SIGNOFF_STEPS = signoff-run scan-shift-final scan-shift-negative fourstate fourstate-negative fourstate-netlist-final \
 	measure-final measure-negative
 .PHONY: signoff signoff-grade signoff-run scan-shift-final fourstate-netlist-final
-signoff-run: final $(REGFILE_LEF) $(REGFILE_LIB)
+# a grade's sign-off holds its pins and outline to release 1.0's final layout, from the same checkout
+ifneq ($(GRADE),mfp)
+RELEASE_FINAL = build/flow/final/6_final.def
+$(RELEASE_FINAL): FORCE
+	$(MAKE) --no-print-directory GRADE=mfp final
+endif
+signoff-run: final $(REGFILE_LEF) $(REGFILE_LIB) $(RELEASE_FINAL)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
@@ -297,6 +303,16 @@ port-paths:
 	  || { tail -n 5 $(PATHS_BUILD)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cat $(PATHS_BUILD)/func_SS.txt $(PATHS_BUILD)/func_FF.txt
+
+# worst setup path of each class of path in func at SS, on the same inputs
+.PHONY: path-classes
+path-classes:
+	mkdir -p $(PATHS_BUILD)
+	MFP_PATHS_RUN=$(PATHS_RUN) MFP_PATHS_MODE=func MFP_PATHS_CORNER=SS MFP_PATHS_KIT=$(ASAP7_LIB) \
+	MFP_PATHS_REGFILE_LIB=$(REGFILE_LIB) MFP_PATHS_OUT=$(PATHS_BUILD) \
+	sta -no_splash -threads 4 -exit scripts/path_classes.tcl > $(PATHS_BUILD)/classes_func_SS.log 2>&1 \
+	  || { tail -n 5 $(PATHS_BUILD)/classes_func_SS.log; exit 1; }
+	cat $(PATHS_BUILD)/classes_func_SS.txt
 
 # unit benches of the datapath
 .PHONY: unit function ci

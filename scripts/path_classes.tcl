@@ -38,8 +38,8 @@ set classes {
   {stream handshake}              {}                              {u_ingest\.ms_tready}
   {stream inputs}                 {^ms_}                          {}
   {request inputs}                {^req_}                         {}
-  {response queue}                {^rsp_ready|u_read\.}           {u_read\.|^rsp_}
   {register-file read (R4)}       {u_sram|u_macro}                {}
+  {response queue}                {}                              {u_read\.|^rsp_}
   {register-file address and data} {}                             {u_macro/}
   {R0}                            {}                              {u_ring_ctrl\.r0_}
   {record search}                 {}                              {u_ring_ctrl\.(eval_|head_|search_)}
@@ -49,6 +49,7 @@ set classes {
   {ingest}                        {}                              {u_ingest\.}
   {ring node and setup}           {}                              {u_cfg_node\.|u_cfg_cdc\.|^ring_out}
   {clock gates}                   {}                              {u_gate|clock_gate|/ENA$|/SE$}
+  {output ports}                  {}                              {^(ms_tready|req_ready|scan_out)}
 }
 
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]

@@ -1,1 +1,1 @@
-s/^set_input_delay {\*}\$vclk_edge -max 400 \$request_in$/set_input_delay {*}$vclk_edge -max 390 $request_in/
+s/^set_input_delay {\*}\$vclk_edge -max \$request_budget \$request_in$/set_input_delay {*}$vclk_edge -max [expr {$request_budget - 10}] $request_in/

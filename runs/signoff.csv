@@ -31,3 +31,35 @@ mfp-eco,setup_slack_ns,0.026611
 mfp-eco,synth_cells,33704
 mfp-eco,timed_endpoints,31318
 mfp-eco,wire_length_um,213829
+mfp_fast,bench_load_cycles,111
+mfp_fast,bench_request_rate_pct,100
+mfp_fast,bench_worst_latency_cycles,5
+mfp_fast,cell_area_um2,6031.51
+mfp_fast,core_area_um2,12401.6
+mfp_fast,die_area_um2,12897.2
+mfp_fast,excepted_endpoints,616
+mfp_fast,exceptions,22
+mfp_fast,hold_slack_ns,0.011408
+mfp_fast,max_delays_ns,12.727
+mfp_fast,period_ns,0.909
+mfp_fast,power_mw,18.01
+mfp_fast,setup_slack_ns,0.024645
+mfp_fast,synth_cells,34748
+mfp_fast,timed_endpoints,32786
+mfp_fast,wire_length_um,217746
+mfp_fast-eco,bench_load_cycles,111
+mfp_fast-eco,bench_request_rate_pct,100
+mfp_fast-eco,bench_worst_latency_cycles,5
+mfp_fast-eco,cell_area_um2,6031.51
+mfp_fast-eco,core_area_um2,12401.6
+mfp_fast-eco,die_area_um2,12897.2
+mfp_fast-eco,excepted_endpoints,616
+mfp_fast-eco,exceptions,22
+mfp_fast-eco,hold_slack_ns,0.011408
+mfp_fast-eco,max_delays_ns,12.727
+mfp_fast-eco,period_ns,0.909
+mfp_fast-eco,power_mw,17.9937
+mfp_fast-eco,setup_slack_ns,0.022741
+mfp_fast-eco,synth_cells,34748
+mfp_fast-eco,timed_endpoints,32786
+mfp_fast-eco,wire_length_um,217746

@@ -433,7 +433,12 @@ directions, by one ``vclk`` period without clock latency and drop their hold
 check, because ``scan_en`` is 0 in ``func`` and ``shift`` times them on one
 clock (design review, FG-1). Sign-off requires a bound on every path between
 the two clocks, so a false path is not used. Release 1.0 gets no such
-exception.
+exception. In the layout's own constraints, which clock the ring domain by
+``vclk_test`` as well, the hold exception names ``ring_clk`` as the capture
+clock, so that the flow repairs the hops' hold for ``shift``. For the same
+reason a grade's layout constraints also time the ring node's ports against
+``vclk``. Release 1.0's layout was closed without both and is held to its
+checksum.
 
 The outline is fixed, so the added registers come out of the spare area: the
 grade starts at 57.9% utilization after scan replacement against release

@@ -11,7 +11,9 @@ routed layout only in the threshold flavour of 590 cells. Release 1.0.1
 (commit b9ab820, run R10) has the same layout by checksum and new views: an
 abstract without implant layers or obstructions over its pins, and timing
 models of both modes with the reset pins left asynchronous. Integration
-should take the views of 1.0.1 in place of those of 1.0. Every figure below
+should take the views of 1.0.1 in place of those of 1.0. Release 1.1 adds
+the speed grade ``mfp_fast`` at 1.1 GHz with the same pins and outline
+(section Speed grade mfp_fast), and leaves release 1.0.1 as it was. Every figure below
 names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
@@ -300,3 +302,81 @@ leakage at SS (estimate)      0.874 mW                  0.854 mW
 The specification asks for at most 25% SLVT and at least 35% RVT, counted
 on the final netlist (``make vt-mix``). The register files hold 88.5% of
 the leakage, so the swap of 590 standard cells recovers 2.3% of it.
+
+Speed grade mfp_fast
+--------------------
+
+Release 1.1 adds the speed grade ``mfp_fast``, which runs ``vclk`` at
+1.1 GHz (0.909 ns) and replaces release 1.0 in the SoC without a change to
+the top. Its die, core, pins, pin order and layers equal release 1.0's, and
+sign-off holds its final layout to release 1.0's final DEF on ports, pins,
+pin order and outline. Protocol, latency and ring are unchanged. A record
+load takes one cycle more, ``192/LANES + 6`` cycles (102), since the lanes
+have five stages (interface specification, Latency and throughput). The
+grade has 12 scan chains of 655 or 656 flops, shifted as release 1.0's. Its figures below
+come from ``make signoff`` on a clean checkout (run R12), where the ECO'd
+layout gave SIGNOFF PASS with ``--release``.
+
+Its views are in ``views/mfp_fast/`` (the abstract and six timing models);
+the GDS, netlist, parasitics and standalone constraints are written by
+``make GRADE=mfp_fast views`` in ``build/fast/views``. They are made the
+same way as release 1.0's and carry the same limits: a 5% cell derate at
+the top, and no arc on the reset pins.
+
+========================== ========== ========================= =====
+Ports                      Clock      Budget outside the block  Edge
+========================== ========== ========================= =====
+``ms_*``                   vclk       455 ps in, 455 ps out     west
+``req_*``, ``rsp_*``       vclk       364 ps in, 364 ps out     east
+``ring_in_*``              ring_clk   4.5 ns in                 north
+``ring_out_*``             ring_clk   4.5 ns out                north
+``scan_in``, ``scan_out``  vclk       500 ps                    south
+========================== ========== ========================= =====
+
+The budgets keep release 1.0's share of the period, counted from the
+built tree's mean arrival. The scan ports keep 500 ps, because the tester
+drives them at the shift clock. The reset pins are bounded by one period,
+909 ps, into their synchronizers.
+
+============================== ========== ========== ==========
+Figure                         SS         TT         FF
+============================== ========== ========== ==========
+``vclk`` insertion delay       261.9 ps   185.5 ps   142.4 ps
+``ring_clk`` insertion delay   145.5 ps   102.3 ps   78.1 ps
+``vrst_n`` to synchronizer     56.2 ps    36.2 ps    25.0 ps
+``vrst_n`` synchronizer setup  33.8 ps    21.1 ps    17.6 ps
+``ring_rst_n`` to synchronizer 44.8 ps    30.2 ps    22.0 ps
+``ring_rst_n`` synch. setup    37.7 ps    24.0 ps    18.9 ps
+============================== ========== ========== ==========
+
+The port registers arrive within 9.1 ps of their mean (sign-off) and the
+register files' clock pins within 27.4 ps of the flops' mean at SS
+(``scripts/measure.sh`` on the ECO'd layout). At SS the top has 818.9 ps of
+the reset bound for ``vrst_n`` and 826.5 ps for ``ring_rst_n``.
+
+====== ======== ============ ============
+Mode   Corner   Setup        Hold
+====== ======== ============ ============
+func   SS       +22.7 ps     +32.1 ps
+func   TT       +174.9 ps    +21.5 ps
+func   FF       +242.5 ps    +14.1 ps
+shift  SS       +4,253.0 ps  +31.8 ps
+shift  TT       +4,495.5 ps  +21.6 ps
+shift  FF       +4,627.4 ps  +11.4 ps
+====== ======== ============ ============
+
+============================== ========================= =========================
+Figure (SS)                    signed-off layout         ECO'd layout
+============================== ========================= =========================
+RVT cells                      98.67%                    99.80%
+LVT cells                      1.03%                     0.13%
+SLVT cells                     0.30%                     0.07%
+leakage (estimate)             0.862 mW                  0.851 mW
+power, workload (estimate)     18.0 mW                   18.0 mW
+of which register files        10.7 mW (1.65 mW each)    10.7 mW
+static IR drop (estimate)      1.63% (10.3 mV)           1.63% (10.3 mV)
+============================== ========================= =========================
+
+The ECO swapped 367 LVT and 93 SLVT cells to RVT. The grade's worst setup
+path is the register-file read of R4, an estimate, and the lanes' fourth
+stage follows 9 ps behind it (record R11).

@@ -29,6 +29,8 @@ R08    39eb649+    ECO sign-off  0 (+26.6) 0       +9.2     2 edges      0      
 R09    8c99ea2     make signoff  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
 R10    b9ab820     make signoff  0 (+26.6) 0       +9.2     2 edges      0         40,166 cells     7,542
 P04    d52f5b9-    placement     0 (+25.9) 0       not run  not read     not run   34,817 cells     not read
+R11    9583eb5     sign-off      0 (+24.6) 0       +11.4    15 edges     0         40,793 cells     7,717
+R12    aa0dd6d     make signoff  0 (+22.7) 0       +11.4    15 edges     0         40,793 cells     7,717
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -38,6 +40,10 @@ sign-off configuration that a6cafad committed, and so did R07 (with the
 outline goal) and R08 (the ECO). R06 is no run: its record reads the worst
 paths of R04's sign-off. P04 is the speed grade at 0.909 ns, placed on a
 working tree before commit d52f5b9, and counts cells after synthesis.
+R11 is the speed grade's sign-off at 0.909 ns, before its ECO, and R12 the
+release of both grades from a clean checkout; their rows give the grade's
+figures (R12's slack is the ECO'd layout's), and R12 rebuilt release 1.0
+with R10's figures and checksums.
 
 Closure from R01 to R04
 -----------------------
@@ -75,4 +81,6 @@ Records: ``p01-first-placement.rst``, ``p02-lane-count.rst``,
 ``r05-clean-signoff.rst``, ``r06-paths.rst`` (the worst paths of R04's
 layout and what limits the clock), ``r07-outline-goal.rst``,
 ``r08-eco.rst``, ``r09-release.rst`` (release 1.0), ``r10-release.rst``
-(release 1.0.1), ``p04-fast-placed.rst`` (the speed grade placed, at 0.909 ns).
+(release 1.0.1), ``p04-fast-placed.rst`` (the speed grade placed, at 0.909 ns),
+``r11-fast-signoff.rst`` (the speed grade signed off, its worst paths by
+class), ``r12-release.rst`` (release 1.1).

@@ -1,18 +1,34 @@
-# speed grade: release 1.0 unless GRADE=mfp_fast, each with its own design description and build folder
+# level: release 1.0 (mfp), the speed grade (mfp_fast) or the compact outline (mfp_compact),
+# each with its own design description and build folder
 GRADE ?= mfp
 grade_build = $(if $(filter mfp,$(1)),build,build/$(patsubst mfp_%,%,$(1)))
 GRADE_BUILD = $(call grade_build,$(GRADE))
+# the level's own outline, densities and pin placement (flow/levels/LEVEL.mk), read by the flow's settings
+export MFP_LEVEL = $(GRADE)
+LEVEL_SETTINGS = $(wildcard flow/levels/$(GRADE).mk)
 ifeq ($(GRADE),mfp)
 GRADE_DESIGN = design.json
 override MFP_PINS =
 unexport MFP_PINS
+override MFP_PIN_ORDER =
+unexport MFP_PIN_ORDER
 override MFP_LAYOUT_SHIFT_RING_PORTS =
 unexport MFP_LAYOUT_SHIFT_RING_PORTS
 else
-GRADE_DESIGN = designs/$(GRADE).json
-# a grade drops in for release 1.0, so its pins are placed where release 1.0's placement put them
+# the compact outline is release 1.0's design in a smaller outline
+GRADE_DESIGN = $(if $(filter mfp_compact,$(GRADE)),design.json,designs/$(GRADE).json)
 RELEASE_PINS = build/flow/place/mfp_pins.tcl
+ifeq ($(GRADE),mfp_compact)
+# its pins keep the edge and order that release 1.0's placement gave them, at positions of its own
+export MFP_PIN_ORDER = $(CURDIR)/$(RELEASE_PINS)
+override MFP_PINS =
+unexport MFP_PINS
+else
+# a grade drops in for release 1.0, so its pins are placed where release 1.0's placement put them
 export MFP_PINS = $(CURDIR)/$(RELEASE_PINS)
+override MFP_PIN_ORDER =
+unexport MFP_PIN_ORDER
+endif
 # the layout's constraints time the ring node's ports on vclk as well, for shift's hold
 export MFP_LAYOUT_SHIFT_RING_PORTS = 1
 endif
@@ -42,10 +58,11 @@ SDC = constraints/mfp.sdc
 
 REGFILE_LEF = build/macros/fakeregfile_128x64.lef
 REGFILE_LIB = build/macros/fakeregfile_128x64.lib
-FLOORPLAN_INPUTS = Makefile tools/flow.mk flow/config.mk $(NETLIST) $(REGFILE_LEF) $(wildcard constraints/*.sdc) \
+FLOORPLAN_INPUTS = Makefile tools/flow.mk flow/config.mk $(LEVEL_SETTINGS) $(NETLIST) $(REGFILE_LEF) $(wildcard constraints/*.sdc) \
 	flow/outline.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl flow/check_stage.tcl
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan/inputs.sha256 \
-	flow/pin_place.tcl flow/scan_stitch.tcl flow/write_placed.tcl flow/report_place.tcl $(MFP_PINS)
+	flow/pin_place.tcl flow/scan_stitch.tcl flow/write_placed.tcl flow/report_place.tcl $(MFP_PINS) \
+	$(if $(MFP_PIN_ORDER),flow/pin_order_place.tcl $(MFP_PIN_ORDER))
 
 .PHONY: floorplan place check-floorplan check-floorplan-negative early image FORCE
 
@@ -63,7 +80,7 @@ $(FLOW_BUILD)/floorplan/inputs.sha256: | $(NETLIST) $(REGFILE_LEF)
 $(FLOW_BUILD)/place/inputs.sha256: STAGE_INPUTS = $(PLACE_INPUTS)
 $(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256 $(RELEASE_PINS)
 
-# release 1.0's placement, from the same checkout, gives a grade its pins
+# release 1.0's placement, from the same checkout, gives a grade its pins and the compact outline its pin order
 ifneq ($(GRADE),mfp)
 $(RELEASE_PINS): FORCE
 	$(MAKE) --no-print-directory GRADE=mfp place
@@ -165,7 +182,8 @@ $(FLOW_BUILD)/final/mfp.gds: $(FLOW_BUILD)/final/inputs.sha256 $(FLOW_BUILD)/rou
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(@D)/
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
-# release 1.0 is held to the utilization its outline came from, a grade to release 1.0's core
+# each level is held to its own bounds: release 1.0 to the utilization its outline came from, the speed grade
+# to release 1.0's core, the compact outline to its own core and utilization
 FLOORPLAN_CHECK = MFP_GRADE=$(GRADE) $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
 check-floorplan: place
@@ -174,21 +192,28 @@ check-floorplan: place
 	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan
 
 # each case edits one layout and must fail for its reason: a macro turned to face east,
-# every x1 scan flop of the RVT library taken at x4, and a grade's core one site narrow
+# every x1 scan flop of the RVT library taken at x4, and a core one site narrow; a case
+# named after a level checks the unedited layout against that level's bounds
 FLOORPLAN_CASES = macro_facing_east:place:orientation scan_flops_upsized:floorplan:utilization
-ifneq ($(GRADE),mfp)
+ifeq ($(GRADE),mfp_fast)
 FLOORPLAN_CASES += core_site_short:floorplan:release.1.0
+endif
+ifeq ($(GRADE),mfp_compact)
+FLOORPLAN_CASES += compact_core_site_short:floorplan:the.compact.outline mfp:none:within.1.point.of.56%
 endif
 check-floorplan-negative: place
 	@mkdir -p $(FLOW_BUILD)/check
 	@for case in $(FLOORPLAN_CASES); do \
-	  name=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; reason=$${rest#*:}; \
+	  name=$${case%%:*}; rest=$${case#*:}; stage=$${rest%%:*}; reason=$${rest#*:}; level=$(GRADE); \
 	  floorplan=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def; placed=$(CURDIR)/$(FLOW_BUILD)/place/mfp_placed.def; \
 	  edited=$(CURDIR)/$(FLOW_BUILD)/check/$$name.def; \
-	  if [ $$stage = floorplan ]; then sed -f tests/cases/$$name.sed $$floorplan > $$edited; source=$$floorplan; floorplan=$$edited; \
+	  if [ $$stage = none ]; then level=$$name; \
+	    if [ $$level = $(GRADE) ]; then echo "$$name: the case checks the level against its own bounds"; exit 1; fi; \
+	  elif [ $$stage = floorplan ]; then sed -f tests/cases/$$name.sed $$floorplan > $$edited; source=$$floorplan; floorplan=$$edited; \
 	  else sed -f tests/cases/$$name.sed $$placed > $$edited; source=$$placed; placed=$$edited; fi; \
-	  if cmp -s $$source $$edited; then echo "$$name: the edit changed nothing"; exit 1; fi; \
-	  if MFP_FLOORPLAN_DEF=$$floorplan MFP_PLACED_DEF=$$placed $(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan_$$name \
+	  if [ $$stage != none ] && cmp -s $$source $$edited; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  if MFP_FLOORPLAN_DEF=$$floorplan MFP_PLACED_DEF=$$placed MFP_GRADE=$$level \
+	     $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$$name \
 	     > $(FLOW_BUILD)/check/$$name.log 2>&1; then \
 	    echo "$$name: the floorplan check passed a bad layout"; exit 1; fi; \
 	  if ! grep -m 3 "FAULT.*$$reason" $(FLOW_BUILD)/check/$$name.log; then \
@@ -221,19 +246,27 @@ measure-final: final
 $(addprefix measure-,$(MEASURE_STAGES)):
 	MFP_GRADE=$(GRADE) MFP_BUILD=$(CURDIR)/$(GRADE_BUILD) scripts/measure.sh $(@:measure-%=%)
 
-# the start figures of placement must fail on the floorplan check's bad starts
+# the start figures of placement must fail on the floorplan check's bad starts, and on another level's bounds
 MEASURE_PLACE_CASES = scan_flops_upsized:utilization_start
-ifneq ($(GRADE),mfp)
+ifeq ($(GRADE),mfp_fast)
 MEASURE_PLACE_CASES += core_site_short:core_size
+endif
+ifeq ($(GRADE),mfp_compact)
+MEASURE_PLACE_CASES += compact_core_site_short:core_size mfp:utilization_start
 endif
 .PHONY: measure-place-negative
 measure-place-negative: place
 	@mkdir -p $(GRADE_BUILD)/measure/cases
 	@for case in $(MEASURE_PLACE_CASES); do \
-	  name=$${case%%:*}; target=$${case#*:}; out=$(CURDIR)/$(GRADE_BUILD)/measure/cases/$$name; \
-	  sed -f tests/cases/$$name.sed $(FLOW_BUILD)/floorplan/mfp_floorplan.def > $$out.def; \
-	  if cmp -s $(FLOW_BUILD)/floorplan/mfp_floorplan.def $$out.def; then echo "$$name: the edit changed nothing"; exit 1; fi; \
-	  if MFP_GRADE=$(GRADE) MFP_BUILD=$(CURDIR)/$(GRADE_BUILD) MFP_MEASURE_START=$$out.def MFP_MEASURE_OUT=$$out \
+	  name=$${case%%:*}; target=$${case#*:}; out=$(CURDIR)/$(GRADE_BUILD)/measure/cases/$$name; level=$(GRADE); \
+	  if [ -f tests/cases/$$name.sed ]; then \
+	    sed -f tests/cases/$$name.sed $(FLOW_BUILD)/floorplan/mfp_floorplan.def > $$out.def; \
+	    if cmp -s $(FLOW_BUILD)/floorplan/mfp_floorplan.def $$out.def; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  else \
+	    level=$$name; cp $(FLOW_BUILD)/floorplan/mfp_floorplan.def $$out.def; \
+	    if [ $$level = $(GRADE) ]; then echo "$$name: the case measures the level against its own bounds"; exit 1; fi; \
+	  fi; \
+	  if MFP_GRADE=$$level MFP_BUILD=$(CURDIR)/$(GRADE_BUILD) MFP_MEASURE_START=$$out.def MFP_MEASURE_OUT=$$out \
 	     scripts/measure.sh place > $$out.log 2>&1; then \
 	    echo "$$name: the measurement passed a bad start"; exit 1; fi; \
 	  if ! grep -m 3 "^TARGET $$target fail " $$out.log; then \
@@ -279,8 +312,9 @@ signoff-grade: final
 	echo "signoff $(GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.0 first, whose pins and checksums the grade reads, then the grade; one sign-off at a time
-SIGNOFF_GRADES = mfp mfp_fast
+# release 1.0 first, whose pins and checksums the other levels read, then the speed grade and the
+# compact outline; one sign-off at a time
+SIGNOFF_GRADES = mfp mfp_fast mfp_compact
 signoff:
 	@passed=; failed=; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -339,8 +373,9 @@ release-sums:
 	  cd $(RELEASE_BUILD) && sha256sum synth/mfp.v flow/final/6_final.def | sed 's|  |  build/|'; } > $(RELEASE_SUMS).new
 	mv $(RELEASE_SUMS).new $(RELEASE_SUMS)
 
+# the compact outline synthesizes release 1.0's design with release 1.0's settings, so its netlist must be the same
 release-synth: synth
-	@test "$(GRADE)" = mfp || { echo "release-synth checks release 1.0's selection, not GRADE=$(GRADE)"; exit 1; }
+	@test "$(GRADE)" = mfp -o "$(GRADE)" = mfp_compact || { echo "release-synth checks release 1.0's selection, not GRADE=$(GRADE)"; exit 1; }
 	scripts/release_sum.sh $(RELEASE_SUMS) build/synth/mfp.v $(SYNTH_NETLIST)
 
 release-final: final
@@ -361,21 +396,28 @@ ifeq ($(GRADE),mfp)
 SIGNOFF_STEPS += release-final
 RELEASE_STEPS = release-synth release-synth-negative
 endif
+ifeq ($(GRADE),mfp_compact)
+SIGNOFF_STEPS += release-synth
+endif
 
-# every check of a landing: release 1.0 and the grade side by side, each step in the order given and
+# every check of a landing: the three levels side by side, each step in the order given and
 # each list with its own log folder; a failed step does not stop the others
-CI_GRADES = mfp mfp_fast
+CI_GRADES = mfp mfp_fast mfp_compact
 CI_STEPS.mfp = unit unit-negative function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
 	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
 	fourstate fourstate-negative fourstate-netlist
 CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative scan-shift scan-shift-negative fourstate fourstate-netlist
+# the compact outline has release 1.0's RTL, whose function release 1.0's list checks
+CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorplan check-floorplan-negative \
+	measure-place measure-place-negative
 # release 1.0's coverage and mutants were closed at its freeze, and its RTL is unchanged
 CI_CHECKS.mfp = lock,design,bench
 CI_CHECKS.mfp_fast = lock,design,bench,coverage,mutants
-# the grade's function checks take longest, so they run apart from its list and the others fill the second job
+CI_CHECKS.mfp_compact = lock,design,bench
+# the grade's function checks take longest, so they run apart from its list and the others fill the other jobs
 CI_APART.mfp_fast = function
-# two lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each
+# three lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each
 CI_SETTINGS = FLOW_THREADS=4 SIGNOFF_JOBS=4
 CI_STEP_LIMIT_S = 1200
 
@@ -383,11 +425,12 @@ ci_status = $(foreach step,$(CI_STEPS.$(1)),$(call grade_build,$(1))/ci/$(step).
 CI_STATUS = $(foreach grade,$(CI_GRADES),$(call ci_status,$(grade)))
 $(foreach grade,$(CI_GRADES),$(eval $(call ci_status,$(grade)): CI_GRADE = $(grade)))
 
-# each list runs in order, and the grade places after release 1.0, whose pins it takes
+# each list runs in order, and the other levels place after release 1.0, whose pins they take
 ci_chain = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
 ci_apart = $(foreach step,$(CI_APART.$(1)),$(call grade_build,$(1))/ci/$(step).status)
 $(foreach grade,$(CI_GRADES),$(call ci_chain,$(filter-out $(call ci_apart,$(grade)),$(call ci_status,$(grade)))))
 $(call grade_build,mfp_fast)/ci/place.status: | $(call grade_build,mfp)/ci/place.status
+$(call grade_build,mfp_compact)/ci/place.status: | $(call grade_build,mfp)/ci/place.status
 
 # both lists read the register file's views, so they are made once before
 $(CI_STATUS): | $(REGFILE_LEF) $(REGFILE_LIB)
@@ -408,7 +451,7 @@ ci-steps: $(foreach grade,$(CI_GRADES),$(call ci_apart,$(grade))) $(CI_STATUS)
 ci:
 	@rm -f $(CI_STATUS)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-steps; \
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-steps; \
 	echo "=== ci summary"; \
 	passed=0; failed=0; \
 	for status in $(CI_STATUS); do \

@@ -12,9 +12,9 @@ export MFP_ECO_MODES = func $(CURDIR)/constraints/mfp_func.sdc shift $(CURDIR)/c
 # setup and hold slack that every end keeps in every mode and corner; the ECO's own extraction
 # reads the worst setup path 6 to 10 ps below sign-off and hold up to 1.5 ps above it, and a
 # guard of 10 ps would recover only about 0.1% more leakage
-# the grade closes with less setup slack, 19.3 ps by the ECO's reading against sign-off's 24.6 (run R11),
+# the speed grade closes with less setup slack, 19.3 ps by the ECO's reading against sign-off's 24.6 (run R11),
 # so its guard is 15 ps, which keeps about 20 ps at sign-off
-export MFP_ECO_SETUP_GUARD = $(if $(filter mfp,$(GRADE)),20,15)
+export MFP_ECO_SETUP_GUARD = $(if $(filter mfp_fast,$(GRADE)),15,20)
 export MFP_ECO_HOLD_GUARD = 5
 export MFP_ECO_BATCH = 50
 

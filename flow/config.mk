@@ -33,6 +33,11 @@ export MFP_CORE_ROWS = 337
 # four rows, a multiple of the site and row, so the core starts on both grids
 export MFP_CORE_MARGIN = 1.08
 
+# a level's own outline, densities and pin placement replace release 1.0's (flow/levels/LEVEL.mk)
+ifneq ($(wildcard $(MFP_FLOW)/levels/$(MFP_LEVEL).mk),)
+include $(MFP_FLOW)/levels/$(MFP_LEVEL).mk
+endif
+
 # macros
 export MACRO_PLACEMENT_TCL = $(MFP_FLOW)/macro_place.tcl
 export MFP_MACRO_MASTER = fakeregfile_128x64
@@ -46,8 +51,9 @@ export MACRO_ROWS_HALO_Y = $(MFP_MACRO_HALO)
 # power grid: rails, straps on M5 to M7, and the M8 and M9 mesh as the block's supply pins
 export PDN_TCL = $(MFP_FLOW)/pdn.tcl
 
-# pins by edge, or those of MFP_PINS, and scan chains stitched by location after the first placement
-export PRE_IO_PLACEMENT_TCL = $(if $(MFP_PINS),$(MFP_PINS),$(MFP_FLOW)/pin_place.tcl)
+# pins by edge, or those of MFP_PINS, or release 1.0's edge and order at the level's own positions
+# (MFP_PIN_ORDER), and scan chains stitched by location after the first placement
+export PRE_IO_PLACEMENT_TCL = $(if $(MFP_PIN_ORDER),$(MFP_FLOW)/pin_order_place.tcl,$(if $(MFP_PINS),$(MFP_PINS),$(MFP_FLOW)/pin_place.tcl))
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MFP_FLOW)/scan_stitch.tcl
 export MFP_SCAN_CHAINS = 12
 

@@ -1,6 +1,4 @@
 # targets
-set target_utilization 0.56
-set utilization_tolerance 0.01
 set target_aspect 1.5
 set aspect_tolerance 0.02
 set macro_count 6
@@ -8,12 +6,15 @@ set chain_count 12
 set chain_balance 0.05
 set top_signal_layer M7
 set supply_pin_layers {M8 M9}
-# a speed grade keeps release 1.0's core, 136.296 x 90.990 um
-set release_core_sites 2524
-set release_core_rows 337
-# placement's density target of 0.60 over the core less the macros, halos and channels is 60.6% on this
-# count, and its own repair adds about 3% to the cells, so a start above 60% leaves it no room
-set grade_utilization_ceiling 0.60
+# each level's bounds on the core and on utilization after scan replacement, before the tree and repair:
+# release 1.0 is held to the 56% its outline came from; the speed grade keeps release 1.0's core,
+# 136.296 x 90.990 um, and placement's density target of 0.60 over the core less the macros, halos and
+# channels is 60.6% on this count, and its own repair adds about 3% to the cells, so a start above 60%
+# leaves it no room; the compact outline freezes its core at 127.602 x 85.050 um and starts at 64%
+set level_bounds [dict create \
+  mfp         {utilization 0.56 tolerance 0.01} \
+  mfp_fast    {core {2524 337} core_name "release 1.0's" ceiling 0.60} \
+  mfp_compact {core {2363 315} core_name "the compact outline's" utilization 0.64 tolerance 0.01}]
 
 set faults {}
 proc fault { text } {
@@ -63,21 +64,35 @@ foreach inst [$block getInsts] {
 set utilization [expr { $area / $core_area }]
 set aspect [expr { double([$core dx]) / [$core dy] }]
 puts [format "utilization %.2f%% (%.1f of %.1f um2), aspect %.4f" [expr { 100 * $utilization }] $area $core_area $aspect]
-if { $::env(MFP_GRADE) == "mfp" } {
-  if { abs($utilization - $target_utilization) > $utilization_tolerance } {
-    fault [format "utilization %.2f%% is not within 1 point of 56%%" [expr { 100 * $utilization }]]
-  }
+if { ![dict exists $level_bounds $::env(MFP_GRADE)] } {
+  fault "level $::env(MFP_GRADE) has no floorplan bounds"
+  set bounds {}
 } else {
+  set bounds [dict get $level_bounds $::env(MFP_GRADE)]
+}
+if { [dict exists $bounds core] } {
+  lassign [dict get $bounds core] level_sites level_rows
   set site [[lindex [$block getRows] 0] getSite]
   set sites [expr { double([$core dx]) / [$site getWidth] }]
   set rows [expr { double([$core dy]) / [$site getHeight] }]
   puts [format "core %.3f x %.3f um, %g sites by %g rows" [microns [$core dx]] [microns [$core dy]] $sites $rows]
-  if { $sites != $release_core_sites || $rows != $release_core_rows } {
-    fault [format "the core of %g sites by %g rows is not release 1.0's %d by %d" $sites $rows $release_core_sites $release_core_rows]
+  if { $sites != $level_sites || $rows != $level_rows } {
+    fault [format "the core of %g sites by %g rows is not %s %d by %d" $sites $rows [dict get $bounds core_name] $level_sites $level_rows]
   }
-  if { $utilization > $grade_utilization_ceiling } {
-    fault [format "utilization %.2f%% after scan replacement is above the grade's ceiling of %.0f%%" \
-      [expr { 100 * $utilization }] [expr { 100 * $grade_utilization_ceiling }]]
+}
+if { [dict exists $bounds utilization] } {
+  set target_utilization [dict get $bounds utilization]
+  set utilization_tolerance [dict get $bounds tolerance]
+  if { abs($utilization - $target_utilization) > $utilization_tolerance } {
+    fault [format "utilization %.2f%% is not within %.0f point of %.0f%%" [expr { 100 * $utilization }] \
+      [expr { 100 * $utilization_tolerance }] [expr { 100 * $target_utilization }]]
+  }
+}
+if { [dict exists $bounds ceiling] } {
+  set ceiling [dict get $bounds ceiling]
+  if { $utilization > $ceiling } {
+    fault [format "utilization %.2f%% after scan replacement is above the level's ceiling of %.0f%%" \
+      [expr { 100 * $utilization }] [expr { 100 * $ceiling }]]
   }
 }
 if { abs($aspect / $target_aspect - 1) > $aspect_tolerance } {

@@ -1,14 +1,25 @@
 source [file join [file dirname [info script]] measure_common.tcl]
 
-set target_utilization [setting MFP_UTILIZATION_TARGET 0.56]
-set tolerance [setting MFP_UTILIZATION_TOLERANCE 0.01]
-
-# a speed grade keeps release 1.0's core, and its start must leave placement the room that
-# its density target of 0.60 and its own repair take (see the floorplan check)
+# each level's bounds on the start (see the floorplan check): release 1.0 within a point of 56%, the speed
+# grade in release 1.0's core under a ceiling that leaves placement its room, the compact outline in its
+# frozen core within a point of 64%; settings override them for the measurement's own failing cases
 set grade [setting MFP_GRADE mfp]
-set release_core_sites 2524
-set release_core_rows 337
-set ceiling [setting MFP_UTILIZATION_CEILING 0.60]
+set level_bounds [dict create \
+  mfp         {utilization 0.56 tolerance 0.01} \
+  mfp_fast    {core {2524 337} core_name "release 1.0's" ceiling 0.60} \
+  mfp_compact {core {2363 315} core_name "the compact outline's" utilization 0.64 tolerance 0.01}]
+if { [dict exists $level_bounds $grade] } {
+  set bounds [dict get $level_bounds $grade]
+} else {
+  set bounds {}
+}
+if { [dict exists $bounds utilization] } {
+  dict set bounds utilization [setting MFP_UTILIZATION_TARGET [dict get $bounds utilization]]
+  dict set bounds tolerance [setting MFP_UTILIZATION_TOLERANCE [dict get $bounds tolerance]]
+}
+if { [dict exists $bounds ceiling] } {
+  dict set bounds ceiling [setting MFP_UTILIZATION_CEILING [dict get $bounds ceiling]]
+}
 
 # fillers, decaps and taps are physical only and not part of the figure
 proc utilization { block } {
@@ -61,21 +72,25 @@ if { $role == "start" } {
   set prefix utilization_layout
 }
 set targets $prefix
-if { $role == "start" && $grade != "mfp" } {
-  lappend targets core_size
+if { $role == "start" } {
+  lappend targets utilization_start
+  if { [dict exists $bounds core] } {
+    lappend targets core_size
+  }
 }
 set def [input_file MFP_MEASURE_DEF $targets]
 set block [read_layout $def $targets]
+if { $role == "start" && $bounds == {} } {
+  abandon $targets "level $grade has no bounds on its start"
+}
 set figures [utilization $block]
 if { [dict get $figures cells] == 0 || [dict get $figures macros] == 0 || [dict get $figures core] <= 0 } {
   abandon $targets "$def has [dict get $figures cells] cells and [dict get $figures macros] macros in a core of [dict get $figures core] um2"
 }
 report $prefix $figures
 set utilization [expr { ([dict get $figures cell_area] + [dict get $figures macro_area]) / [dict get $figures core] }]
-if { $role == "start" && $grade == "mfp" } {
-  target utilization_start [expr { abs($utilization - $target_utilization) <= $tolerance }] \
-    [format "%.2f%% against %.0f%% +- %.1f points" [expr { 100 * $utilization }] [expr { 100 * $target_utilization }] [expr { 100 * $tolerance }]]
-} elseif { $role == "start" } {
+if { $role == "start" && [dict exists $bounds core] } {
+  lassign [dict get $bounds core] level_sites level_rows
   set rows [$block getRows]
   if { [llength $rows] == 0 } {
     abandon core_size "$def has no rows"
@@ -86,9 +101,18 @@ if { $role == "start" && $grade == "mfp" } {
   set rows [expr { double([$core dy]) / [$site getHeight] }]
   figure core_sites [format %g $sites]
   figure core_rows [format %g $rows]
-  target core_size [expr { $sites == $release_core_sites && $rows == $release_core_rows }] \
-    [format "%g sites by %g rows (%.3f x %.3f um) against release 1.0's %d by %d" $sites $rows \
-      [microns [$core dx]] [microns [$core dy]] $release_core_sites $release_core_rows]
+  target core_size [expr { $sites == $level_sites && $rows == $level_rows }] \
+    [format "%g sites by %g rows (%.3f x %.3f um) against %s %d by %d" $sites $rows \
+      [microns [$core dx]] [microns [$core dy]] [dict get $bounds core_name] $level_sites $level_rows]
+}
+if { $role == "start" && [dict exists $bounds utilization] } {
+  set target_utilization [dict get $bounds utilization]
+  set tolerance [dict get $bounds tolerance]
+  target utilization_start [expr { abs($utilization - $target_utilization) <= $tolerance }] \
+    [format "%.2f%% against %.0f%% +- %.1f points" [expr { 100 * $utilization }] [expr { 100 * $target_utilization }] [expr { 100 * $tolerance }]]
+}
+if { $role == "start" && [dict exists $bounds ceiling] } {
+  set ceiling [dict get $bounds ceiling]
   target utilization_start [expr { $utilization <= $ceiling }] \
     [format "%.2f%% after scan replacement against a ceiling of %.0f%%" [expr { 100 * $utilization }] [expr { 100 * $ceiling }]]
 }

@@ -86,6 +86,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--level", default="mfp")
     args = parser.parse_args()
     try:
         units, die, pins = read_pins(args.layout)
@@ -98,9 +99,10 @@ def main():
 
     width = (die[2] - die[0]) / units
     height = (die[3] - die[1]) / units
-    out = [HEADER, "", "Pin order of mfp", "================", ""]
+    title = f"Pin order of {args.level}"
+    out = [HEADER, "", title, "=" * len(title), ""]
     out += textwrap.wrap(
-           f"The die of ``mfp`` is {width:.3f} um wide and {height:.3f} um high. Its {len(signals)} signal "
+           f"The die of ``{args.level}`` is {width:.3f} um wide and {height:.3f} um high. Its {len(signals)} signal "
            "pins lie on the edges of the die, as listed below. A position is the centre of the pin shape, "
            "in um from the south-west corner of the die. The west and east edges are listed from south to "
            "north, and the north and south edges from west to east.", 78)

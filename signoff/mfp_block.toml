@@ -102,17 +102,3 @@ mode = "func"
 # so SS with its leakage at 100 C and the fixed register file power gives the largest share
 corner = "SS"
 workload = "test=workload,seed=1"
-# feed points are the chip's flip-chip bumps, assumed until its bump map is fixed: rows 25 um apart,
-# bumps 50 um apart in a row, rows alternating VDD and VSS and staggered by 25 um, a VDD bump at the
-# block's centre. M9 is thin, so each 16 um pad is fed at five points along the strap of its rail below it.
-sources.VDD = [
-  ["M9", 25.88, 38.6], ["M9", 25.88, 42.6], ["M9", 25.88, 46.6], ["M9", 25.88, 50.6], ["M9", 25.88, 54.6],
-  ["M9", 64.28, 38.6], ["M9", 64.28, 42.6], ["M9", 64.28, 46.6], ["M9", 64.28, 50.6], ["M9", 64.28, 54.6],
-  ["M9", 121.88, 38.6], ["M9", 121.88, 42.6], ["M9", 121.88, 46.6], ["M9", 121.88, 50.6], ["M9", 121.88, 54.6],
-]
-sources.VSS = [
-  ["M9", 41.88, 13.6], ["M9", 41.88, 17.6], ["M9", 41.88, 21.6], ["M9", 41.88, 25.6], ["M9", 41.88, 29.6],
-  ["M9", 99.48, 13.6], ["M9", 99.48, 17.6], ["M9", 99.48, 21.6], ["M9", 99.48, 25.6], ["M9", 99.48, 29.6],
-  ["M9", 41.88, 63.6], ["M9", 41.88, 67.6], ["M9", 41.88, 71.6], ["M9", 41.88, 75.6], ["M9", 41.88, 79.6],
-  ["M9", 99.48, 63.6], ["M9", 99.48, 67.6], ["M9", 99.48, 71.6], ["M9", 99.48, 75.6], ["M9", 99.48, 79.6],
-]

@@ -203,5 +203,7 @@ views-update: views
 	cp $(VIEWS_BUILD)/mfp.lef $(foreach model,$(VIEWS_MODELS),$(VIEWS_BUILD)/mfp_$(model).lib) $(VIEWS_COMMITTED)/
 
 PIN_TABLE_DEF ?= $(dir $(VIEWS_DB))6_final.def
+# release 1.0's table serves the speed grade too, whose pins are release 1.0's
+PIN_TABLE = $(if $(filter mfp,$(GRADE)),doc/pin_order.rst,doc/pin_order_$(GRADE).rst)
 pin-table:
-	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --output doc/pin_order.rst
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --level $(GRADE) --output $(PIN_TABLE)

@@ -22,12 +22,14 @@ expect() {
   fi
 }
 
-# release 1.0's start held to 60%, a grade's to a ceiling of 55%
-if [ "${MFP_GRADE:-mfp}" = mfp ]; then
-  utilization_setting=MFP_UTILIZATION_TARGET=0.60
-else
-  utilization_setting=MFP_UTILIZATION_CEILING=0.55
-fi
+# each level's start held to a bound it misses: release 1.0's to 60%, the speed grade's to a ceiling of 55%,
+# the compact outline's to 70%
+case "${MFP_GRADE:-mfp}" in
+  mfp) utilization_setting=MFP_UTILIZATION_TARGET=0.60 ;;
+  mfp_fast) utilization_setting=MFP_UTILIZATION_CEILING=0.55 ;;
+  mfp_compact) utilization_setting=MFP_UTILIZATION_TARGET=0.70 ;;
+  *) echo "MISS utilization_target: no case for level $MFP_GRADE"; exit 1 ;;
+esac
 expect utilization_target utilization_start \
   env $utilization_setting MFP_MEASURE_OUT="$cases/utilization_target" \
   "$root/scripts/measure.sh" floorplan

@@ -3,7 +3,8 @@
 #   west (ms_*):          release 1.0's spacing, lower by the difference of the dies' heights in whole tracks
 #   east (req_*, rsp_*):  at the closest spacing of release 1.0's east pins, centred between the macro rows
 #   north and south:      release 1.0's positions scaled by the ratio of the two logic areas' east ends,
-#                         which stand the same distance from the die's east edge in both outlines
+#                         which stand the same distance from the die's east edge in both outlines, and
+#                         no closer to each other than release 1.0's closest pair on the edge
 # every position is snapped to a track of the pin's layer; the placement's pin file, written after this,
 # lists the positions, and the pin order table in the integration notes is generated from the final DEF
 set block [ord::get_db_block]
@@ -139,9 +140,16 @@ foreach edge {west east south north} {
       }
     }
     south - north {
+      # no two pins closer than release 1.0's closest pair on the edge, which rounding alone could break
+      set release_xs [lmap pin $pins { lindex $pin 2 }]
+      set spacing [tcl::mathfunc::min {*}[lmap a [lrange $release_xs 0 end-1] b [lrange $release_xs 1 end] { expr { $b - $a } }]]
       set scale [expr { double($logic_east) / ($logic_east + $width_cut) }]
       foreach pin $pins {
-        lappend positions [snap [expr { [lindex $pin 2] * $scale }] $layer x]
+        set position [snap [expr { [lindex $pin 2] * $scale }] $layer x]
+        if { [llength $positions] > 0 && $position < [lindex $positions end] + $spacing } {
+          set position [expr { [lindex $positions end] + $spacing }]
+        }
+        lappend positions $position
       }
     }
   }

@@ -324,6 +324,19 @@ signoff:
 	echo "signoff: passed:$${passed:- none}, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# density maps of the placed and the routed layout, cell area and the busiest routing layer in 2.7 um bins
+MAPS_BUILD = $(GRADE_BUILD)/maps
+MAPS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(REGFILE_LEF)
+.PHONY: layout-map
+layout-map: final
+	mkdir -p $(MAPS_BUILD)
+	python3 scripts/layout_map.py --kind placement --def $(FLOW_BUILD)/place/mfp_placed.def $(addprefix --lef ,$(MAPS_LEFS)) \
+	  --png $(MAPS_BUILD)/placement.png > $(MAPS_BUILD)/placement.txt || { cat $(MAPS_BUILD)/placement.txt; exit 1; }
+	python3 scripts/layout_map.py --kind routing --def $(FLOW_BUILD)/final/6_final.def $(addprefix --lef ,$(MAPS_LEFS)) \
+	  --png $(MAPS_BUILD)/routing.png > $(MAPS_BUILD)/routing.txt || { cat $(MAPS_BUILD)/routing.txt; exit 1; }
+	cat $(MAPS_BUILD)/placement.txt $(MAPS_BUILD)/routing.txt
+
 # worst path into and out of each port group, on a sign-off run's own netlist, parasitics and constraints
 PATHS_RUN ?= $(SIGNOFF_BUILD)/full
 PATHS_BUILD = $(GRADE_BUILD)/paths

@@ -77,6 +77,7 @@ if { [llength $leaves] == 0 } {
 set dbu [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
+set sram_buffers {}
 foreach entry $::mfp_sram_clock_pins {
   lassign $entry inst_name pin old_net
   set inst [$block findInst $inst_name]
@@ -113,6 +114,7 @@ foreach entry $::mfp_sram_clock_pins {
   $buffer setLocation [expr { $px - round(($::env(MFP_MACRO_CHANNEL) + 1.0) * $dbu) }] $py
   $buffer setPlacementStatus PLACED
   utl::info FLW 964 "$inst_name/$pin clocked beside [$best getName] ([format %.1f [expr { double($best_distance) / $dbu }]] um away)."
+  lappend sram_buffers [list $buffer $best "$inst_name/$pin"]
   incr index
 }
 global_connect
@@ -121,6 +123,48 @@ global_connect
 set ::clock_tree_built 1
 source $::env(MFP_SDC)
 estimate_parasitics -placement
+
+# a level may choose each buffer's tap by timing instead: of the leaf's own net and the two nets above
+# it, the one whose clock arrives at the register-file pin nearest the mean of the free tree's flops
+if { [info exists ::env(MFP_SRAM_CLOCK_BALANCE)] && $::env(MFP_SRAM_CLOCK_BALANCE) } {
+  set total 0.0
+  set count 0
+  foreach leaf $leaves {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+        set total [expr { $total + [get_property [get_pins [$iterm getName]] arrival_max_rise] }]
+        incr count
+      }
+    }
+  }
+  set flop_mean [expr { $total / $count }]
+  foreach entry $sram_buffers {
+    lassign $entry buffer leaf pin_name
+    set taps [list [[$leaf findITerm Y] getNet] [[$leaf findITerm A] getNet]]
+    set upper [[mfp_driver [lindex $taps end]] getInst]
+    if { [regexp {^BUF} [[$upper getMaster] getName]] } {
+      lappend taps [[$upper findITerm A] getNet]
+    }
+    set input [$buffer findITerm A]
+    set best_tap ""
+    foreach tap $taps {
+      $input disconnect
+      $input connect $tap
+      estimate_parasitics -placement
+      set offset [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $flop_mean }]
+      if { $best_tap == "" || abs($offset) < abs($best_offset) } {
+        set best_tap $tap
+        set best_offset $offset
+      }
+    }
+    $input disconnect
+    $input connect $best_tap
+    utl::info FLW 965 [format "%s tapped from %s, %+.1f ps from the flops' mean of %.1f ps." $pin_name [$best_tap getName] \
+      $best_offset $flop_mean]
+  }
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -281,6 +281,10 @@ measure-negative: cts
 # the routed layout through the whole sign-off and the project's own checks, outside CI;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
+# levels may build and check side by side, but each run of the sign-off command waits for this lock,
+# so that one sign-off runs at a time
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_ALONE = mkdir -p build && flock $(SIGNOFF_LOCK)
 FINAL_NETLIST = $(FLOW_BUILD)/final/6_final.v
 SIGNOFF_STEPS = signoff-run scan-shift-final scan-shift-negative fourstate fourstate-negative fourstate-netlist-final \
 	measure-final measure-negative
@@ -292,7 +296,7 @@ $(RELEASE_FINAL): FORCE
 	$(MAKE) --no-print-directory GRADE=mfp final
 endif
 signoff-run: final $(REGFILE_LEF) $(REGFILE_LIB) $(RELEASE_FINAL)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF_ALONE) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/full -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
 fourstate-netlist-final: final
@@ -312,17 +316,33 @@ signoff-grade: final
 	echo "signoff $(GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.0 first, whose pins and checksums the other levels read, then the speed grade and the
-# compact outline; one sign-off at a time
+# release 1.0's layout first, whose pins and final DEF the other levels read, then the three levels side
+# by side, each step of a level in order and its whole log kept; the sign-off runs take turns
 SIGNOFF_GRADES = mfp mfp_fast mfp_compact
+SIGNOFF_LEVEL_JOBS = 3
+SIGNOFF_LEVEL_THREADS = 4
+signoff_level_log = $(call grade_build,$(1))/signoff/level.log
+.PHONY: signoff-levels $(addprefix signoff-level-,$(SIGNOFF_GRADES))
 signoff:
+	$(MAKE) --no-print-directory GRADE=mfp FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) final $(REGFILE_LEF) $(REGFILE_LIB)
+	@rm -f $(foreach grade,$(SIGNOFF_GRADES),$(call signoff_level_log,$(grade)))
+	-@$(MAKE) --no-print-directory -j $(SIGNOFF_LEVEL_JOBS) signoff-levels
 	@passed=; failed=; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "##### $$grade"; \
-	  if $(MAKE) --no-print-directory GRADE=$$grade signoff-grade; then passed="$$passed $$grade"; else failed="$$failed $$grade"; fi; \
+	  log=$(call grade_build,$$grade)/signoff/level.log; \
+	  if [ -f $$log ]; then cat $$log; else echo "no log $$log"; fi; \
+	  if [ -f $$log ] && tail -n 1 $$log | grep -q "^signoff $$grade: [0-9]* passed, 0 failed$$"; then \
+	    passed="$$passed $$grade"; else failed="$$failed $$grade"; fi; \
 	done; \
 	echo "signoff: passed:$${passed:- none}, failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_GRADES))
+
+$(addprefix signoff-level-,$(SIGNOFF_GRADES)): signoff-level-%:
+	@mkdir -p $(call grade_build,$*)/signoff
+	-$(MAKE) --no-print-directory GRADE=$* FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) signoff-grade > $(call signoff_level_log,$*) 2>&1
 
 # density maps of the placed and the routed layout, cell area and the busiest routing layer in 2.7 um bins
 MAPS_BUILD = $(GRADE_BUILD)/maps

@@ -68,10 +68,11 @@ DRC_SEEDS = 3 4
 .PHONY: signoff-eco-run signoff-eco-drc scan-shift-eco fourstate-netlist-eco measure-eco
 SIGNOFF_ECO_CONFIG = signoff/$(GRADE)_eco.toml
 signoff-eco-run: eco views $(REGFILE_LEF) $(REGFILE_LIB)
-	signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_BUILD)/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_ARGS)
+	$(SIGNOFF_ALONE) signoff run $(SIGNOFF_ECO_CONFIG) --out $(SIGNOFF_BUILD)/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ECO_ARGS)
 signoff-eco-drc: eco $(REGFILE_LEF) $(REGFILE_LIB)
 	for seed in $(DRC_SEEDS); do \
-	  signoff run $(SIGNOFF_ECO_CONFIG) --only drc --seed $$seed --out $(SIGNOFF_BUILD)/eco-drc-$$seed -j $(SIGNOFF_JOBS) || exit 1; \
+	  $(SIGNOFF_ALONE) signoff run $(SIGNOFF_ECO_CONFIG) --only drc --seed $$seed --out $(SIGNOFF_BUILD)/eco-drc-$$seed \
+	    -j $(SIGNOFF_JOBS) || exit 1; \
 	done
 scan-shift-eco: eco
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST)

@@ -34,19 +34,19 @@ mfp-eco,wire_length_um,213829
 mfp_compact,bench_load_cycles,110
 mfp_compact,bench_request_rate_pct,100
 mfp_compact,bench_worst_latency_cycles,5
-mfp_compact,cell_area_um2,5802.29
+mfp_compact,cell_area_um2,5821.76
 mfp_compact,core_area_um2,10852.6
 mfp_compact,die_area_um2,11316.5
 mfp_compact,excepted_endpoints,464
 mfp_compact,exceptions,18
-mfp_compact,hold_slack_ns,0.009908
+mfp_compact,hold_slack_ns,0.011659
 mfp_compact,max_delays_ns,13
 mfp_compact,period_ns,1
-mfp_compact,power_mw,15.953
-mfp_compact,setup_slack_ns,0.035387
+mfp_compact,power_mw,15.9949
+mfp_compact,setup_slack_ns,0.064288
 mfp_compact,synth_cells,33704
 mfp_compact,timed_endpoints,31318
-mfp_compact,wire_length_um,200861
+mfp_compact,wire_length_um,200781
 mfp_fast,bench_load_cycles,111
 mfp_fast,bench_request_rate_pct,100
 mfp_fast,bench_worst_latency_cycles,5

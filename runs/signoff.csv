@@ -47,6 +47,22 @@ mfp_compact,setup_slack_ns,0.064288
 mfp_compact,synth_cells,33704
 mfp_compact,timed_endpoints,31318
 mfp_compact,wire_length_um,200781
+mfp_compact-eco,bench_load_cycles,110
+mfp_compact-eco,bench_request_rate_pct,100
+mfp_compact-eco,bench_worst_latency_cycles,5
+mfp_compact-eco,cell_area_um2,5821.76
+mfp_compact-eco,core_area_um2,10852.6
+mfp_compact-eco,die_area_um2,11316.5
+mfp_compact-eco,excepted_endpoints,464
+mfp_compact-eco,exceptions,18
+mfp_compact-eco,hold_slack_ns,0.011659
+mfp_compact-eco,max_delays_ns,13
+mfp_compact-eco,period_ns,1
+mfp_compact-eco,power_mw,15.955
+mfp_compact-eco,setup_slack_ns,0.028462
+mfp_compact-eco,synth_cells,33704
+mfp_compact-eco,timed_endpoints,31318
+mfp_compact-eco,wire_length_um,200781
 mfp_fast,bench_load_cycles,111
 mfp_fast,bench_request_rate_pct,100
 mfp_fast,bench_worst_latency_cycles,5

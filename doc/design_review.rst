@@ -109,6 +109,101 @@ G-5  medium   ``LOAD_DEPTH`` 6 changes a figure that the interface             T
               specification gives                                              checks the load as a lower bound, which holds for both                   ``mfp_lane_fast`` (depth 5)
 ==== ======== ================================================================ ======================================================================== ==================================
 
+Review of the compact outline
+-----------------------------
+
+The compact outline ``mfp_compact`` (specification, section Compact outline
+``mfp_compact``) keeps release 1.0's RTL and changes its outline, the
+positions of its macros and pins, and the placement density. The review of
+its plan read the requirements, the plan with its section on the compact
+outline, and release 1.0's specification, pin order, worst-path record,
+floorplan, pin, grid and outline scripts and the register file's abstract.
+It recomputed the core (2,363 sites by 315 rows, 127.602 x 85.050 um), the
+die (129.762 x 87.210 um, 11,316.5 um2) and the gap between the macro rows
+(17.808 um, 15.65 um inside the halos), and found that the macros with their
+channels, the 57 east pins and the 148 west pins fit. It found five faults,
+and the plan was corrected for each.
+
+==== ======== ================================================================ ======================================================================== ====================================================
+No.  Severity Failing case                                                     Fix                                                                      Covered by
+==== ======== ================================================================ ======================================================================== ====================================================
+FC-1 high     The macro columns, channels and halos take 2,652 um2 of the rows The level sets its own placement density of 0.70, and the floorplan      the level's placement, run P05, with its congestion
+              and the taps about 35 um2, which leaves 8,165 um2 for 5,261 to   check and the start measurement hold it to bounds of its own (core 2,363 against release 1.0's 2 overflowed edges and the
+              5,295 um2 of cells, a density of 0.644 to 0.649. Placement's     x 315, start 64% within one point). Release 1.0's and the speed grade's  speed grade's 15;
+              target of 0.60 stops global placement before the chains are      bounds are unchanged                                                     ``make GRADE=mfp_compact check-floorplan-negative``
+              stitched, and the floorplan check and the start measurement held                                                                          and ``measure-place-negative`` in CI, whose cases
+              every level but ``mfp`` to release 1.0's core and at most 60%                                                                             include release 1.0's bounds failing on the compact
+                                                                                                                                                        floorplan
+FC-2 medium   Release 1.0's east pins span 18.7 um, more than the 17.8 um      The level's pin placement keeps release 1.0's order on each edge at      sign-off's ``[frozen]`` ports and pin order against
+              between the compact's macro rows, and 23 of them still land      stated positions, with the east pins 0.096 um apart between the macro    release 1.0's final DEF in the level's sign-off (run
+              beside the north macros when scaled to the new edge. Release     rows                                                                     R13); the pin order table of ``mfp_compact``
+              1.0's pin positions put 20 west pins above the 87.21 um die and
+              three south pins beside the macro columns. Without them the pin
+              placement orders pins only within each bus
+FC-3 medium   Release 1.0's layout constraints time ``ring_in_*`` on           The level's layout constraints time the ring node's ports on ``vclk``    hold in ``shift`` at FF in the level's sign-off,
+              ``ring_clk`` only, so their hold in ``shift`` at FF rests on     too, as the speed grade's do                                             with the ring inputs' worst hold in its record (run
+              clock skew alone. It was +9.3 ps in release 1.0 and +3.9 ps on                                                                            R13)
+              the speed grade's first route, with the same floorplan. The
+              compact level builds new trees
+FC-4 medium   The die of 11,316.5 um2 was 33.5 um2 under a goal of 11,350 um2, The goal is a die of at most 11,400 um2. The level freezes its core at   sign-off's goals (``die_area_um2``); the start
+              and one more row adds 35.0 um2. The outline rule gives 316 rows  2,363 sites by 315 rows in its settings and states its measured start    measurement's ``core_size`` target
+              once the area reaches 6,966 um2, and release 1.0's start                                                                                  (``make GRADE=mfp_compact measure-place``, in CI)
+              measurement reads 6,979.6 um2, which gives a die of 11,370.5 um2
+FC-5 low      Sign-off's power check took release 1.0's feed points from the   The feed points move into each level's configuration, and the compact    the level's IR figure, with its feed points stated
+              configuration that all levels share. On the compact die they     level's are computed from its die                                        in its sign-off configuration (run R13)
+              still land on straps of the right net, so the check would pass
+              with feed points about 3 um off the assumed bump array
+==== ======== ================================================================ ======================================================================== ====================================================
+
+The plan had also expected timing to gain from the shorter wires. That is
+no fault, but the plan was corrected, because the limiting paths are logic
+(the worst lane path has about 5.5 ps of wire in 902 ps, record R06), so no
+gain is expected.
+
+Fresh review of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A further review read only the requirements, this specification and the
+plan, recomputed the outline, the macro and pin positions, the densities and
+the feed points from them, and stopped at five findings. It confirmed the
+core, the die, the row thresholds, the macro columns and channels, the pin
+counts and spans and the feed points. Each finding was answered in the
+specification or by a run.
+
+==== ======== ================================================================ ======================================================================== ====================================================
+No.  Severity Failing case                                                     Fix                                                                      Covered by
+==== ======== ================================================================ ======================================================================== ====================================================
+CR-1 high     Scaled by release 1.0's ratio between the two measures (0.606    None needed in the settings. The placer reads the cells' area over the   run P05 (0.648 at the first placement, 0.667 at the
+              against 0.55), the placer's density of the compact outline would free area directly, and read 0.648 at the first global placement and     second)
+              be about 0.72 to 0.74, above the target of 0.70, so global       0.667 at the timing-driven one, below the target of 0.70. The
+              placement would stop before stitching. The specification also    specification now gives the rows' area as the core less 2,652 um2 and
+              gave the rows left to the cells as about 9,600 and 8,100 um2,    the placer's own figures
+              where the core less 2,652 um2 gives 9,750 and 8,200 um2
+CR-2 medium   The congestion risk had no pass criterion and no fallback, and   The specification states the criterion (global route no worse than       run P05 and the level's sign-off, run R13 (1
+              the largest 3:2 core under the goal (316 rows by 2,373 sites,    release 1.0's two overflowed edges, detailed routing without violations) overflowed edge, no router violation, DRC clean); no
+              die 11,398.8 um2) still starts at 63.5%, so the outline cannot   and the fallbacks in order: padding or partial blockages over the array, fallback was needed
+              absorb congestion                                                the channel width and the macro columns' order, then the 316-row core
+CR-3 medium   The pins were given as a rule, not as positions, and the rule    The specification gives the east pins' positions (40.908 + 0.096 i um, i the pin order table of ``mfp_compact``; sign-off's
+              left ties open: the middle of the gap (43.608 um) lies half way  = 0 to 56, in release 1.0's order) and the rounding (to the nearest      ``[frozen]`` pins and pin order of the ECO'd layout
+              between two tracks, and the snapping of the scaled north and     track, halves away from zero). The pin order table, generated from the   against the routed layout
+              south pins was not defined                                       final DEF, lists every position, and the integration notes point to it
+CR-4 medium   The tree's limits (insertion delay at most 400 ps, port          The specification states that release 1.0's tree limits hold for the     ``make GRADE=mfp_compact measure-final`` (run R13);
+              registers and register-file clock pins within 30 ps of their     level. The integration notes give its insertion delays                   sign-off's port skew
+              mean) were not carried over, with release 1.0's port skew 6.1 ps
+              inside its limit and the east port registers in a narrower gap
+CR-5 low      The ECO's ``[frozen]`` table was not defined. Release 1.0's      The ECO's configuration freezes ports, logic, clock tree, placement,     the ECO'd layout's sign-off with ``--release``
+              ports and pin order alone would pass an ECO that moved a pin or  pins, pin order, outline and every metal and via layer to the level's
+              a macro                                                          own routed DEF, with the locked limits and its own leakage goal
+==== ======== ================================================================ ======================================================================== ====================================================
+
+The review also named a case it could not build from the documents: two
+scaled north or south pins on the same or adjacent tracks. The level's first
+placement had such a pair, two ``ring_*`` pins on adjacent M5 tracks
+(0.048 um apart, where release 1.0's closest north pins stood 0.096 um
+apart). It routed without violations, but the pin placement now keeps each
+pair of an edge at least as far apart as release 1.0's closest pair on that
+edge, and the layout of run R13 has it.
+
 Known weaknesses
 ----------------
 

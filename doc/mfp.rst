@@ -448,6 +448,202 @@ are placed where release 1.0's placement put them, and sign-off's
 ``[frozen]`` table holds ports, pins, pin order and outline to release 1.0's
 final DEF.
 
+Compact outline ``mfp_compact``
+-------------------------------
+
+The compact outline is release 1.0's design in a smaller 3:2 outline, for
+SoCs that give the block less room. Its RTL and netlist are release 1.0's,
+selected by the same design description (``design.json``) with ``LANES`` = 2.
+Clocks (``vclk`` at 1.0 GHz), modes, port budgets, protocol, latency, scan,
+the IR drop limit, layers, the clock tree's limits and the Vt mix are
+release 1.0's as well. The outline, the macro and pin positions and the
+placement density change. The level is built with ``make GRADE=mfp_compact`` in ``build/compact``,
+through the same scripts, and signed off with ``signoff/mfp_compact.toml``,
+and after the leakage-recovery ECO with ``signoff/mfp_compact_eco.toml``. Its
+settings are in ``flow/levels/mfp_compact.mk``, which the flow reads after
+its common settings. Release 1.0 and the speed grade read none of them.
+
+Outline
+~~~~~~~
+
+The outline is derived as release 1.0's is (section Floorplan), at 64%
+starting utilization instead of 56%. With release 1.0's area at RTL freeze,
+6,946 um2, ``sqrt(1.5 A / 0.64)`` gives a core 127.59 um wide. Two thirds of
+that rounds to 315 rows of 0.270 um, and the width that then holds 64% rounds
+to 2,363 sites of 0.054 um. The core is 127.602 x 85.050 um, and the die,
+with release 1.0's margin of 1.08 um, is 129.762 x 87.210 um or 11,316.5 um2.
+That is 12.3% less than release 1.0's 12,897 um2, and inside the level's goal
+of a die of at most 11,400 um2.
+
+The core is frozen in the level's settings (``MFP_CORE_SITES`` = 2363,
+``MFP_CORE_ROWS`` = 315, with ``MFP_UTILIZATION`` = 0.64), because the
+rounding sits close to a row. One more row adds 35.0 um2 to the die, and the
+rule gives 316 rows once the area reaches 6,966 um2. Release 1.0's start
+measurement reads 6,979.6 um2 (run R04), which would give 316 rows by 2,367
+sites and a die of 11,370.5 um2. On that area the frozen core starts at 64.3%.
+
+======================================================== ====================== ======================
+Quantity                                                 Release 1.0            ``mfp_compact``
+======================================================== ====================== ======================
+starting utilization                                     56%                    64%
+core                                                     136.296 x 90.990 um    127.602 x 85.050 um
+sites by rows                                            2,524 x 337            2,363 x 315
+die                                                      138.456 x 93.150 um    129.762 x 87.210 um
+die area                                                 12,897 um2             11,316.5 um2
+rows outside the macros, channels and halos              9,750 um2              8,200 um2
+placer's density, first and timing-driven placement      0.545, 0.561           0.648, 0.667
+placement's target density                               0.60                   0.70
+======================================================== ====================== ======================
+
+Densities
+~~~~~~~~~
+
+The macro columns with their channels and halos take 2,652 um2 of the rows
+in either outline, so the compact's cells take about 0.65 of the rows left
+to them. The placer reads its own density as the cells' area over the free
+area: 0.648 at the first global placement and 0.667 at the timing-driven one,
+after scan replacement and port buffering (run P05). Placement's target of
+0.60, the flow's default that release 1.0 uses, lies below that, and global
+placement would stop on it before the scan chains are stitched. The level
+therefore sets ``PLACE_DENSITY`` to 0.70.
+
+The floorplan check and the start measurement hold each level to its own
+bounds on the netlist after scan replacement, before the tree and repair.
+
+================ ================================ ============================
+Level            Core                             Utilization at the start
+================ ================================ ============================
+``mfp``          fixed in the flow's settings     56% within 1 point
+``mfp_fast``     release 1.0's, 2,524 x 337       at most 60%
+``mfp_compact``  2,363 x 315                      64% within 1 point
+================ ================================ ============================
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is built by release 1.0's scripts for the outline, macro
+placement, power grid, scan, clock tree and repair, which find the macros,
+rows and pins by query. The data flow is release 1.0's. The macro columns
+stand flush with the east core edge, on the site grid, with their pins facing
+west, a 4.32 um channel west of each macro and a 1.08 um halo. The window
+array loses about 8.7 um of width and 5.9 um of height. The logic area ends
+at the west macro column less its channel, and the pick, the read select and
+the response queue between the macro rows have 15.65 um inside the halos
+where release 1.0 had 21.6 um.
+
+================================ ============================== ==============================
+Item                             Release 1.0                    ``mfp_compact``
+================================ ============================== ==============================
+macro columns, x                 103.626, 116.316, 129.006 um   94.932, 107.622, 120.312 um
+south macro row, y (top edge)    1.104 um (34.704 um)           1.104 um (34.704 um)
+north macro row, y               58.464 um                      52.512 um
+gap between the rows             23.760 um                      17.808 um
+east end of the logic area       99.306 um                      90.612 um
+================================ ============================== ==============================
+
+Pins
+~~~~
+
+Every signal pin keeps the edge, layer and order along the edge that release
+1.0's placement gave it, so the neighbours connect in the same sequence.
+Release 1.0's positions cannot be reused. Its east pins span 18.7 um, more
+than the gap between the compact's macro rows, 20 of its west pins lie above
+the compact die, and three of its south pins would sit beside the macro
+columns. The level's pin placement (``flow/pin_order_place.tcl``) reads
+release 1.0's pin file from the same checkout and places each edge as below,
+with every position on a track of the pin's layer.
+
+====== ====================================== ====== ==================================================================
+Edge   Pins                                   Layer  Position
+====== ====================================== ====== ==================================================================
+west   ``ms_*`` (148)                         M4     release 1.0's spacing, moved down by the difference of the die
+                                                     heights in whole M4 tracks (5.952 um): 34.860 to 86.412 um
+east   ``req_*``, ``rsp_*`` (57)              M4     release 1.0's closest spacing (0.096 um, every second M4 track),
+                                                     centred between the macro rows: 40.908 + 0.096 i um for the i-th
+                                                     pin from the south, 40.908 to 46.284 um
+north  ``ring_*`` (20)                        M5     release 1.0's x scaled by 90.612 / 99.306, no closer than release
+                                                     1.0's closest pair (0.096 um): 71.676 to 79.884 um
+south  ``vclk``, ``vrst_n``, ``scan_*`` (28)  M5     release 1.0's x scaled by 90.612 / 99.306, no closer than release
+                                                     1.0's closest pair (0.288 um): 4.380 to 90.588 um
+====== ====================================== ====== ==================================================================
+
+A scaled position is rounded to the nearest track of its layer, a half track
+away from zero, and a pin that would then stand closer to its neighbour than
+release 1.0's closest pair on the edge moves on by whole tracks. The scale is
+the ratio of the logic areas' east ends, which stand 39.15 um from the die's
+east edge in both outlines, so the north and south pins keep their place
+relative to the logic below them and stay clear of the macro columns. The
+script stops with an error if an edge would lose its order, if the east pins
+would leave the gap between the macro rows, if a north or south pin would
+reach the macro channels, or if a west pin would fall off the die.
+Sign-off's ``[frozen]`` table holds the ports and the pin order to release
+1.0's final DEF. The pin order of ``mfp_compact`` (``doc/pin_order_mfp_compact.rst``,
+generated by ``make GRADE=mfp_compact pin-table`` from the ECO'd DEF) lists the
+position of every pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid has release 1.0's layers, widths and pitches. The M9 straps of VDD
+stand at 6.68 + 9.6k um and those of VSS at 3.48 + 9.6k um in both outlines.
+The feed points of sign-off's power check stand in each level's own
+configuration, and release 1.0 and the speed grade keep theirs. The compact's
+come from the same assumed bump array laid over its die and centred on its
+middle (64.881, 43.605 um). Each 16 um pad feeds the M9 strap of its net
+nearest to the pad's centre, at five points 4 um apart along the strap.
+
+==== ==================== ====================== ========================== ==================================
+Net  Bump rows, y         Bumps, x               M9 straps fed, x           Feed points, y
+==== ==================== ====================== ========================== ==================================
+VDD  43.6 um              14.9, 64.9, 114.9 um   16.28, 64.28, 112.28 um    35.6 to 51.6 um
+VSS  18.6 and 68.6 um     39.9, 89.9 um          41.88, 89.88 um            10.6 to 26.6 and 60.6 to 76.6 um
+==== ==================== ====================== ========================== ==================================
+
+The drop figures rest on the abstract register file and on these assumed
+feed points, and are estimates.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are release 1.0's. As in the speed grade, the layout's
+constraints also time the ring node's ports on ``vclk``
+(``MFP_LAYOUT_SHIFT_RING_PORTS``), so that the flow repairs their hold in
+``shift``. The level builds new clock trees, and the hold of ``ring_in_*`` in
+``shift`` would otherwise rest on clock skew alone, which left +9.3 ps in
+release 1.0 (run R04).
+
+Release 1.0's limits on the clock tree hold for the level: a mean insertion
+delay of at most 400 ps at SS on each clock, and the port registers and the
+register files' clock pins within 30 ps of their mean at SS and FF. The
+leakage-recovery ECO runs with release 1.0's script and guard on the level's
+routed database, and its configuration freezes ports, logic, clock tree,
+placement, pins, pin order, outline and every metal and via layer to that
+database.
+
+Congestion and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The risk of the level is congestion, not cell area. The 576 window entries
+converge on the pick, and the lane write data and the slot enables fan out to
+every group. The east end between the macro rows is also narrower. If the
+tree and repair add what they added in release 1.0, the standard cells reach
+about 73% of the rows left to them after routing, against 61% in release 1.0
+(run R04). The floorplan is therefore judged at placement and global route
+first, from the congestion map and the layout picture, against the 2
+overflowed edges of release 1.0's global route (run R04) and the speed
+grade's 15 (run R11), and only then on timing. The floorplan passes when its
+global route overflows no more edges than release 1.0's and detailed routing
+ends without violations. Otherwise the fixes are tried in this order: cell
+padding or partial blockages over the array, a wider or narrower channel, the
+macro columns' order, and last a core of 316 rows by 2,373 sites, the largest
+3:2 core under the goal (die 11,398.8 um2, start 63.5%).
+
+Timing is not expected to gain from the shorter wires, because the worst
+classes at 1.0 GHz are limited by logic. The worst lane path has about
+5.5 ps of wire in 902 ps. Release 1.0 kept +36 to +48 ps on the lane stages,
+R0's tag compare and the request inputs, and +181.5 ps on the register-file
+read (record R06).
+
 RTL freeze
 ----------
 

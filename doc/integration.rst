@@ -13,8 +13,10 @@ abstract without implant layers or obstructions over its pins, and timing
 models of both modes with the reset pins left asynchronous. Integration
 should take the views of 1.0.1 in place of those of 1.0. Release 1.1 adds
 the speed grade ``mfp_fast`` at 1.1 GHz with the same pins and outline
-(section Speed grade mfp_fast), and leaves release 1.0.1 as it was. Every figure below
-names its run. Power, IR drop and every path through a register file rest on
+(section Speed grade mfp_fast), and leaves release 1.0.1 as it was. Release
+1.2 adds the compact outline ``mfp_compact``, release 1.0's design in a die
+12.3% smaller with pins of its own positions (section Compact outline
+mfp_compact). Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
 Views
@@ -380,3 +382,95 @@ static IR drop (estimate)      1.63% (10.3 mV)           1.63% (10.3 mV)
 The ECO swapped 367 LVT and 93 SLVT cells to RVT. The grade's worst setup
 path is the register-file read of R4, an estimate, and the lanes' fourth
 stage follows 9 ps behind it (record R11).
+
+Compact outline mfp_compact
+---------------------------
+
+Release 1.2 adds the compact outline ``mfp_compact``, release 1.0's design
+in a 3:2 die of 129.762 x 87.210 um (11,316.5 um2, 12.3% less), for SoCs
+that give the block less room. Its netlist is release 1.0's by checksum, and
+its protocol, latency, ring, port budgets, clocks, scan (12 chains of 624
+flops) and layers are release 1.0's. The die, the core (127.602 x 85.050 um
+at 1.08 um from the die edge) and every pin position differ, so the top
+takes it as a block of its own, not in place of release 1.0. Its figures
+below come from runs R13 (the routed and the ECO'd layout) and R14 (``make
+signoff`` on a clean checkout), where the ECO'd layout gave SIGNOFF PASS with
+``--release``.
+
+Its views are in ``views/mfp_compact/`` (the abstract and six timing
+models); the GDS, netlist, parasitics and standalone constraints are written
+by ``make GRADE=mfp_compact views`` in ``build/compact/views``. They are made
+as release 1.0's are and carry the same limits: a 5% cell derate at the top,
+and no arc on the reset pins.
+
+Every signal pin keeps its edge, its layer and its place in the order along
+the edge that release 1.0 has, so the neighbours connect in the same
+sequence. The positions are the level's own. The document Pin order of
+mfp_compact, generated from the final DEF, lists every pin.
+
+====== ===== ===== ================================================================
+Edge   Pins  Layer Positions
+====== ===== ===== ================================================================
+west   148   M4    y 34.860 to 86.412 um, release 1.0's spacing 5.952 um lower
+east   57    M4    y 40.908 to 46.284 um, 0.096 um apart, between the macro rows
+north  20    M5    x 71.676 to 79.884 um
+south  28    M5    x 4.380 to 90.588 um
+====== ===== ===== ================================================================
+
+The east edge, where the motion vector predictor abuts, carries the
+request and response pins in 5.4 um at the middle of the edge (release 1.0:
+18.7 um from y 39.660 um). The supply pins are the M8 and M9 mesh of release
+1.0, straps of 1.6 um every 9.6 um for each net. Sign-off fed it at the
+assumed bumps laid over this die (specification, Compact outline, Power
+grid).
+
+The budgets are release 1.0's (500 ps on ``ms_*``, 400 ps on ``req_*`` and
+``rsp_*``, 4.5 ns on the ring, 500 ps on the scan ports), counted from the
+built tree's mean arrival. The reset pins are bounded by one period, 1 ns,
+into their synchronizers.
+
+============================== ========== ========== ==========
+Figure                         SS         TT         FF
+============================== ========== ========== ==========
+``vclk`` insertion delay       258.4 ps   181.0 ps   137.2 ps
+``ring_clk`` insertion delay   147.9 ps   103.7 ps   78.8 ps
+``vrst_n`` to synchronizer     42.2 ps    27.5 ps    18.8 ps
+``vrst_n`` synchronizer setup  27.7 ps    18.0 ps    15.5 ps
+``ring_rst_n`` to synchronizer 43.8 ps    28.3 ps    20.1 ps
+``ring_rst_n`` synch. setup    31.9 ps    20.0 ps    16.9 ps
+============================== ========== ========== ==========
+
+The insertion delays are sign-off's mean clock arrival at the registers of
+the ECO'd layout, and the reset figures come from the views (``make
+GRADE=mfp_compact views``). The port registers arrive within 18.2 ps of
+their mean (sign-off) and the register files' clock pins within 8.8 ps of
+the flops' mean at SS (``make GRADE=mfp_compact measure-final``). At SS the
+top has 930.2 ps of the reset bound for ``vrst_n`` and 924.3 ps for
+``ring_rst_n``.
+
+====== ======== ============ ============
+Mode   Corner   Setup        Hold
+====== ======== ============ ============
+func   SS       +28.5 ps     +26.5 ps
+func   TT       +193.9 ps    +21.0 ps
+func   FF       +270.0 ps    +14.2 ps
+shift  SS       +4,289.1 ps  +26.1 ps
+shift  TT       +4,518.0 ps  +21.0 ps
+shift  FF       +4,642.3 ps  +11.7 ps
+====== ======== ============ ============
+
+============================== ========================= =========================
+Figure (SS)                    signed-off layout         ECO'd layout
+============================== ========================= =========================
+RVT cells                      98.14%                    99.77%
+LVT cells                      1.20%                     0.18%
+SLVT cells                     0.66%                     0.05%
+leakage (estimate)             0.879 mW                  0.846 mW
+power, workload (estimate)     16.0 mW                   16.0 mW
+of which register files        9.8 mW (1.5 mW each)      9.8 mW
+static IR drop (estimate)      1.56% (9.8 mV)            1.56% (9.8 mV)
+============================== ========================= =========================
+
+The ECO swapped 404 LVT and 243 SLVT cells to RVT. The level's worst setup
+paths are the lanes' third and second stages and R0's compare, as in
+release 1.0 (record R13).

@@ -31,6 +31,8 @@ R10    b9ab820     make signoff  0 (+26.6) 0       +9.2     2 edges      0      
 P04    d52f5b9-    placement     0 (+25.9) 0       not run  not read     not run   34,817 cells     not read
 R11    9583eb5     sign-off      0 (+24.6) 0       +11.4    15 edges     0         40,793 cells     7,717
 R12    aa0dd6d     make signoff  0 (+22.7) 0       +11.4    15 edges     0         40,793 cells     7,717
+P05    4169ed9     placement     0 (+46.8) 0       not run  1 edge       not run   33,704 cells     7,167
+R13    d7a510a     sign-off      0 (+64.3) 0       +11.7    1 edge       0         39,781 cells     7,507
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -43,7 +45,10 @@ working tree before commit d52f5b9, and counts cells after synthesis.
 R11 is the speed grade's sign-off at 0.909 ns, before its ECO, and R12 the
 release of both grades from a clean checkout; their rows give the grade's
 figures (R12's slack is the ECO'd layout's), and R12 rebuilt release 1.0
-with R10's figures and checksums.
+with R10's figures and checksums. P05 and R13 are the compact outline
+``mfp_compact``: P05 counts cells after synthesis and gives the final global
+route's overflow, and R13 is the sign-off of its routed layout before the
+ECO (its ECO'd layout kept +28.5 ps).
 
 Closure from R01 to R04
 -----------------------

@@ -41,16 +41,18 @@ from the leaf's net and the two above it (commit 4169ed9), and its pins lie
 within 8.8 ps of the mean at SS. Release 1.0 and the speed grade keep the
 fixed tap and rebuild to the same final DEFs.
 
-=================== ============ ============ ============= =======================
-Layout              func setup   hold at FF   leakage (SS)  register-file clocks
-=================== ============ ============ ============= =======================
-first route         +48.6 ps     +11.4 ps     0.912 mW      -20.6 ps (SS)
-pins 0.096 um apart +35.4 ps     +9.9 ps      0.857 mW      -55.8 ps (SS), fails
-taps by timing      +64.3 ps     +11.7 ps     0.879 mW      -8.8 ps (SS), +8.0 (FF)
-=================== ============ ============ ============= =======================
+=================== ========== ========== ============ ================== =======================
+Layout              func setup hold at FF leakage (SS) overflow, wire     register-file clocks
+=================== ========== ========== ============ ================== =======================
+first route         +48.6 ps   +11.4 ps   0.912 mW     1 edge, 200,884 um -20.6 ps (SS)
+pins 0.096 um apart +35.4 ps   +9.9 ps    0.857 mW     1 edge, 200,861 um -55.8 ps (SS), fails
+taps by timing      +64.3 ps   +11.7 ps   0.879 mW     1 edge, 200,781 um -8.8 ps (SS), +8.0 (FF)
+=================== ========== ========== ============ ================== =======================
 
 Setup moved by up to 29 ps between the three layouts, through placement, the
-tree and repair, and each kept more than 3% of the period. The leakage moves
+tree and repair, and each kept more than 3% of the period. The final global
+route overflowed one gcell edge by one track each time, and the routed wire
+stayed within 0.1%. The leakage moves
 with the number of LVT and SLVT cells that repair took.
 
 What limits the clock

@@ -60,26 +60,30 @@ What limits the clock
 
 ``make GRADE=mfp_compact path-classes`` on this run's netlist, parasitics and
 constraints in ``func`` at SS gives the worst setup endpoint of each class.
-Its worst path equals sign-off's.
+Its worst path equals sign-off's. Release 1.0's column comes from the same
+script on release 1.0's sign-off in run R14, whose layout is R04's by
+checksum, and its worst paths equal record R06's.
 
-=============================== =========== ========= ===================================================================
-Class                           Worst (ps)  Endpoints Worst path
-=============================== =========== ========= ===================================================================
-lane stage 3                    +64.3       158       ``lane[0].s2_col_mag[3]`` to ``s3_col_generate``
-R0                              +67.2       44        ``u_ring_ctrl.r0_row[4]`` to ``r0_outside``
-lane stage 2                    +68.7       146       ``lane[1].s1_distance[1]`` to ``s2_factor[16]``
-record search                   +87.7       45        ``u_ring_ctrl.arrival[0][0]`` to ``eval_head_left``
-ring control                    +90.5       482       ``u_ring_ctrl.arrival[0][0]`` to ``win_band[0][0]``
-lane stage 1                    +128.7      131       ``u_ring_ctrl.lane_index[7]`` to ``lane[0].s1_distance[2]``
-lane stage 5                    +130.5      27        ``lane[1].s3_row_propagate`` to ``out_code[5]``
-stream handshake                +135.6      1         ``ms_tvalid`` to ``u_ingest.ms_tready``
-stream inputs                   +138.3      160       ``ms_tvalid`` to ``u_ring_ctrl.slot_busy[6]``
-response queue                  +139.0      306       ``rsp_ready`` to ``u_read.rsp_valid``
-R2 and R3, pick                 +161.2      27        ``u_window.grp_hit[47]`` to ``u_pick.reference[1].r3_x[1]``
-R1, window match                +167.3      5,040     ``u_ring_ctrl.tgt_code[14]`` to ``u_window.grp_hit[15]``
-request inputs                  +187.3      24        ``req_valid`` to ``u_ring_ctrl.spare_valid``
-register-file address and data  +201.7      480       ``u_pick.reference[2].r3_hit`` to ``sram[5]`` read address
-=============================== =========== ========= ===================================================================
+=============================== ============ ================ ===================================================================
+Class                           Compact (ps) Release 1.0 (ps) Compact's worst path
+=============================== ============ ================ ===================================================================
+lane stage 3                    +64.3        +36.0            ``lane[0].s2_col_mag[3]`` to ``s3_col_generate``
+R0                              +67.2        +46.7            ``u_ring_ctrl.r0_row[4]`` to ``r0_outside``
+lane stage 2                    +68.7        +39.5            ``lane[1].s1_distance[1]`` to ``s2_factor[16]``
+record search                   +87.7        +68.7            ``u_ring_ctrl.arrival[0][0]`` to ``eval_head_left``
+ring control                    +90.5        +108.9           ``u_ring_ctrl.arrival[0][0]`` to ``win_band[0][0]``
+lane stage 1                    +128.7       +132.8           ``u_ring_ctrl.lane_index[7]`` to ``lane[0].s1_distance[2]``
+lane stage 5                    +130.5       +94.1            ``lane[1].s3_row_propagate`` to ``out_code[5]``
+stream handshake                +135.6       +41.7            ``ms_tvalid`` to ``u_ingest.ms_tready``
+stream inputs                   +138.3       +82.8            ``ms_tvalid`` to ``u_ring_ctrl.slot_busy[6]``
+response queue                  +139.0       +137.4           ``rsp_ready`` to ``u_read.rsp_valid``
+R2 and R3, pick                 +161.2       +147.7           ``u_window.grp_hit[47]`` to ``u_pick.reference[1].r3_x[1]``
+R1, window match                +167.3       +164.3           ``u_ring_ctrl.tgt_code[14]`` to ``u_window.grp_hit[15]``
+request inputs                  +187.3       +48.5            ``req_valid`` to ``u_ring_ctrl.spare_valid``
+register-file address and data  +201.7       +217.0           ``u_pick.reference[2].r3_hit`` to ``sram[5]`` read address
+register-file read (R4)         at least     +181.5           no endpoint's worst path starts at a register file
+                                +139.0
+=============================== ============ ================ ===================================================================
 
 As in release 1.0, the clock is limited by logic: the lanes' third and
 second stages and R0's compare, all within 5 ps of each other. The denser
@@ -88,8 +92,11 @@ the window match, the pick and the register files' address and data keep
 +161 to +202 ps, and no endpoint's worst path starts at a register file,
 so the register-file read keeps at least the response queue's +139.0 ps.
 Release 1.0's worst classes were +36.0 ps (lane stage 3), +39.5 ps (lane
-stage 2) and +41.7 ps (stream handshake) in record R06; the compact keeps
-more on each, from placement and repair, not from shorter wires. The
+stage 2) and +41.7 ps (stream handshake), as in record R06. The compact
+keeps more on most classes, the most on the request inputs (+138.8 ps) and
+the stream handshake (+93.9 ps), and less on the ring control and the
+lanes' fifth stage. These differences come from placement and repair; their
+paths were not traced further. The
 ``ring_clk`` group's worst endpoints (+372.6 to +399.8 ps) are scan hops
 from ``vclk`` registers into ring-domain scan inputs, as in release 1.0.
 

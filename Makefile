@@ -317,7 +317,8 @@ signoff-grade: final
 	test $$failed -eq 0
 
 # release 1.0's layout first, whose pins and final DEF the other levels read, then the three levels side
-# by side, each step of a level in order and its whole log kept; the sign-off runs take turns
+# by side, each step of a level in order and its whole log kept; the sign-off runs take turns. Each level
+# runs without the parallel jobs of this make, because the flow's stages given to one make call must run in turn
 SIGNOFF_GRADES = mfp mfp_fast mfp_compact
 SIGNOFF_LEVEL_JOBS = 3
 SIGNOFF_LEVEL_THREADS = 4
@@ -342,7 +343,7 @@ signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_GRADES))
 
 $(addprefix signoff-level-,$(SIGNOFF_GRADES)): signoff-level-%:
 	@mkdir -p $(call grade_build,$*)/signoff
-	-$(MAKE) --no-print-directory GRADE=$* FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) signoff-grade > $(call signoff_level_log,$*) 2>&1
+	-$(MAKE) --no-print-directory -j1 GRADE=$* FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) signoff-grade > $(call signoff_level_log,$*) 2>&1
 
 # density maps of the placed and the routed layout, cell area and the busiest routing layer in 2.7 um bins
 MAPS_BUILD = $(GRADE_BUILD)/maps

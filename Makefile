@@ -331,7 +331,7 @@ signoff:
 	@passed=; failed=; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "##### $$grade"; \
-	  log=$(call grade_build,$$grade)/signoff/level.log; \
+	  case $$grade in mfp) log=build/signoff/level.log ;; *) log=build/$${grade#mfp_}/signoff/level.log ;; esac; \
 	  if [ -f $$log ]; then cat $$log; else echo "no log $$log"; fi; \
 	  if [ -f $$log ] && tail -n 1 $$log | grep -q "^signoff $$grade: [0-9]* passed, 0 failed$$"; then \
 	    passed="$$passed $$grade"; else failed="$$failed $$grade"; fi; \

@@ -173,8 +173,13 @@ views-check-negative: $(VIEWS_FILES) $(VIEWS_WORK)/mfp.def $(VIEWS_RESETS)
 # fault alone and must fail for that one only: an implant layer among the obstructions, an obstruction
 # over a signal pin, a signal pin pulled in from the edge, and a cut obstruction over a lower supply strap
 VIEWS_ABSTRACT_CASES = views_abstract_release_1_0:base-layer views_abstract_release_1_0:over-pin \
-	views_abstract_release_1_0:unreachable views_obstruction_implant:base-layer views_obstruction_over_pin:over-pin \
-	views_pin_off_edge:off-edge views_strap_covered:unreachable
+	views_abstract_release_1_0:unreachable views_obstruction_implant:base-layer views_obstruction_over_pin:over-pin
+# the pin and strap edits hold each die's coordinates
+ifeq ($(GRADE),mfp_compact)
+VIEWS_ABSTRACT_CASES += views_compact_pin_off_edge:off-edge views_compact_strap_covered:unreachable
+else
+VIEWS_ABSTRACT_CASES += views_pin_off_edge:off-edge views_strap_covered:unreachable
+endif
 views-abstract-negative: $(VIEWS_BUILD)/mfp.lef
 	@for case in $(VIEWS_ABSTRACT_CASES); do \
 	  name=$${case%%:*}; reason=$${case#*:}; folder=$(VIEWS_WORK)/negative/$$name; \

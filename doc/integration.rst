@@ -16,7 +16,7 @@ the speed grade ``mfp_fast`` at 1.1 GHz with the same pins and outline
 (section Speed grade mfp_fast), and leaves release 1.0.1 as it was. Release
 1.2 adds the compact outline ``mfp_compact``, release 1.0's design in a die
 12.3% smaller with pins of its own positions (section Compact outline
-mfp_compact). Every figure below names its run. Power, IR drop and every path through a register file rest on
+mfp_compact; commit 3a8b451, run R14). Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
 Views

@@ -46,13 +46,14 @@ scan-shift-negative:
 
 # the rtl from an unknown state through both resets, in three orders
 FOURSTATE_ORDERS = overlap vclk_first ring_first
+FOURSTATE_TB ?= tb/mfp_fourstate_tb.sv
 FOURSTATE_CELLS = $(filter %_SEQ_RVT_TT_220101.v %_INVBUF_RVT_TT_201020.v %_AO_RVT_TT_201020.v,$(CELL_MODELS))
 
 # rtl files $(1), logs in folder $(2)
 define fourstate_run
 	mkdir -p $(2)
 	@failed=0; for order in $(FOURSTATE_ORDERS); do \
-	  $(POPPY) --timescale 1ns/1ps $(FOURSTATE_CELLS) $(MACRO_MODEL) $(1) tb/mfp_fourstate_tb.sv \
+	  $(POPPY) --timescale 1ns/1ps $(FOURSTATE_CELLS) $(MACRO_MODEL) $(1) $(FOURSTATE_TB) \
 	    --top mfp_fourstate_tb +order=$$order > $(2)/$$order.log 2>&1 || failed=$$((failed + 1)); \
 	  grep -m 3 "^ERROR" $(2)/$$order.log; grep -E "^(FATAL|fourstate)" $(2)/$$order.log; \
 	done; \
@@ -83,7 +84,7 @@ fourstate-netlist:
 	  --out $(SIM_BUILD)/fourstate_netlist
 	@failed=0; for order in $(FOURSTATE_ORDERS); do \
 	  $(POPPY) --timescale 1ns/1ps $(CELL_MODELS) $(SIM_BUILD)/fourstate_netlist/cell_twins.v $(MACRO_MODEL) $(SCAN_NETLIST) \
-	    tb/mfp_fourstate_tb.sv --top mfp_fourstate_tb +order=$$order > $(SIM_BUILD)/fourstate_netlist/$$order.log 2>&1 \
+	    $(FOURSTATE_TB) --top mfp_fourstate_tb +order=$$order > $(SIM_BUILD)/fourstate_netlist/$$order.log 2>&1 \
 	    || failed=$$((failed + 1)); \
 	  grep -m 3 "^ERROR" $(SIM_BUILD)/fourstate_netlist/$$order.log; \
 	  grep -E "^(FATAL|fourstate)" $(SIM_BUILD)/fourstate_netlist/$$order.log; \

@@ -7,7 +7,8 @@ LANES ?= default
 EQ_WALL_S ?= 3600
 
 # rtl in the order of the design description, else of the folder
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(GRADE_DESIGN)"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(GRADE_DESIGN)"))["files"] \
+	if f.startswith(("rtl/", "build/status/src/rtl/"))))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
@@ -22,15 +23,20 @@ EQ_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS) $(MACRO_LIB),'$(lib
 
 synth: $(SYNTH_NETLIST)
 
+# the script and constraints of the level: a patched level synthesizes its copy with an unchanged copy of the script,
+# which reads the constraints beside it
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_CONSTRAINTS ?= $(wildcard constraints/*.sdc)
+
 # redone when the content of an input changes, not its date
-$(SYNTH_BUILD)/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(wildcard $(GRADE_DESIGN)) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+$(SYNTH_BUILD)/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(wildcard $(GRADE_DESIGN)) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_BUILD)/inputs.sha256: STAGE_SETTINGS = LANES=$(LANES)
 
 $(SYNTH_NETLIST): $(SYNTH_BUILD)/inputs.sha256
 	mkdir -p $(SYNTH_BUILD)
 	rm -rf $(SYNTH_BUILD)/stages
-	gatesyn tools/synth.tcl $(SYNTH_BUILD) $(LANES) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \
+	gatesyn $(SYNTH_SCRIPT) $(SYNTH_BUILD) $(LANES) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_BUILD)/synth.log; exit 1; }
 	grep -h "FLOW-040\|ERROR" $(SYNTH_BUILD)/synth.log
 
@@ -75,12 +81,22 @@ equiv: $(SYNTH_NETLIST)
 	$(call eq_job,$(EQ_SYNTH))
 
 # the chains are not part of the function: scan_en is held off and scan_out leaves both designs
-equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	$(call eq_reference,$(EQ_PLACED),--remove-port scan_out)
+define eq_scan_netlist
+	$(call eq_reference,$(2),--remove-port scan_out)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  head = re.search(r"module\s+mfp\s*\(([^;]*?)\);", text); \
 	  ports = ", ".join(p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"); \
 	  text = text[:head.start(1)] + ports + text[head.end(1):]; \
 	  text = re.sub(r"\boutput(\s*\[11:0\]\s*scan_out\s*;)", r"wire\1", text, count=1); \
-	  open(sys.argv[2], "w").write(text)' $(PLACED_NETLIST) $(EQ_PLACED)/in/mfp.v
-	$(call eq_job,$(EQ_PLACED),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_R']")
+	  open(sys.argv[2], "w").write(text)' $(1) $(2)/in/mfp.v
+	$(call eq_job,$(2),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_R']")
+endef
+
+equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call eq_scan_netlist,$(PLACED_NETLIST),$(EQ_PLACED))
+
+# an ECO'd netlist against the level's RTL
+EQ_ECO = $(realpath $(SYNTH_BUILD))/eq_eco
+.PHONY: equiv-eco
+equiv-eco: eco $(SYNTH_NETLIST)
+	$(call eq_scan_netlist,$(ECO_NETLIST),$(EQ_ECO))

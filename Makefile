@@ -1,13 +1,23 @@
-# level: release 1.0 (mfp), the speed grade (mfp_fast) or the compact outline (mfp_compact),
-# each with its own design description and build folder
+# level: release 1.0 (mfp), the speed grade (mfp_fast), the compact outline (mfp_compact) or the status
+# clear ECO on release 1.0's layout (mfp_status), each with its own design description and build folder
 GRADE ?= mfp
 grade_build = $(if $(filter mfp,$(1)),build,build/$(patsubst mfp_%,%,$(1)))
 GRADE_BUILD = $(call grade_build,$(GRADE))
 # the level's own outline, densities and pin placement (flow/levels/LEVEL.mk), read by the flow's settings
 export MFP_LEVEL = $(GRADE)
 LEVEL_SETTINGS = $(wildcard flow/levels/$(GRADE).mk)
+# the constraints that the level's layout and sign-off read
+CONSTRAINTS = constraints
+ifeq ($(GRADE),mfp_status)
+# release 1.0's layout with the status clear change, whose sources are patched copies (eco/status)
+GRADE_DESIGN = designs/mfp_status.json
+CONSTRAINTS = build/status/src/constraints
+SIGNOFF_CONFIG = signoff/mfp_status_eco.toml
+endif
+ifneq ($(filter mfp mfp_status,$(GRADE)),)
 ifeq ($(GRADE),mfp)
 GRADE_DESIGN = design.json
+endif
 override MFP_PINS =
 unexport MFP_PINS
 override MFP_PIN_ORDER =
@@ -35,7 +45,7 @@ endif
 ifeq ($(wildcard $(GRADE_DESIGN)),)
 $(error GRADE=$(GRADE) has no design description $(GRADE_DESIGN))
 endif
-SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_CONFIG ?= signoff/$(GRADE).toml
 SIGNOFF_BUILD = $(GRADE_BUILD)/signoff
 
 # the constraints read the grade's vclk period, in ps, from the environment
@@ -54,7 +64,7 @@ FLOW_THREADS ?= 8
 SIGNOFF_JOBS ?= 8
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mfp/base
 NETLIST = $(SYNTH_NETLIST)
-SDC = constraints/mfp.sdc
+SDC = $(CONSTRAINTS)/mfp.sdc
 
 REGFILE_LEF = build/macros/fakeregfile_128x64.lef
 REGFILE_LIB = build/macros/fakeregfile_128x64.lib
@@ -301,7 +311,7 @@ scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
 fourstate-netlist-final: final
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(FINAL_NETLIST)
-signoff-grade: final
+signoff-grade: $(if $(filter mfp_status,$(GRADE)),eco,final)
 	@mkdir -p $(SIGNOFF_BUILD)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -316,16 +326,16 @@ signoff-grade: final
 	echo "signoff $(GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.0's layout first, whose pins and final DEF the other levels read, then the three levels side
-# by side, each step of a level in order and its whole log kept; the sign-off runs take turns. Each level
+# release 1.0's layout and its ECO first, whose pins, final DEF and database the other levels read, then the
+# four levels side by side, each step of a level in order and its whole log kept; the sign-off runs take turns. Each level
 # runs without the parallel jobs of this make, because the flow's stages given to one make call must run in turn
-SIGNOFF_GRADES = mfp mfp_fast mfp_compact
-SIGNOFF_LEVEL_JOBS = 3
+SIGNOFF_GRADES = mfp mfp_fast mfp_compact mfp_status
+SIGNOFF_LEVEL_JOBS = 4
 SIGNOFF_LEVEL_THREADS = 4
 signoff_level_log = $(call grade_build,$(1))/signoff/level.log
 .PHONY: signoff-levels $(addprefix signoff-level-,$(SIGNOFF_GRADES))
 signoff:
-	$(MAKE) --no-print-directory GRADE=mfp FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) final $(REGFILE_LEF) $(REGFILE_LIB)
+	$(MAKE) --no-print-directory GRADE=mfp FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) final eco $(REGFILE_LEF) $(REGFILE_LIB)
 	@rm -f $(foreach grade,$(SIGNOFF_GRADES),$(call signoff_level_log,$(grade)))
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_LEVEL_JOBS) signoff-levels
 	@passed=; failed=; \
@@ -434,9 +444,9 @@ ifeq ($(GRADE),mfp_compact)
 SIGNOFF_STEPS += release-synth
 endif
 
-# every check of a landing: the three levels side by side, each step in the order given and
+# every check of a landing: the four levels side by side, each step in the order given and
 # each list with its own log folder; a failed step does not stop the others
-CI_GRADES = mfp mfp_fast mfp_compact
+CI_GRADES = mfp mfp_fast mfp_compact mfp_status
 CI_STEPS.mfp = unit unit-negative function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
 	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
 	fourstate fourstate-negative fourstate-netlist
@@ -445,10 +455,13 @@ CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan chec
 # the compact outline has release 1.0's RTL, whose function release 1.0's list checks
 CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative
+# the status clear change: the patched copy's bench, coverage and mutants, and its netlist proved equal to it
+CI_STEPS.mfp_status = function synth equiv fourstate fourstate-status-negative
 # release 1.0's coverage and mutants were closed at its freeze, and its RTL is unchanged
 CI_CHECKS.mfp = lock,design,bench
 CI_CHECKS.mfp_fast = lock,design,bench,coverage,mutants
 CI_CHECKS.mfp_compact = lock,design,bench
+CI_CHECKS.mfp_status = lock,design,bench,coverage,mutants
 # the grade's function checks take longest, so they run apart from its list and the others fill the other jobs
 CI_APART.mfp_fast = function
 # three lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each
@@ -495,6 +508,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - start)) s"; \
 	test $$failed -eq 0
 
-# the ECO on the routed database and the hand-off views
+# the ECOs on the routed database and the hand-off views
 include eco/eco.mk
+include eco/status/status.mk
 include views/views.mk

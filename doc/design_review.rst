@@ -204,6 +204,71 @@ apart). It routed without violations, but the pin placement now keeps each
 pair of an edge at least as far apart as release 1.0's closest pair on that
 edge, and the layout of run R13 has it.
 
+Review of the status clear ECO
+------------------------------
+
+The plan of release 1.3 was reviewed before the change was written. The
+review worked writes, reads, events in the write's own cycle, a second write,
+the count at 15, each reset alone and both together at every step of the
+handshake, and scan shift, and found the handshake, the Gray-code bound, the
+reset arguments and the chain balance sound. Its five findings were fixed in
+the plan before the RTL was written.
+
+==== ======== ================================================================ ======================================================================== ====================================================
+No.  Severity Failing case                                                     Fix                                                                      Covered by
+==== ======== ================================================================ ======================================================================== ====================================================
+SC-1 medium   With a write-1-to-clear count, the host reads 3, a record is     A write takes the written number off the count, stopping at 0, so the    ``status_cycle`` (read 3, write 3, one drop at every
+              dropped one cycle later and the clear arrives about ten ring     host writes back what it read; the order error stays write-1-to-clear    ``vclk`` edge from 25 before to 70 after the write)
+              cycles later: the count goes to 0 and one drop is never seen
+SC-2 medium   The new request synchronizer and the held bits' paths into the   A constraints patch bounds the request to one ``vclk`` period and the    the level's sign-off: ``exceptions`` and
+              count and error registers match no exception, so they are hold   held bits to two, each without hold and with its reason; the ECO repairs ``crossings``, hold in ``func`` and ``shift`` at FF
+              checked in ``func`` at FF on coincident edges and miss by about  setup and hold on its new cells
+              30 ps
+SC-3 medium   The nearest leaf to ``u_cfg_cdc`` can be a window group's gated  The new registers join the leaf of ``u_cfg_cdc``'s status registers or   the ECO'd netlist's equivalence proof; the ECO
+              clock: the new registers then clock only while the group loads,  the ring node's own leaf behind the test clock mux; the netlist patch    script's failing case with a leaf behind a lane's
+              a write with the stream idle never completes and every later     and the ECO script both fail on a leaf behind a clock gate               clock gate
+              write is refused
+SC-4 low      A copy by register name rebuilds the whole read mux (about 220   The patch is cut where both netlists share a register or a net that the  the ECO's record (cells and nets added, removed and
+              register bits) and the ``ring_in_data`` path, a few hundred      netlist patch proves equal, and the ring inputs' hold in ``shift`` at FF rerouted, ring inputs' hold before routing)
+              cells, and that path's hold in ``shift`` holds by skew (+9.2 ps) is checked before routing
+SC-5 low      The leakage goal used release 1.0's 0.854 mW, which sign-off     The goal is release 1.0's ECO'd figure at full precision from its        the level's sign-off goals
+              read as 0.8545 mW, so even a perfect ECO that adds 0.0001 mW     sign-off plus the added cells' leakage less the removed cells'
+              fails it
+==== ======== ================================================================ ======================================================================== ====================================================
+
+Fresh review of the status clear ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A further review read only the requirements, the plan, the interface
+specification and this specification, worked cases at both clocks and
+stopped at five findings. Each is answered in the specification or by a test.
+
+==== ======== ================================================================ ======================================================================== ====================================================
+No.  Severity Failing case                                                     Fix                                                                      Covered by
+==== ======== ================================================================ ======================================================================== ====================================================
+SR-1 high     The host reads a count of 10, ``vrst_n`` clears the count, a     None in the design: the ring node cannot see a video reset without a     none: a rule for the host, in the interface
+              malformed record counts 1, and the host's write of 10 takes that crossing of its own, and the plan keeps ``vrst_n`` clearing both fields. specification
+              later drop off; two hosts writing back the same read lose drops  The interface specification states that one host writes
+              the same way                                                     ``STREAM_STATUS``, and that it writes back only a value read since the
+                                                                               last ``vrst_n`` reset
+SR-2 medium   At a count of 15, drops after the host's read are not held, so   The interface specification states that a count read as 15 holds no drop ``status_write`` (count held at 15, drops between
+              writing back 15 clears them, where the specification promised    after it, and that the promise holds below 15                            the read and the write, written back)
+              that later drops stay counted
+SR-3 medium   After a ``vrst_n`` reset, the written bits could apply after the The specification states that the synchronizers have no reset, so a      ``status_resets`` (``vrst_n`` at every ``vclk`` edge
+              first record's drop and take it off the cleared count, if the    request held through the reset applies on the second ``vclk`` edge after from 3 before to 80 after the write, with a drop in
+              request synchronizer were reset                                  the reset ends, before the first record can end                          the first record after the reset)
+SR-4 medium   The reason given for the held bits' two-period bound claimed     The reason now counts from the launch edge: the bits apply on the fourth the level's sign-off (the bound timed in ``func`` at
+              three cycles after they settle, which holds for neither reading  ``vclk`` edge after the request is captured, at least three periods      SS and FF)
+              of the apply cycle                                               after the ring edge that launched them, so the bound leaves one period
+SR-5 medium   Both new exceptions drop hold checks, and in ``shift`` the ring  None needed: the exceptions stand in the functional constraints only.    the level's sign-off, hold in ``shift`` at FF; the
+              node runs on ``vclk``, so an unchecked short path would corrupt  The shift constraints time every path with hold, and the ECO repairs     ECO script's check of the ring inputs before routing
+              scan capture                                                     hold in ``shift`` at both corners
+==== ======== ================================================================ ======================================================================== ====================================================
+
+The review also noted that the plan's "about ten flops" counts 13 of its own
+list; the change has 14 with ``status_busy``. The chain balance is read as
+the longest chain against the shortest.
+
 Known weaknesses
 ----------------
 

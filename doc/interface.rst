@@ -380,8 +380,10 @@ Address        Register       Type Contents
 0x03           FRAME_H_HI     RW   ``H8 - 1``, bits 9:8 in bits 1:0
 0x04           FRAME_CTRL     RW   bit 0: 128 x 128 superblocks
 0x08           COMMIT         W    any write commits the setup
-0x09           RING_STATUS    RW   bit 0: commit in progress (read only); bit 1: commit refused; bit 2: setup write ignored; writing 1 clears bits 1 and 2
-0x0A           STREAM_STATUS  R    bits 3:0: dropped records, held at 15; bit 4: request order error
+0x09           RING_STATUS    RW   releases 1.0 to 1.2: bit 0: commit in progress (read only); bit 1: commit refused; bit 2: setup write ignored; writing 1 clears bits 1 and 2
+0x09           RING_STATUS    RW   release 1.3: bits 0 to 2 as above; bit 3: status write in progress (read only); bit 4: status write refused; writing 1 clears bits 1, 2 and 4
+0x0A           STREAM_STATUS  R    releases 1.0 to 1.2: bits 3:0: dropped records, held at 15; bit 4: request order error; writes are ignored
+0x0A           STREAM_STATUS  RW   release 1.3: read as in releases 1.0 to 1.2; a write takes bits 3:0 off the count and clears the error with bit 4 (section Status write)
 0x10 + 16s     SLOT_CTRL[s]   RW   bit 0: slot enabled; bit 1: projection sign is -1
 0x11 + 16s     CUR_DIST[s]    RW   signed distance to the current frame
 0x11 + 16s + f REF_DIST[s][f] RW   signed distance to reference frame ``f`` (1 to 7)
@@ -391,6 +393,89 @@ Address        Register       Type Contents
 that are not named read as 0. All setup registers reset to 0. ``STREAM_STATUS``
 is kept in the ``vclk`` domain, cleared by ``vrst_n``, and read through
 synchronizers, so a read can lag an event by up to four ``ring_clk`` cycles.
+Release 1.0 is the block without the status write, and releases 1.1 (the
+speed grade ``mfp_fast``) and 1.2 (the compact outline ``mfp_compact``) keep
+its registers. Release 1.3 adds the status write below.
+
+Status write
+------------
+
+In release 1.3 the host takes dropped records off the ``STREAM_STATUS`` count
+and clears the request order error by writing ``STREAM_STATUS``:
+
+===== =================================================================
+Bits  Effect of a write
+===== =================================================================
+3:0   the number is taken off the count, which stops at 0
+4     1 clears the request order error, 0 leaves it as it is
+===== =================================================================
+
+The host reads ``STREAM_STATUS`` and writes back the value that it read.
+Drops and order events that arrive after its read stay counted, however late
+the write reaches the ``vclk`` domain, as long as the count read was below 15.
+Drops beyond a count of 15 are not held, so a count read as 15 can stand for
+more, and drops after such a read are lost when 15 is written back.
+
+One host writes ``STREAM_STATUS``, and it writes back only a value read since
+the last ``vrst_n`` reset. A value read before that reset would take drops
+counted after the reset off the count, since the ring node does not see the
+reset.
+
+The write crosses to the ``vclk`` domain with a four-phase handshake of its
+own, built like the commit's. ``RING_STATUS`` bit 3 is high from the ring
+cycle that takes the write's data byte until the handshake has completed,
+which takes at least four ``ring_clk`` cycles. The ``vclk`` domain applies
+both fields together, in one ``vclk`` cycle (the write's cycle). An event in
+the write's cycle is counted after the write, so no event is lost:
+
+=========================== ================== ==================
+Drop                        count 5, write 5   count 0, write 1
+=========================== ================== ==================
+in a cycle before the write count 1            count 0
+in the write's cycle        count 1            count 1
+in a later cycle            count 1            count 1
+=========================== ================== ==================
+
+In the same way, with the error set and a write of 0x10, an order event
+before the write's cycle is cleared, and one in the write's cycle or later
+leaves the error set.
+
+While bit 3 is high, ``STREAM_STATUS`` reads with the count as 0, and with the
+error as 0 if the write clears it. The count crosses to the ring domain as a
+Gray code, and a write can move it by several steps at once, so its
+synchronized copy can hold a mix of old and new bits for two ``ring_clk``
+cycles. Once bit 3 has fallen, a read gives the value after the write.
+
+A ``STREAM_STATUS`` write while bit 3 is high is ignored and sets
+``RING_STATUS`` bit 4. The write in progress is not affected. Writing 1 to bit
+4 clears it. The commit and the status write have handshakes of their own, so
+either can start while the other is in progress.
+
+The host re-arms the status as follows:
+
+#. Read ``STREAM_STATUS``. If it reads 0, stop.
+#. Write the value read back to ``STREAM_STATUS``.
+#. Read ``RING_STATUS`` until bit 3 is 0. If bit 4 is 1, another write was in
+   progress: write 0x10 to ``RING_STATUS`` and start again.
+
+Each reset alone and both together act on a status write in progress as
+follows:
+
+========== ================================================================================================
+Reset      Effect on a status write in progress
+========== ================================================================================================
+vrst_n     Both fields are cleared. A write whose request is still high when the ``vclk`` domain leaves
+           reset takes effect again on the cleared fields, leaving the count at 0, before the first stream
+           transfer can be accepted, and then completes. A drop in that first transfer is counted.
+ring_rst_n The write, its held bits and ``RING_STATUS`` bits 3 and 4 are cleared. A write that has taken
+           effect stands, and one that has not is lost, both fields together. The ``vclk`` domain ignores
+           the write's request as it does the commit request (section Resets). An acknowledge still high
+           after the reset is ignored, so the next write can start in the first ring cycle in which the
+           node takes a packet.
+both       Everything is cleared, and no part of the write remains.
+========== ================================================================================================
+
+The minimum reset lengths stay those of section Resets.
 
 Resets
 ------
@@ -401,7 +486,7 @@ Each reset is synchronized into its own domain and then acts synchronously.
 Reset      Minimum low time              Effect
 ========== ============================= ==============================================
 vrst_n     4 ``vclk`` cycles             empties the window, the ring, the input buffer and the response queue; drops the pending and active setups; clears ``STREAM_STATUS``
-ring_rst_n 4 ``ring_clk`` cycles         clears the ring node: setup, ``RING_STATUS`` and the commit request
+ring_rst_n 4 ``ring_clk`` cycles         clears the ring node: setup, ``RING_STATUS``, the commit request and the status write
 ========== ============================= ==============================================
 
 While a domain's internal reset is active its ready and valid outputs are

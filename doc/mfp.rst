@@ -644,6 +644,118 @@ classes at 1.0 GHz are limited by logic. The worst lane path has about
 R0's tag compare and the request inputs, and +181.5 ps on the register-file
 read (record R06).
 
+Status clear ECO ``mfp-status``
+-------------------------------
+
+Release 1.3 lets the host take drops off the dropped-record count and clear
+the request order error from the ring (interface specification, section
+Status write). The change is made as an ECO on release 1.0's released layout,
+the Vt-recovered routed database, and builds in ``build/status``. The speed
+grade and the compact outline keep their releases without it. Ports, pins,
+clocks, modes, budgets, latency, throughput, the outline and every register
+but ``STREAM_STATUS`` and ``RING_STATUS`` keep release 1.0's definition.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The write is a second four-phase handshake beside the commit's:
+
+=============================== ======== ==================================================================================
+Register                        Clock    Role
+=============================== ======== ==================================================================================
+``u_cfg_node.status_req``       ring_clk request, set by a ``STREAM_STATUS`` write, dropped on the synchronized acknowledge
+``u_cfg_node.status_bits[4:0]`` ring_clk written count and clear bit, loaded with the request and held until bit 3 falls
+``u_cfg_node.status_busy``      ring_clk ``RING_STATUS`` bit 3, from the write until the acknowledge has fallen
+``u_cfg_node.status_refused``   ring_clk ``RING_STATUS`` bit 4, a write while bit 3 is high
+``u_status_request_sync``       vclk     two-register synchronizer of the request, gated by the ring reset watch
+``u_cfg_cdc.status_seen``       vclk     the synchronized request one cycle later
+``u_cfg_cdc.status_ack``        vclk     acknowledge, set where the bits apply, cleared when the request is low
+``u_status_sync`` bit 6         ring_clk the acknowledge's synchronizer, a seventh bit of the status synchronizer
+=============================== ======== ==================================================================================
+
+The held bits apply in the cycle after the ``vclk`` side first sees the
+synchronized request: the count takes the written number off, stopping at 0,
+then counts a drop of the same cycle, and an order event of that cycle sets
+the error again after a clear. The count is Gray coded towards the ring, but a
+write can move it by several steps in one cycle, so the ring node reads the
+count as 0 while bit 3 is high. The acknowledge rises on the same edge as the
+new count, and bit 3 falls only after the ring node has seen the acknowledge
+rise and fall, so the synchronizer has held the new count for at least two
+``ring_clk`` cycles by then.
+
+The request is captured on the first ``vclk`` edge after it arrives, reaches
+the synchronizer's output on the second, the edge register on the third, and
+the held bits apply on the fourth. The bits are launched on the same ring
+edge as the request, so they have at least three ``vclk`` periods to arrive.
+
+A ``vrst_n`` reset clears the count, the error, the edge register and the
+acknowledge. The synchronizers have no reset, so a request still high when
+the ``vclk`` domain leaves reset is seen on the first edge after the reset
+and applies again to the cleared fields on the second, before the first
+record after the reset can end, and the write then completes. A ``ring_rst_n``
+reset clears the request, the held bits and bits 3 and 4. The ring reset
+watch gates the request off two ``vclk`` cycles after the pin falls, long
+before the ring node's own reset reaches its registers two ``ring_clk`` edges
+later, so the ``vclk`` side never applies bits that are changing; an
+acknowledge still high then falls, and the ring node ignores it since it has
+no request.
+
+Constraints of the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A patch of the constraints (``eco/status/constraints.patch``) adds two
+exceptions to release 1.0's, each as for the commit:
+
+========================================================= ============================== ============================================================
+Path                                                      Exception                      Reason
+========================================================= ============================== ============================================================
+``status_req`` into ``u_status_request_sync.capture``     one ``vclk`` period, no hold   the request enters ``vclk`` through a two-register
+                                                                                         synchronizer
+``status_bits`` into ``dropped_gray`` and ``order_error`` two ``vclk`` periods, no hold  the bits are held from the request until the acknowledge,
+                                                                                         and apply three ``vclk`` periods after their launch at the
+                                                                                         earliest, so the bound leaves one period
+========================================================= ============================== ============================================================
+
+The acknowledge enters the existing status synchronizer, whose exception
+covers every bit. The scan hops between the ring node and the new ``vclk``
+registers fall under release 1.0's rules by their names. Every other new
+path is timed in both modes at both corners.
+
+ECO method
+~~~~~~~~~~
+
+``make GRADE=mfp_status`` builds the level from committed files:
+
+#. A copy of release 1.0's RTL, bench and constraints is patched with
+   ``eco/status/rtl.patch``, ``tb.patch`` and ``constraints.patch``, and the
+   copy is synthesized with an unchanged copy of release 1.0's synthesis
+   script and settings.
+#. ``eco/status/netlist_patch.py`` compares every register's next state,
+   every macro input and every output of the patched netlist with release
+   1.0's ECO'd netlist, over the registers, macro outputs and ports that both
+   share. The changed ends' fan-in cones are copied, cut where both netlists
+   have the same register or a net that the script proves equal, and the
+   gates that the change leaves without a load are removed.
+#. ``eco/status/apply_patch.tcl`` opens release 1.0's ECO'd database,
+   removes the fill, adds the copied cells as ``eco_*``, makes the new
+   registers scan registers stitched into the nearest chain, hangs their
+   clock pins on an ungated leaf of their own clock (the leaf of
+   ``u_cfg_cdc``'s status registers for ``vclk``, the ring node's own leaf
+   behind the test clock mux for ``ring_clk``), places the new cells with
+   every other cell locked, repairs setup, hold, slew and load on new cells
+   and nets only, checks the ring inputs' hold in ``shift`` at FF, reroutes
+   only the nets whose pins changed, and fills again. The flow's own final
+   report and GDS merge follow.
+
+The level's sign-off configuration holds ports, pins, pin order, outline,
+placement, clock tree and the layers M8, V8 and M9 to release 1.0's ECO'd
+layout, except the ``eco_*`` cells and the removed ones, and proves the ECO'd
+netlist equal to the patched synthesized netlist; the equivalence tool proves
+it equal to the patched RTL. Its leakage goal is release 1.0's ECO'd figure
+at full precision from its sign-off plus the added cells' leakage less the
+removed cells'. A metal-only form of the change is not possible, since
+release 1.0's base layers hold no spare cells.
+
 RTL freeze
 ----------
 

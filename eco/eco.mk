@@ -1,13 +1,13 @@
 # leakage recovery on the routed database
 ECO_BUILD = $(GRADE_BUILD)/eco
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/mfp/eco
-ECO_INPUTS = $(FLOW_BUILD)/final/inputs.sha256 $(sort $(wildcard eco/*))
+ECO_INPUTS = $(FLOW_BUILD)/final/inputs.sha256 eco/eco.mk eco/vt_recover.tcl
 
 # settings of the threshold swap, read by eco/vt_recover.tcl (times in ps, the kit's unit)
 export MFP_ECO_DB = $(CURDIR)/$(FLOW_BUILD)/final/6_final.odb
 # sign-off's modes, and the layout's own constraints, which time the scan enable tree at the
 # functional clock where both modes hold scan_en constant, so the ECO keeps what the flow closed
-export MFP_ECO_MODES = func $(CURDIR)/constraints/mfp_func.sdc shift $(CURDIR)/constraints/mfp_shift.sdc \
+export MFP_ECO_MODES = func $(CURDIR)/$(CONSTRAINTS)/mfp_func.sdc shift $(CURDIR)/$(CONSTRAINTS)/mfp_shift.sdc \
 	layout $(CURDIR)/$(SDC)
 # setup and hold slack that every end keeps in every mode and corner; the ECO's own extraction
 # reads the worst setup path 6 to 10 ps below sign-off and hold up to 1.5 ps above it, and a
@@ -18,11 +18,13 @@ export MFP_ECO_SETUP_GUARD = $(if $(filter mfp_fast,$(GRADE)),15,20)
 export MFP_ECO_HOLD_GUARD = 5
 export MFP_ECO_BATCH = 50
 
-$(ECO_BUILD)/inputs.sha256: STAGE_INPUTS = $(ECO_INPUTS)
-$(ECO_BUILD)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256
-
 .PHONY: eco vt-mix vt-mix-negative leakage
 eco: $(ECO_BUILD)/mfp.gds
+
+# the status clear level has an ECO of its own on release 1.0's ECO'd layout (eco/status/status.mk)
+ifneq ($(GRADE),mfp_status)
+$(ECO_BUILD)/inputs.sha256: STAGE_INPUTS = $(ECO_INPUTS)
+$(ECO_BUILD)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256
 
 # the swapped database takes the place of the fill step's, so the flow's own final report,
 # netlist and GDS merge follow unchanged
@@ -33,6 +35,7 @@ $(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256 $(FLOW_BUILD)/final/mfp.gds
 	$(ECO_MAKE) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(@D)/
 	cp $(ECO_RESULTS)/6_final.gds $@
+endif
 
 # vt mix of the final netlist
 ECO_NETLIST = $(ECO_BUILD)/6_final.v
@@ -79,7 +82,7 @@ scan-shift-eco: eco
 fourstate-netlist-eco: eco
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(ECO_NETLIST)
 measure-eco: eco
-	scripts/measure.sh final $(ECO_BUILD)/6_final.def
+	$(MEASURE_ECO_ENV) scripts/measure.sh final $(ECO_BUILD)/6_final.def
 SIGNOFF_STEPS += signoff-eco-run signoff-eco-drc scan-shift-eco fourstate-netlist-eco measure-eco \
 	vt-mix vt-mix-negative views-sdc-negative views-check-negative
 

@@ -78,8 +78,8 @@ define views_timing
 endef
 
 define views_sessions
-$(VIEWS_WORK)/timing/project_$(1)_$(2).txt: $(VIEWS_TIMING_INPUTS) constraints/mfp_$(1).sdc $(wildcard /opt/signoff/sdc.tcl)
-	$$(call views_timing,$(2),constraints/mfp_$(1).sdc,1)
+$(VIEWS_WORK)/timing/project_$(1)_$(2).txt: $(VIEWS_TIMING_INPUTS) $(CONSTRAINTS)/mfp_$(1).sdc $(wildcard /opt/signoff/sdc.tcl)
+	$$(call views_timing,$(2),$(CONSTRAINTS)/mfp_$(1).sdc,1)
 $(VIEWS_WORK)/timing/standalone_$(1)_$(2).txt: $(VIEWS_TIMING_INPUTS) $(VIEWS_BUILD)/mfp_$(1).sdc
 	$$(call views_timing,$(2),$(VIEWS_BUILD)/mfp_$(1).sdc,0)
 endef
@@ -90,7 +90,7 @@ $(VIEWS_WORK)/timing/resets_%.txt: $(VIEWS_TIMING_INPUTS) $(VIEWS_BUILD)/mfp_fun
 	$(call views_timing,$*,$(VIEWS_BUILD)/mfp_func.sdc,0,reset_delays)
 
 # constraints that stand alone, with the reference registers that the project's constraints found at each corner
-$(VIEWS_BUILD)/mfp_%.sdc: constraints/mfp_%.sdc views/standalone_sdc.py \
+$(VIEWS_BUILD)/mfp_%.sdc: $(CONSTRAINTS)/mfp_%.sdc views/standalone_sdc.py \
 		$(foreach session,$(VIEWS_SESSIONS),$(VIEWS_WORK)/timing/project_%_$(session).txt)
 	python3 views/standalone_sdc.py --constraints $< --env MFP_VCLK_PERIOD=$(MFP_VCLK_PERIOD) \
 	  $(foreach session,$(VIEWS_SESSIONS),--$(session) $(VIEWS_WORK)/timing/project_$*_$(session).txt) --output $@

@@ -90,3 +90,19 @@ fourstate-netlist:
 	  grep -E "^(FATAL|fourstate)" $(SIM_BUILD)/fourstate_netlist/$$order.log; \
 	done; \
 	test $$failed -eq 0
+
+# runs of the bench beyond the design description's, each with the simulator; a run passes on BENCH PASS alone
+EXTRA_BENCH_FILES ?=
+EXTRA_BENCH_RUNS ?=
+.PHONY: extra-bench
+extra-bench:
+	@test -n "$(EXTRA_BENCH_RUNS)" || { echo "extra-bench: GRADE=$(GRADE) has no extra runs"; exit 1; }
+	mkdir -p $(SIM_BUILD)/extra_bench
+	@failed=0; for run in $(EXTRA_BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; log=$(SIM_BUILD)/extra_bench/$$test.log; \
+	  timeout $(SIM_LIMIT_S) poppy sim --seed $$seed --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    --timescale 1ns/1ps $(FOURSTATE_CELLS) $(MACRO_MODEL) $(RTL_FILES) $(EXTRA_BENCH_FILES) --top mfp_tb \
+	    +test=$$test +seed=$$seed > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -n 5 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass $$test seed $$seed"; else echo "FAIL $$test seed $$seed (status $$status, $$log)"; tail -n 5 $$log; failed=1; fi; \
+	done; test $$failed -eq 0

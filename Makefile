@@ -456,7 +456,7 @@ CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan chec
 CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative
 # the status clear change: the patched copy's bench, coverage and mutants, and its netlist proved equal to it
-CI_STEPS.mfp_status = function synth equiv fourstate fourstate-status-negative
+CI_STEPS.mfp_status = function extra-bench synth equiv fourstate fourstate-status-negative
 # release 1.0's coverage and mutants were closed at its freeze, and its RTL is unchanged
 CI_CHECKS.mfp = lock,design,bench
 CI_CHECKS.mfp_fast = lock,design,bench,coverage,mutants

@@ -43,10 +43,7 @@
       "+test=commit_reset +seed=9",
       "+test=resets +seed=10",
       "+test=reset_min +seed=11",
-      "+test=random +seed=12",
-      "+test=status_write +seed=13",
-      "+test=status_cycle +seed=14",
-      "+test=status_resets +seed=15"
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -11,6 +11,14 @@ sdc = ["build/status/src/constraints/mfp_func.sdc"]
 name = "shift"
 sdc = ["build/status/src/constraints/mfp_shift.sdc"]
 
+# the status write's directed cases, in the patched bench; the design description's twelve runs are the most
+# that a bench may have, and the locked bench fills them
+[[extra_bench]]
+top = "mfp_tb"
+files = ["build/status/src/tb/mfp_model_pkg.sv", "build/status/src/tb/mfp_tb_pkg.sv", "build/status/src/tb/mfp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=status_write +seed=13", "+test=status_cycle +seed=14", "+test=status_resets +seed=15"]
+
 # stream status write
 [[crossing]]
 scheme = "synchroniser"

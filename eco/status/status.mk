@@ -29,6 +29,10 @@ $(addprefix $(STATUS_SRC)/,$(STATUS_ORIGINALS)): $(STATUS_SRC)/patched
 ifeq ($(GRADE),mfp_status)
 function fourstate fourstate-netlist: $(STATUS_SRC)/patched
 FOURSTATE_TB = $(STATUS_SRC)/tb/mfp_fourstate_tb.sv
+# the status write's directed cases, a bench of their own in sign-off, since the locked bench fills the twelve runs
+extra-bench: $(STATUS_SRC)/patched
+EXTRA_BENCH_FILES = $(addprefix $(STATUS_SRC)/tb/,mfp_model_pkg.sv mfp_tb_pkg.sv mfp_tb.sv)
+EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15
 SYNTH_SCRIPT = $(STATUS_SRC)/tools/synth.tcl
 SYNTH_CONSTRAINTS = $(addprefix $(STATUS_SRC)/,$(wildcard constraints/*.sdc))
 $(SYNTH_BUILD)/inputs.sha256: $(STATUS_SRC)/patched
@@ -73,7 +77,7 @@ $(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256
 # the project's own checks of the level; its sign-off runs the function checks on the patched sources
 MEASURE_ECO_ENV = MFP_GRADE=mfp_status MFP_MEASURE_SDC=$(CURDIR)/$(CONSTRAINTS)/mfp_func.sdc \
 	MFP_MEASURE_OUT=$(CURDIR)/$(STATUS_BUILD)/measure/final-eco
-SIGNOFF_STEPS = signoff-eco-run signoff-eco-drc equiv-eco scan-shift-eco fourstate fourstate-status-negative fourstate-netlist-eco measure-eco \
+SIGNOFF_STEPS = signoff-eco-run signoff-eco-drc equiv-eco extra-bench scan-shift-eco fourstate fourstate-status-negative fourstate-netlist-eco measure-eco \
 	vt-mix vt-mix-negative views-sdc-negative views-check-negative
 endif
 

@@ -4,6 +4,8 @@ SIM_BUILD = $(GRADE_BUILD)/sim
 SIM_THREADS = 4
 SIM_SEED ?= 1
 SIM_LIMIT_S = 120
+# an ECO's chains are held to the balance alone (--uneven), others to an even split
+SCAN_SHIFT_ARGS ?=
 CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 MACRO_MODEL = macros/fakeregfile_128x64.sv
 POPPY = timeout $(SIM_LIMIT_S) poppy sim -nospecify --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
@@ -20,7 +22,7 @@ endif
 define scan_run
 	@test -f $(1) || { echo "scan shift: no netlist $(1)"; exit 1; }
 	mkdir -p $(2)
-	python3 scripts/scan_shift.py --netlist $(1) --cells $(CELL_MODELS) --macro $(MACRO_MODEL) --out $(2)
+	python3 scripts/scan_shift.py --netlist $(1) --cells $(CELL_MODELS) --macro $(MACRO_MODEL) $(SCAN_SHIFT_ARGS) --out $(2)
 	cd $(2) && $(POPPY) -f files.f --top scan_shift_tb > run.log 2>&1; status=$$?; cat run.log; exit $$status
 endef
 

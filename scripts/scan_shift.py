@@ -210,7 +210,8 @@ def model_name(cell, models):
 
 
 class Tracer:
-    def __init__(self, netlist, models, macros, scan_cell):
+    def __init__(self, netlist, models, macros, scan_cell, uneven=False):
+        self.uneven = uneven
         self.netlist = netlist
         self.models = models
         self.scan_cell = re.compile(scan_cell)
@@ -319,6 +320,8 @@ class Tracer:
         shortest_allowed = count // chains
         longest_allowed = -(-count // chains)
         for result in results:
+            if self.uneven:
+                break
             if result["status"] == "ok" and not shortest_allowed <= result["length"] <= longest_allowed:
                 faults.append(f"chain {result['chain']} holds {result['length']} flops, "
                               f"{shortest_allowed} to {longest_allowed} expected for {count} flops in {chains} chains")
@@ -439,6 +442,8 @@ def main():
     parser.add_argument("--chains", type=int, default=12)
     parser.add_argument("--scan-cell", default=r"SDFH")
     parser.add_argument("--balance-pct", type=float, default=5.0)
+    parser.add_argument("--uneven", action="store_true",
+                        help="chains of an ECO, held to the balance alone rather than to an even split")
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--out", required=True)
     parser.add_argument("--twins-only", action="store_true", help="write only the models of the other Vt cells")
@@ -457,7 +462,7 @@ def main():
             for name in re.findall(r"^\s*module\s+(\w+)", pathlib.Path(path).read_text(), re.M):
                 macros[name] = read_macro_ports(path)
         netlist = Netlist(args.netlist, args.top)
-        tracer = Tracer(netlist, models, macros, args.scan_cell)
+        tracer = Tracer(netlist, models, macros, args.scan_cell, args.uneven)
     except (Fault, OSError, ValueError, IndexError) as error:
         print(f"scan trace: cannot read the design: {error}")
         return 1

@@ -33,6 +33,8 @@ FOURSTATE_TB = $(STATUS_SRC)/tb/mfp_fourstate_tb.sv
 extra-bench: $(STATUS_SRC)/patched
 EXTRA_BENCH_FILES = $(addprefix $(STATUS_SRC)/tb/,mfp_model_pkg.sv mfp_tb_pkg.sv mfp_tb.sv)
 EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15
+# the new registers joined the chain nearest them, so the chains are held to the 5% balance, not to an even split
+SCAN_SHIFT_ARGS = --uneven
 SYNTH_SCRIPT = $(STATUS_SRC)/tools/synth.tcl
 SYNTH_CONSTRAINTS = $(addprefix $(STATUS_SRC)/,$(wildcard constraints/*.sdc))
 $(SYNTH_BUILD)/inputs.sha256: $(STATUS_SRC)/patched

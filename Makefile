@@ -455,13 +455,14 @@ CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan chec
 # the compact outline has release 1.0's RTL, whose function release 1.0's list checks
 CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative
-# the status clear change: the patched copy's bench, coverage and mutants, and its netlist proved equal to it
+# the status clear change: the patched copy's bench, coverage and extra bench, and its netlist proved equal to
+# it; its mutants run in the level's sign-off, since with them the step passed CI's step limit
 CI_STEPS.mfp_status = function extra-bench synth equiv fourstate fourstate-status-negative
 # release 1.0's coverage and mutants were closed at its freeze, and its RTL is unchanged
 CI_CHECKS.mfp = lock,design,bench
 CI_CHECKS.mfp_fast = lock,design,bench,coverage,mutants
 CI_CHECKS.mfp_compact = lock,design,bench
-CI_CHECKS.mfp_status = lock,design,bench,coverage,mutants
+CI_CHECKS.mfp_status = lock,design,bench,coverage
 # the grade's function checks take longest, so they run apart from its list and the others fill the other jobs
 CI_APART.mfp_fast = function
 # three lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each

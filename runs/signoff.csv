@@ -31,6 +31,22 @@ mfp-eco,setup_slack_ns,0.026611
 mfp-eco,synth_cells,33704
 mfp-eco,timed_endpoints,31318
 mfp-eco,wire_length_um,213829
+mfp-status,bench_load_cycles,110
+mfp-status,bench_request_rate_pct,100
+mfp-status,bench_worst_latency_cycles,5
+mfp-status,cell_area_um2,5877.42
+mfp-status,core_area_um2,12401.6
+mfp-status,die_area_um2,12897.2
+mfp-status,excepted_endpoints,478
+mfp-status,exceptions,22
+mfp-status,hold_slack_ns,0.008396
+mfp-status,max_delays_ns,13
+mfp-status,period_ns,1
+mfp-status,power_mw,16.2119
+mfp-status,setup_slack_ns,0.02661
+mfp-status,synth_cells,33859
+mfp-status,timed_endpoints,31374
+mfp-status,wire_length_um,214921
 mfp_compact,bench_load_cycles,110
 mfp_compact,bench_request_rate_pct,100
 mfp_compact,bench_worst_latency_cycles,5

@@ -293,6 +293,22 @@ so its mutant shows only from a power-up with that bit at 0: the unit bench
 catches it from the simulator's default start of zeros, and passes it from a
 start of all ones, which sign-off's mutant runs use.
 
+The status write's directed runs (``status_write``, ``status_cycle``,
+``status_resets``) form an extra bench of the patched bench, since a bench
+may have twelve runs and the locked bench fills them. Sign-off counts an
+extra bench for coverage and mutants outside ``--release`` only, so at a
+release the status logic's mutants rest on the twelve runs, whose only check
+of the change is the ring test's write to a clear ``STREAM_STATUS``. Of the
+mutants written for the directed runs, one survives: an order event lost in
+the write's own cycle when bit 4 clears the error. At the ports it cannot be
+told from an order event that reaches the register one cycle later, and the
+specification does not give that latency. Writing the directed runs also
+showed that the locked bench's ``reset_min`` start case begins the
+``ring_rst_n`` pulse up to 15 ns after the 4 ns ``vrst_n`` pulse began, so
+the two low times need not overlap, as the interface specification asks of
+both resets together (section Resets); its runs pass, and the locked bench
+is left as it is.
+
 The hand-off views have limits of their own. The Liberty models' delay arcs
 carry no on-chip variation, so the top must derate the instance by 5%. The
 reset pins carry no arc in the models, because Liberty cannot hold their

@@ -16,7 +16,9 @@ the speed grade ``mfp_fast`` at 1.1 GHz with the same pins and outline
 (section Speed grade mfp_fast), and leaves release 1.0.1 as it was. Release
 1.2 adds the compact outline ``mfp_compact``, release 1.0's design in a die
 12.3% smaller with pins of its own positions (section Compact outline
-mfp_compact; commit 3a8b451, run R14). Every figure below names its run. Power, IR drop and every path through a register file rest on
+mfp_compact; commit 3a8b451, run R14). Release 1.3 adds the status clear
+change to release 1.0's layout as a functional ECO (section Status clear ECO
+mfp-status); releases 1.1 and 1.2 keep release 1.0's registers. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
 Views
@@ -304,6 +306,78 @@ leakage at SS (estimate)      0.874 mW                  0.854 mW
 The specification asks for at most 25% SLVT and at least 35% RVT, counted
 on the final netlist (``make vt-mix``). The register files hold 88.5% of
 the leakage, so the swap of 590 standard cells recovers 2.3% of it.
+
+Status clear ECO mfp-status
+---------------------------
+
+Release 1.3 changes two registers of release 1.0 (interface specification,
+section Status write). A write to ``STREAM_STATUS`` takes the written number
+off the dropped-record count, stopping at 0, and bit 4 clears the request
+order error; ``RING_STATUS`` bit 3 shows a status write in progress and bit
+4 a refused one. Only release 1.3 has the change: releases 1.0, 1.0.1, 1.1
+(``mfp_fast``) and 1.2 (``mfp_compact``) keep ``STREAM_STATUS`` read only.
+Ports, pins, outline, clocks, modes, budgets, latency, throughput, scan
+ports and every other register are release 1.0's, so the block drops in for
+release 1.0 with its views.
+
+The change is a functional ECO on release 1.0's released layout: 14
+registers and 200 gates were added as new cells in the base layers, 92 gates
+that it left dead were removed, and 56 buffers were added by repair. A
+metal-only form was not possible, since release 1.0's base layers hold no
+spare cells. No other cell moved or changed size, the clock tree gained only
+the new registers on two existing leaves, and the macros and the M8 and M9
+grid are unchanged (sign-off's ``frozen`` check). The new registers joined
+scan chain 9, which now has 638 flops against 624 in the other eleven.
+
+Its views are in ``views/mfp_status/`` (the abstract and six timing
+models), with the GDS, netlist, parasitics and standalone constraints in
+``build/status/views`` from ``make GRADE=mfp_status views``, made as release
+1.0's are and with the same limits. The figures below come from run R15, the
+level's sign-off (``signoff/mfp_status_eco.toml``) on the ECO'd layout of
+commit 750d2c1.
+
+============================== ========== ========== ==========
+Figure                         SS         TT         FF
+============================== ========== ========== ==========
+``vclk`` insertion delay       252.2 ps   177.1 ps   135.0 ps
+``ring_clk`` insertion delay   136.2 ps   96.2 ps    73.8 ps
+============================== ========== ========== ==========
+
+The insertion delays are sign-off's mean clock arrival at the registers;
+the new registers moved the ``ring_clk`` mean by 1.5 ps at SS and left
+``vclk``'s as it was. The port registers arrive within 21.6 ps of their mean
+(sign-off), as in release 1.0. The reset pins' bounds are release 1.0's.
+
+====== ======== ============ ============
+Mode   Corner   Setup        Hold
+====== ======== ============ ============
+func   SS       +26.6 ps     +39.1 ps
+func   TT       +184.9 ps    +27.3 ps
+func   FF       +263.4 ps    +16.1 ps
+shift  SS       +4,244.0 ps  +40.2 ps
+shift  TT       +4,491.4 ps  +20.6 ps
+shift  FF       +4,626.9 ps  +8.4 ps
+====== ======== ============ ============
+
+The worst hold in ``shift`` at FF fell from +9.2 to +8.4 ps, on release
+1.0's ring-input paths; the ECO's own check before routing read the ring
+inputs' worst hold in ``shift`` at FF as +9.1 ps.
+
+============================== ==================== ====================
+Figure (SS)                    Release 1.0 (R14)    Release 1.3 (R15)
+============================== ==================== ====================
+RVT cells                      99.41%               99.42%
+LVT cells                      0.44%                0.44%
+SLVT cells                     0.14%                0.14%
+leakage (estimate)             0.8545 mW            0.8548 mW
+power, workload (estimate)     16.20 mW             16.21 mW
+static IR drop (estimate)      1.48%                1.48%
+============================== ==================== ====================
+
+The 270 new cells are RVT but one LVT buffer that hold repair chose
+(``make GRADE=mfp_status vt-mix``). The leakage goal of the level is
+release 1.0's ECO'd figure at full precision plus the new cells' leakage
+less the removed cells', 0.8548294 mW, which the layout meets.
 
 Speed grade mfp_fast
 --------------------

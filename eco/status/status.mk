@@ -99,3 +99,16 @@ fourstate-status-negative: $(STATUS_SRC)/patched
 	@grep -m 3 "ring_out_data .*X" $(STATUS_FOURSTATE_NEGATIVE)/make.log \
 	  || { echo "the four-state simulation failed without its reason"; tail -n 20 $(STATUS_FOURSTATE_NEGATIVE)/make.log; exit 1; }
 	@echo "status_refused_reset_removed: failed as expected"
+
+# worst paths through the new cells and registers, and from the ring inputs, on the level's sign-off run
+STATUS_NEW_CELLS = eco_* u_cfg_node.status_* u_cfg_cdc.status_* u_cfg_cdc.u_status_request_sync.* u_cfg_node.u_status_sync.*6*
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(STATUS_BUILD)/paths
+	for mode in func shift; do for corner in SS FF; do \
+	  MFP_PATHS_RUN=$(STATUS_BUILD)/signoff/eco MFP_PATHS_MODE=$$mode MFP_PATHS_CORNER=$$corner MFP_PATHS_KIT=$(ASAP7_LIB) \
+	  MFP_PATHS_REGFILE_LIB=$(REGFILE_LIB) MFP_PATHS_OUT=$(STATUS_BUILD)/paths MFP_PATHS_CELLS="$(STATUS_NEW_CELLS)" \
+	  sta -no_splash -threads 2 -exit scripts/eco_paths.tcl > $(STATUS_BUILD)/paths/$${mode}_$$corner.log 2>&1 \
+	  || { tail -n 5 $(STATUS_BUILD)/paths/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(STATUS_BUILD)/paths/*_SS.txt $(STATUS_BUILD)/paths/*_FF.txt

@@ -18,7 +18,11 @@ status write's three directed runs (``+test=status_write``,
 the three moved into an extra bench of the same top (commit bb79277), and
 ``signoff run ... --only design,bench`` then passed (``design`` 14 of 14).
 The whole run with ``--release`` on that configuration was not made in this
-record. Every other check passed on the layout as it stands, the
+record. ``make GRADE=mfp_status equiv-eco``, the equivalence tool's proof of
+the ECO'd netlist against the patched RTL, ended undecided after 8 minutes
+(no relation found between the registers, with the patched synthesis's
+stages as hints, which differ from release 1.0's in lanes 0 and 1), so that
+proof stands open. Every other check passed on the layout as it stands, the
 ``frozen``, ``equiv`` and ``rtl`` checks among them: the ECO'd netlist is
 proved equal to the patched synthesized netlist and matches the patched RTL.
 The run's leakage goal then held a placeholder of 0.9 mW; the level's

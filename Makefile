@@ -467,7 +467,8 @@ CI_CHECKS.mfp_status = lock,design,bench,coverage
 CI_APART.mfp_fast = function
 # three lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each
 CI_SETTINGS = FLOW_THREADS=4 SIGNOFF_JOBS=4
-CI_STEP_LIMIT_S = 1200
+# a guard against a hung step: the function checks of the grade and the status clear level take up to 20 minutes
+CI_STEP_LIMIT_S = 1800
 
 ci_status = $(foreach step,$(CI_STEPS.$(1)),$(call grade_build,$(1))/ci/$(step).status)
 CI_STATUS = $(foreach grade,$(CI_GRADES),$(call ci_status,$(grade)))

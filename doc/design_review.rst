@@ -298,7 +298,10 @@ The status write's directed runs (``status_write``, ``status_cycle``,
 may have twelve runs and the locked bench fills them. Sign-off counts an
 extra bench for coverage and mutants outside ``--release`` only, so at a
 release the status logic's mutants rest on the twelve runs, whose only check
-of the change is the ring test's write to a clear ``STREAM_STATUS``. Of the
+of the change is the ring test's write to a clear ``STREAM_STATUS``. In the
+release run R16 one such mutant survived, ``status_bits[3:0] >
+dropped_count`` stuck at 1 (a write clears the whole count), which the
+directed runs catch (run R15). Of the
 mutants written for the directed runs, one survives: an order event lost in
 the write's own cycle when bit 4 clears the error. At the ports it cannot be
 told from an order event that reaches the register one cycle later, and the

@@ -334,7 +334,8 @@ models), with the GDS, netlist, parasitics and standalone constraints in
 ``build/status/views`` from ``make GRADE=mfp_status views``, made as release
 1.0's are and with the same limits. The figures below come from run R15, the
 level's sign-off (``signoff/mfp_status_eco.toml``) on the ECO'd layout of
-commit 750d2c1.
+commit 750d2c1; run R16 gave the same layout SIGNOFF PASS with ``--release``
+on commit c8e528c.
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF

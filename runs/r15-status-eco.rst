@@ -17,8 +17,19 @@ status write's three directed runs (``+test=status_write``,
 ``status_cycle``, ``status_resets``). Sign-off allows twelve runs a bench, so
 the three moved into an extra bench of the same top (commit bb79277), and
 ``signoff run ... --only design,bench`` then passed (``design`` 14 of 14).
-The whole run with ``--release`` on that configuration was not made in this
-record. ``make GRADE=mfp_status equiv-eco``, the equivalence tool's proof of
+Run R16 then took the same layout through the whole sign-off with
+``--release`` on commit c8e528c::
+
+    SIGNOFF PASS mfp-status: 31 passed; not applicable: antenna, levels, faults
+
+At a release the extra bench does not count, so coverage fell to 99.3% of
+lines and 98.8% of branches and mutants to 27 of 30 (90.0%; control 20 of
+20). The three survivors are release 1.0's two and one of the change,
+``status_bits[3:0] > dropped_count`` stuck at 1 in ``u_cfg_cdc`` (a write
+would always clear the count), which the twelve locked runs cannot see,
+since their only status write meets a clear count. The directed runs catch
+it: in R15, which counted them, it was caught and only release 1.0's two
+survived. ``make GRADE=mfp_status equiv-eco``, the equivalence tool's proof of
 the ECO'd netlist against the patched RTL, ended undecided after 8 minutes
 (no relation found between the registers, with the patched synthesis's
 stages as hints, which differ from release 1.0's in lanes 0 and 1), so that

@@ -35,6 +35,7 @@ P05    4169ed9     placement     0 (+46.8) 0       not run  1 edge       not run
 R13    d7a510a     sign-off      0 (+64.3) 0       +11.7    1 edge       0         39,781 cells     7,507
 R14    43fee5b     make signoff  0 (+28.5) 0       +11.7    1 edge       0         39,781 cells     7,507
 R15    750d2c1     ECO sign-off  0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
+R16    c8e528c     ECO release   0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -55,6 +56,7 @@ from a clean checkout; its row gives the compact's ECO'd layout, and it
 rebuilt release 1.0 and the speed grade with R12's checksums. R15 is the
 status clear ECO on release 1.0's ECO'd layout (``mfp-status``), whose row
 gives its sign-off; the ECO routed only changed nets, so no global route ran.
+R16 is the same layout's whole sign-off with ``--release`` (SIGNOFF PASS).
 
 Closure from R01 to R04
 -----------------------

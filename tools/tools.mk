@@ -5,6 +5,8 @@ SYNTH_NETLIST = $(SYNTH_BUILD)/mfp.v
 PLACED_NETLIST = $(GRADE_BUILD)/flow/place/mfp_placed.v
 LANES ?= default
 EQ_WALL_S ?= 3600
+# the synthesis stages, which guide the equivalence tool's search from the RTL to the level's netlist
+EQ_HINTS = 'in/stages'
 
 # rtl in the order of the design description, else of the folder
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(GRADE_DESIGN)"))["files"] \
@@ -66,7 +68,7 @@ define eq_job
 	  "coarse_cells: true" \
 	  "clock: ['vclk', 'ring_clk']" \
 	  "control_rule: off" \
-	  "hints: ['in/stages']" \
+	  $(if $(EQ_HINTS),"hints: [$(EQ_HINTS)]") \
 	  "threads: 4" \
 	  "budget_wall_s: $(EQ_WALL_S)" \
 	  "report_json: report.json" \
@@ -95,8 +97,32 @@ endef
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call eq_scan_netlist,$(PLACED_NETLIST),$(EQ_PLACED))
 
-# an ECO'd netlist against the level's RTL
+# an ECO'd netlist against the level's RTL. The synthesis stages lead from the RTL to the level's own netlist,
+# which the ECO'd netlist follows only in the patched cones (the rest is release 1.0's synthesis): with them as
+# hints the search ended undecided after 8 minutes, without them the proof took 15 seconds
 EQ_ECO = $(realpath $(SYNTH_BUILD))/eq_eco
-.PHONY: equiv-eco
+.PHONY: equiv-eco equiv-eco-negative
+equiv-eco: EQ_HINTS =
 equiv-eco: eco $(SYNTH_NETLIST)
+	$(call eq_scan_netlist,$(ECO_NETLIST),$(EQ_ECO))
+
+# the same proof must fail on a copy of the ECO'd netlist with one gate of the order error's clear changed
+# (tests/cases/eco_order_error_gate.sed); any exit but 0 is a failure of the proof
+EQ_ECO_NEGATIVE = $(realpath $(SYNTH_BUILD))/eq_eco_negative
+equiv-eco-negative: EQ_HINTS =
+equiv-eco-negative: eco $(SYNTH_NETLIST)
+	rm -rf $(EQ_ECO_NEGATIVE) && mkdir -p $(EQ_ECO_NEGATIVE)
+	sed -f tests/cases/eco_order_error_gate.sed $(ECO_NETLIST) > $(EQ_ECO_NEGATIVE)/edited.v
+	@if cmp -s $(ECO_NETLIST) $(EQ_ECO_NEGATIVE)/edited.v; then echo "the edit changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory equiv-eco-run ECO_NETLIST=$(EQ_ECO_NEGATIVE)/edited.v \
+	    EQ_ECO=$(EQ_ECO_NEGATIVE)/job > $(EQ_ECO_NEGATIVE)/make.log 2>&1; then \
+	  echo "the equivalence proof passed an edited ECO netlist"; exit 1; fi
+	@grep -m 1 "Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)" $(EQ_ECO_NEGATIVE)/make.log $(EQ_ECO_NEGATIVE)/job/eqcheck.log \
+	  || { echo "the proof failed without a verdict"; tail -n 20 $(EQ_ECO_NEGATIVE)/make.log; exit 1; }
+	@echo "eco_order_error_gate: failed as expected"
+
+# the proof alone, on the netlist and folder given
+.PHONY: equiv-eco-run
+equiv-eco-run: EQ_HINTS =
+equiv-eco-run:
 	$(call eq_scan_netlist,$(ECO_NETLIST),$(EQ_ECO))

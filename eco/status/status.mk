@@ -79,7 +79,7 @@ $(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256
 # the project's own checks of the level; its sign-off runs the function checks on the patched sources
 MEASURE_ECO_ENV = MFP_GRADE=mfp_status MFP_MEASURE_SDC=$(CURDIR)/$(CONSTRAINTS)/mfp_func.sdc \
 	MFP_MEASURE_OUT=$(CURDIR)/$(STATUS_BUILD)/measure/final-eco
-SIGNOFF_STEPS = signoff-eco-run signoff-eco-drc equiv-eco extra-bench scan-shift-eco fourstate fourstate-status-negative fourstate-netlist-eco measure-eco \
+SIGNOFF_STEPS = signoff-eco-run signoff-eco-drc equiv-eco equiv-eco-negative extra-bench status-unit status-unit-negative scan-shift-eco fourstate fourstate-status-negative fourstate-netlist-eco measure-eco \
 	vt-mix vt-mix-negative views-sdc-negative views-check-negative
 endif
 
@@ -112,3 +112,15 @@ eco-paths:
 	  || { tail -n 5 $(STATUS_BUILD)/paths/$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cat $(STATUS_BUILD)/paths/*_SS.txt $(STATUS_BUILD)/paths/*_FF.txt
+
+# unit bench of the write's vclk side on the patched copy, where a drop and an order event can enter in one
+# cycle, and the mutants of that logic which the block's ports cannot tell apart (tests/cases), each of which the
+# bench must fail
+STATUS_UNIT_CASES = mutant_status_order_event_lost:mfp_cfg_cdc.sv:mfp_cfg_cdc_status \
+	mutant_status_count_taken_all:mfp_cfg_cdc.sv:mfp_cfg_cdc_status
+.PHONY: status-unit status-unit-negative
+status-unit: $(STATUS_SRC)/patched
+	$(MAKE) -C tests/unit RTL=$(CURDIR)/$(STATUS_SRC)/rtl BUILD=$(CURDIR)/$(STATUS_BUILD)/unit BENCHES=mfp_cfg_cdc_status
+status-unit-negative: $(STATUS_SRC)/patched
+	$(MAKE) -C tests/unit RTL=$(CURDIR)/$(STATUS_SRC)/rtl BUILD=$(CURDIR)/$(STATUS_BUILD)/unit \
+	  NEGATIVE_CASES="$(STATUS_UNIT_CASES)" negative

@@ -23,6 +23,8 @@ mfp_sram_SOURCES := $(RTL)/mfp_sram.sv ../../macros/fakeregfile_128x64.sv
 mfp_lane_fast_SOURCES := $(FAST)/mfp_lane.sv
 mfp_ring_ctrl_fast_SOURCES := ../../tb/mfp_model_pkg.sv $(filter-out $(CLOCK_GATE) $(patsubst $(FAST)/%,$(RTL)/%,$(wildcard $(FAST)/*.sv)),$(wildcard $(RTL)/*.sv)) $(wildcard $(FAST)/*.sv) ../../macros/fakeregfile_128x64.sv $(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 mfp_ingest_fast_SOURCES := $(FAST)/mfp_ingest.sv
+# the status clear level's vclk side, on its patched copy: make GRADE=mfp_status status-unit gives RTL
+mfp_cfg_cdc_status_SOURCES := $(RTL)/mfp_sync.sv $(RTL)/mfp_cfg_cdc.sv
 # the whole block, with the register file model and the cells of the test clock mux
 mfp_smoke_SOURCES := $(filter-out $(CLOCK_GATE),$(wildcard $(RTL)/*.sv)) ../../macros/fakeregfile_128x64.sv \
   $(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v

@@ -455,19 +455,23 @@ CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan chec
 # the compact outline has release 1.0's RTL, whose function release 1.0's list checks
 CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative
-# the status clear change: the patched copy's bench, coverage and extra bench, and its netlist proved equal to
-# it; its mutants run in the level's sign-off, since with them the step passed CI's step limit
-CI_STEPS.mfp_status = function extra-bench synth equiv fourstate fourstate-status-negative
-# release 1.0's coverage and mutants were closed at its freeze, and its RTL is unchanged
+# the status clear change: the patched copy's bench, coverage, mutants, extra bench and unit bench with its
+# mutants, and its netlist proved equal to it
+CI_STEPS.mfp_status = function status-unit status-unit-negative extra-bench synth equiv fourstate fourstate-status-negative
+# the coverage and mutants of release 1.0 and of the speed grade were closed at their releases (runs R09 and R12),
+# and their RTL and bench are unchanged since
 CI_CHECKS.mfp = lock,design,bench
-CI_CHECKS.mfp_fast = lock,design,bench,coverage,mutants
+CI_CHECKS.mfp_fast = lock,design,bench
 CI_CHECKS.mfp_compact = lock,design,bench
-CI_CHECKS.mfp_status = lock,design,bench,coverage
-# the grade's function checks take longest, so they run apart from its list and the others fill the other jobs
+CI_CHECKS.mfp_status = lock,design,bench,coverage,mutants
+# the function checks with coverage and mutants take longest, so they run apart from their list, with more jobs
 CI_APART.mfp_fast = function
-# three lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each
+CI_APART.mfp_status = function
+# three lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each, the status
+# level's function checks at 6
 CI_SETTINGS = FLOW_THREADS=4 SIGNOFF_JOBS=4
-# a guard against a hung step: the function checks of the grade and the status clear level take up to 20 minutes
+CI_SETTINGS.mfp_status = SIGNOFF_JOBS=6
+# a guard against a hung step: the status clear level's function checks took up to 20 minutes
 CI_STEP_LIMIT_S = 1800
 
 ci_status = $(foreach step,$(CI_STEPS.$(1)),$(call grade_build,$(1))/ci/$(step).status)
@@ -487,7 +491,7 @@ $(CI_STATUS): | $(REGFILE_LEF) $(REGFILE_LIB)
 $(CI_STATUS): %.status:
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	if timeout --kill-after=30 $(CI_STEP_LIMIT_S) $(MAKE) --no-print-directory -j1 GRADE=$(CI_GRADE) $(CI_SETTINGS) \
+	if timeout --kill-after=30 $(CI_STEP_LIMIT_S) $(MAKE) --no-print-directory -j1 GRADE=$(CI_GRADE) $(CI_SETTINGS) $(CI_SETTINGS.$(CI_GRADE)) \
 	   FUNCTION_CHECKS=$(CI_CHECKS.$(CI_GRADE)) $(notdir $*) > $*.log 2>&1; then result=pass; else result=FAIL; fi; \
 	echo "$$result $(CI_GRADE) $(notdir $*) $$(($$(date +%s) - start)) s" > $@; \
 	cat $@; \

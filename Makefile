@@ -468,9 +468,9 @@ CI_CHECKS.mfp_status = lock,design,bench,coverage,mutants
 CI_APART.mfp_fast = function
 CI_APART.mfp_status = function
 # three lists at once on 15 cores: flows, sign-off, the simulator and the equivalence check at 4 each, the status
-# level's function checks at 6
+# level's function checks at 8
 CI_SETTINGS = FLOW_THREADS=4 SIGNOFF_JOBS=4
-CI_SETTINGS.mfp_status = SIGNOFF_JOBS=6
+CI_SETTINGS.mfp_status = SIGNOFF_JOBS=8
 # a guard against a hung step: the status clear level's function checks took up to 20 minutes
 CI_STEP_LIMIT_S = 1800
 

@@ -301,11 +301,21 @@ release the status logic's mutants rest on the twelve runs, whose only check
 of the change is the ring test's write to a clear ``STREAM_STATUS``. In the
 release run R16 one such mutant survived, ``status_bits[3:0] >
 dropped_count`` stuck at 1 (a write clears the whole count), which the
-directed runs catch (run R15). Of the
-mutants written for the directed runs, one survives: an order event lost in
-the write's own cycle when bit 4 clears the error. At the ports it cannot be
-told from an order event that reaches the register one cycle later, and the
-specification does not give that latency. Writing the directed runs also
+directed runs catch (run R15). Of the mutants written for the directed runs,
+one survives them: an order event lost in the write's own cycle when bit 4
+clears the error. At the ports it cannot be told from an order event that
+reaches the register one cycle later, since the specification gives neither
+the write's cycle nor an event's latency from the ports. A unit bench of the
+write's ``vclk`` side on the patched copy
+(``tests/unit/mfp_cfg_cdc_status_tb.sv``, ``make GRADE=mfp_status
+status-unit``) drives a drop and an order event into it in one cycle at each
+offset of the handshake and checks that both meet the write in the same
+cycle, writes every count with every number, and checks one write per
+request and both resets. ``make GRADE=mfp_status status-unit-negative``
+runs it on both mutants (``tests/cases/mutant_status_order_event_lost.sed``,
+``mutant_status_count_taken_all.sed``), and both are caught (commit
+371c16d; CI runs both targets). The release bar still counts only the
+locked runs, so the compare mutant survives there. Writing the directed runs also
 showed that the locked bench's ``reset_min`` start case begins the
 ``ring_rst_n`` pulse up to 15 ns after the 4 ns ``vrst_n`` pulse began, so
 the two low times need not overlap, as the interface specification asks of

@@ -18,7 +18,7 @@ the speed grade ``mfp_fast`` at 1.1 GHz with the same pins and outline
 12.3% smaller with pins of its own positions (section Compact outline
 mfp_compact; commit 3a8b451, run R14). Release 1.3 adds the status clear
 change to release 1.0's layout as a functional ECO (section Status clear ECO
-mfp-status); releases 1.1 and 1.2 keep release 1.0's registers. Every figure below names its run. Power, IR drop and every path through a register file rest on
+mfp-status; commit 5de7e4e, run R17); releases 1.1 and 1.2 keep release 1.0's registers. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
 Views
@@ -335,7 +335,10 @@ models), with the GDS, netlist, parasitics and standalone constraints in
 1.0's are and with the same limits. The figures below come from run R15, the
 level's sign-off (``signoff/mfp_status_eco.toml``) on the ECO'd layout of
 commit 750d2c1; run R16 gave the same layout SIGNOFF PASS with ``--release``
-on commit c8e528c.
+on commit c8e528c, and run R17, ``make signoff`` on a clean checkout of
+commit 5de7e4e, built release 1.3's layout anew and gave it SIGNOFF PASS
+with ``--release`` with the same figures. Release 1.3 is the layout of
+commit 5de7e4e; commits after it change only records and documents.
 
 ============================== ========== ========== ==========
 Figure                         SS         TT         FF

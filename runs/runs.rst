@@ -36,6 +36,7 @@ R13    d7a510a     sign-off      0 (+64.3) 0       +11.7    1 edge       0      
 R14    43fee5b     make signoff  0 (+28.5) 0       +11.7    1 edge       0         39,781 cells     7,507
 R15    750d2c1     ECO sign-off  0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 R16    c8e528c     ECO release   0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
+R17    5de7e4e     make signoff  0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -57,6 +58,9 @@ rebuilt release 1.0 and the speed grade with R12's checksums. R15 is the
 status clear ECO on release 1.0's ECO'd layout (``mfp-status``), whose row
 gives its sign-off; the ECO routed only changed nets, so no global route ran.
 R16 is the same layout's whole sign-off with ``--release`` (SIGNOFF PASS).
+R17 is release 1.3, the four levels from a clean checkout; its row gives the
+status clear level, and it rebuilt releases 1.0 to 1.2 with R14's checksums
+(``r17-release.rst``).
 
 Closure from R01 to R04
 -----------------------

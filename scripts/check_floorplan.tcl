@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_chains.tcl]
+
 # targets
 set target_aspect 1.5
 set aspect_tolerance 0.02
@@ -10,9 +12,11 @@ set supply_pin_layers {M8 M9}
 # release 1.0 is held to the 56% its outline came from; the speed grade keeps release 1.0's core,
 # 136.296 x 90.990 um, and placement's density target of 0.60 over the core less the macros, halos and
 # channels is 60.6% on this count, and its own repair adds about 3% to the cells, so a start above 60%
-# leaves it no room; the compact outline freezes its core at 127.602 x 85.050 um and starts at 64%
+# leaves it no room; the compact outline freezes its core at 127.602 x 85.050 um and starts at 64%;
+# the spare level keeps release 1.0's floorplan
 set level_bounds [dict create \
   mfp         {utilization 0.56 tolerance 0.01} \
+  mfp_spare   {utilization 0.56 tolerance 0.01} \
   mfp_fast    {core {2524 337} core_name "release 1.0's" ceiling 0.60} \
   mfp_compact {core {2363 315} core_name "the compact outline's" utilization 0.64 tolerance 0.01}]
 
@@ -258,10 +262,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan chains, followed from each scan input through buffers and inverters
+# scan chains, followed from each scan input through buffers and inverters; a link is followed
+# 16 cells deep, as in the other chain traces, since hold repair puts up to ten buffers in a link of a routed layout
 proc next_stops { net depth } {
   set stops {}
-  if { $net == "NULL" || $depth > 8 } {
+  if { $net == "NULL" || $depth > 16 } {
     return $stops
   }
   foreach bterm [$net getBTerms] {
@@ -289,10 +294,17 @@ proc next_stops { net depth } {
 }
 
 set scan_flops 0
+set spare_flops 0
+set untied_spares [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match SDFH* $master] } {
+  if { [string match SDFH* $master] && [spare_flop $inst] } {
+    incr spare_flops
+  } elseif { [string match SDFH* $master] } {
     incr scan_flops
+    if { [spare_name $inst] } {
+      dict set untied_spares [$inst getName] [spare_fault $inst]
+    }
   } elseif { [regexp {^(DFF|DHL|DLL|SDFL)} $master] } {
     fault "flop [$inst getName] ($master) is not a scan flop"
   }
@@ -318,6 +330,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set end [$stop getName]
     } else {
       incr length
+      dict unset untied_spares [[$stop getInst] getName]
       set net [[[$stop getInst] findITerm QN] getNet]
     }
   }
@@ -330,6 +343,12 @@ set total [tcl::mathop::+ {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "scan chains: [join $lengths], $total of $scan_flops scan flops"
+if { $spare_flops > 0 } {
+  puts "$spare_flops spare flops, unscanned and tied constant: $spare_reason"
+}
+foreach fault [dict values $untied_spares] {
+  fault $fault
+}
 if { $total != $scan_flops } {
   fault "the chains hold $total of $scan_flops scan flops"
 }

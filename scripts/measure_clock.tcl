@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] measure_common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 set corner [setting MFP_MEASURE_CORNER slow]
 set clocks [setting MFP_MEASURE_CLOCKS "vclk ring_clk"]
@@ -143,12 +144,20 @@ foreach clock $clocks {
 set flop_latency [dict create]
 set flop_clock [dict create]
 set unclocked {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [get_cells -of_objects $pin]
   if { [get_property [get_property $inst liberty_cell] name] == $macro_master } {
     continue
   }
   set pin_clocks [pin_clock $pin]
+  if { [llength $pin_clocks] == 0 } {
+    set spare [$block findInst [get_full_name $inst]]
+    if { $spare != "NULL" && [spare_flop $spare] } {
+      incr spare_flops
+      continue
+    }
+  }
   if { [llength $pin_clocks] != 1 } {
     lappend unclocked "[get_full_name $pin] ([llength $pin_clocks] clocks)"
     continue
@@ -163,6 +172,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 figure registers_measured_$corner [dict size $flop_clock]
 figure registers_without_one_clock_$corner [llength $unclocked]
+if { $spare_flops > 0 } {
+  figure registers_spare_$corner $spare_flops
+  puts "NOTE registers_spare_$corner $spare_flops spare flops, unscanned and tied constant, left out of the clock figures: $spare_reason"
+}
 if { [dict size $flop_clock] == 0 } {
   abandon $targets "no flop clock pin was found"
 }

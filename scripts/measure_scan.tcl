@@ -8,11 +8,18 @@ set targets {scan_chains scan_balance}
 set block [read_layout [input_file MFP_MEASURE_DEF $targets] $targets]
 
 set scan_flops 0
+set spare_flops 0
+set untied_spares [dict create]
 set other_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [scan_flop $inst] } {
+  if { [spare_flop $inst] } {
+    incr spare_flops
+  } elseif { [scan_flop $inst] } {
     incr scan_flops
+    if { [spare_name $inst] } {
+      dict set untied_spares [$inst getName] [spare_fault $inst]
+    }
   } elseif { [$master isSequential] && ![$master isBlock] && ![regexp {^ICG} [$master getName]] } {
     lappend other_flops [$inst getName]
   }
@@ -32,6 +39,9 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   }
   figure scan_chain_${index}_flops [llength $flops]
   lappend lengths [llength $flops]
+  foreach inst $flops {
+    dict unset untied_spares [$inst getName]
+  }
 }
 set chained [tcl::mathop::+ {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
@@ -41,6 +51,10 @@ figure scan_flops_unchained [expr { $scan_flops - $chained }]
 figure scan_flops_other [llength $other_flops]
 figure scan_chain_longest $longest
 figure scan_chain_shortest $shortest
+if { $spare_flops > 0 } {
+  figure scan_flops_spare $spare_flops
+  puts "NOTE scan_flops_spare $spare_flops spare flops, unscanned and tied constant: $spare_reason"
+}
 
 if { $chained != $scan_flops } {
   lappend faults "the chains hold $chained of $scan_flops scan flops"
@@ -48,6 +62,7 @@ if { $chained != $scan_flops } {
 if { [llength $other_flops] > 0 } {
   lappend faults "[llength $other_flops] flops without scan, first [lindex $other_flops 0]"
 }
+lappend faults {*}[dict values $untied_spares]
 target scan_chains [expr { [llength $faults] == 0 }] \
   [expr { [llength $faults] ? [join $faults "; "] : "$chain_count chains from scan_in to scan_out hold all $scan_flops scan flops" }]
 

@@ -12,6 +12,9 @@ TOKEN = re.compile(
     r"|(\S)"
 )
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL|R)$")
+SPARE_NAME = re.compile(r"spare_(?:\d+|s\d+|ring)_\d+_[A-Za-z0-9]+_\d+")
+SPARE_REASON = ("spare cells for a metal-only change, whose CLK, D, SE and SI are tied low and QN is open, "
+                "so they belong to no chain and no clock tree until a change uses them")
 
 
 class Fault(Exception):
@@ -216,6 +219,7 @@ class Tracer:
         self.models = models
         self.scan_cell = re.compile(scan_cell)
         self.loads = {}
+        self.drivers = {}
         self.flops = []
         self.unknown = set()
         for index, (cell, name, pins) in enumerate(netlist.instances):
@@ -235,6 +239,9 @@ class Tracer:
                 if directions.get(pin) == "input":
                     for net in nets:
                         self.loads.setdefault(net, []).append((index, pin))
+                elif directions.get(pin) == "output":
+                    for net in nets:
+                        self.drivers.setdefault(net, []).append(index)
 
     def kind(self, index):
         cell = self.netlist.instances[index][0]
@@ -242,6 +249,43 @@ class Tracer:
             return "buffer"
         model = model_name(cell, self.models)
         return self.models[model]["kind"] if model else None
+
+    def driven_by(self, net, cell):
+        drivers = self.drivers.get(net, [])
+        if len(drivers) != 1 or net.split("[")[0] in self.netlist.ports:
+            return False
+        return re.match(cell, self.netlist.instances[drivers[0]][0]) is not None
+
+    # why a spare_* flop is not tied off as a spare, or None
+    def spare_fault(self, index):
+        cell, name, pins = self.netlist.instances[index]
+        for pin in ("CLK", "D", "SE", "SI"):
+            nets = pins.get(pin, [])
+            if not nets:
+                return f"spare flop {name} has {pin} unconnected"
+            if not self.driven_by(nets[0], "TIELO"):
+                return f"spare flop {name} has {pin} on {nets[0]}, which no tie-low cell drives alone"
+        if pins.get("QN"):
+            return f"spare flop {name} drives {pins['QN'][0]} from QN"
+        return None
+
+    # flops that never see a clock edge hold an unknown state through the four-state run
+    def unclocked(self):
+        spares = 0
+        faults = []
+        for index in self.flops:
+            cell, name, pins = self.netlist.instances[index]
+            clock = pins.get("CLK", [])
+            if clock and not re.fullmatch(r"const[01x]", clock[0]) and not self.driven_by(clock[0], "TIE(LO|HI)"):
+                continue
+            fault = self.spare_fault(index) if SPARE_NAME.fullmatch(name) else (
+                f"flop {name} has its clock on {clock[0] if clock else 'no net'}, so it never leaves the unknown state, "
+                f"and only a spare_* flop may")
+            if fault:
+                faults.append(fault)
+            else:
+                spares += 1
+        return spares, faults
 
     # scan inputs and scan outputs reached from a net through buffers and inverters
     def next_stops(self, net, inverted=0, depth=0):
@@ -313,8 +357,16 @@ class Tracer:
                 "last": self.netlist.instances[last][1] if last is not None else "-",
             })
 
-        count = len(self.flops)
-        missing = [self.netlist.instances[i][1] for i in self.flops if i not in owner]
+        spares = set()
+        for index in self.flops:
+            if index not in owner and SPARE_NAME.fullmatch(self.netlist.instances[index][1]):
+                fault = self.spare_fault(index)
+                if fault:
+                    faults.append(fault)
+                else:
+                    spares.add(index)
+        count = len(self.flops) - len(spares)
+        missing = [self.netlist.instances[i][1] for i in self.flops if i not in owner and i not in spares]
         if missing:
             faults.append(f"{len(missing)} of {count} scan flops are on no chain, {missing[0]} among them")
         shortest_allowed = count // chains
@@ -325,10 +377,10 @@ class Tracer:
             if result["status"] == "ok" and not shortest_allowed <= result["length"] <= longest_allowed:
                 faults.append(f"chain {result['chain']} holds {result['length']} flops, "
                               f"{shortest_allowed} to {longest_allowed} expected for {count} flops in {chains} chains")
-        return results, faults, count
+        return results, faults, count, len(spares)
 
 
-def write_report(path, results, count, spread):
+def write_report(path, results, count, spares, spread):
     lines = [f"{'chain':>5}  {'length':>6}  {'inverting':>9}  {'status':<9}  first flop / last flop"]
     for r in results:
         lines.append(f"{r['chain']:>5}  {r['length']:>6}  {'yes' if r['inverting'] else 'no':>9}  {r['status']:<9}  "
@@ -336,6 +388,8 @@ def write_report(path, results, count, spread):
     lengths = [r["length"] for r in results]
     lines.append(f"scan flops {count}, on chains {sum(lengths)}, lengths {min(lengths)} to {max(lengths)}, "
                  f"spread {spread:.2f}% of the mean")
+    if spares:
+        lines.append(f"{spares} spare flops, unscanned and tied constant: {SPARE_REASON}")
     path.write_text("\n".join(lines) + "\n")
     return lines
 
@@ -470,6 +524,15 @@ def main():
         print(f"scan trace: no model for cells {', '.join(sorted(tracer.unknown))}")
         return 1
     if args.twins_only:
+        spares, faults = tracer.unclocked()
+        if faults:
+            for fault in faults:
+                print(f"FAULT {fault}")
+            print(f"four-state netlist: {len(faults)} faults, no cell models written")
+            return 1
+        if spares:
+            print(f"four-state netlist: {spares} spare flops, unscanned and tied constant: {SPARE_REASON}; "
+                  f"the unknown state they hold reaches no output")
         write_twins(out / "cell_twins.v", netlist, models, macros)
         return 0
     for port in ("scan_in", "scan_out", "scan_en", "scan_mode", "vclk"):
@@ -477,14 +540,14 @@ def main():
             print(f"scan trace: the netlist has no port {port}")
             return 1
 
-    results, faults, count = tracer.trace(args.chains)
+    results, faults, count, spares = tracer.trace(args.chains)
     lengths = [r["length"] for r in results]
     mean = sum(lengths) / len(lengths)
     spread = 100.0 * (max(lengths) - min(lengths)) / mean if mean else 100.0
     if spread > args.balance_pct:
         faults.append(f"chains of {min(lengths)} to {max(lengths)} flops are {spread:.2f}% apart, "
                       f"more than {args.balance_pct:g}% of the mean")
-    for line in write_report(out / "chains.rpt", results, count, spread):
+    for line in write_report(out / "chains.rpt", results, count, spares, spread):
         print(line)
     print(f"scan_chain_min {min(lengths)}")
     print(f"scan_chain_max {max(lengths)}")

@@ -35,12 +35,21 @@ $(SYNTH_BUILD)/inputs.sha256: STAGE_INPUTS = $(RTL_FILES) $(wildcard $(GRADE_DES
 
 $(SYNTH_BUILD)/inputs.sha256: STAGE_SETTINGS = LANES=$(LANES)
 
+ifeq ($(SYNTH_SOURCE),)
 $(SYNTH_NETLIST): $(SYNTH_BUILD)/inputs.sha256
 	mkdir -p $(SYNTH_BUILD)
 	rm -rf $(SYNTH_BUILD)/stages
 	gatesyn $(SYNTH_SCRIPT) $(SYNTH_BUILD) $(LANES) $(RTL_FILES) > $(SYNTH_BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_BUILD)/synth.log; exit 1; }
 	grep -h "FLOW-040\|ERROR" $(SYNTH_BUILD)/synth.log
+else
+# a level built on another level's layout takes that level's netlist and stages as they are
+$(SYNTH_NETLIST): $(SYNTH_SOURCE)/mfp.v
+	rm -rf $(SYNTH_BUILD)
+	mkdir -p $(SYNTH_BUILD)
+	cp -r $(SYNTH_SOURCE)/stages $(SYNTH_BUILD)/stages
+	cp $(SYNTH_SOURCE)/mfp.v $@
+endif
 
 # eqcheck refuses links and inputs in its own folder: it runs in the real folder, inputs one below
 EQ_SYNTH = $(realpath $(SYNTH_BUILD))/eq_synth

@@ -1,5 +1,6 @@
-# level: release 1.0 (mfp), the speed grade (mfp_fast), the compact outline (mfp_compact) or the status
-# clear ECO on release 1.0's layout (mfp_status), each with its own design description and build folder
+# level: release 1.0 (mfp), the speed grade (mfp_fast), the compact outline (mfp_compact), the status
+# clear ECO on release 1.0's layout (mfp_status) or the spare cells on release 1.3's layout (mfp_spare), each
+# with its own design description and build folder
 GRADE ?= mfp
 grade_build = $(if $(filter mfp,$(1)),build,build/$(patsubst mfp_%,%,$(1)))
 GRADE_BUILD = $(call grade_build,$(GRADE))
@@ -14,7 +15,14 @@ GRADE_DESIGN = designs/mfp_status.json
 CONSTRAINTS = build/status/src/constraints
 SIGNOFF_CONFIG = signoff/mfp_status_eco.toml
 endif
-ifneq ($(filter mfp mfp_status,$(GRADE)),)
+ifeq ($(GRADE),mfp_spare)
+# release 1.3 with spare cells: its sources, constraints and synthesized netlist are release 1.3's
+GRADE_DESIGN = designs/mfp_status.json
+CONSTRAINTS = build/status/src/constraints
+SIGNOFF_CONFIG = signoff/mfp_spare_eco.toml
+SYNTH_SOURCE = build/status/synth
+endif
+ifneq ($(filter mfp mfp_status mfp_spare,$(GRADE)),)
 ifeq ($(GRADE),mfp)
 GRADE_DESIGN = design.json
 endif
@@ -311,7 +319,7 @@ scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
 fourstate-netlist-final: final
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(FINAL_NETLIST)
-signoff-grade: $(if $(filter mfp_status,$(GRADE)),eco,final)
+signoff-grade: $(if $(filter mfp_status mfp_spare,$(GRADE)),eco,final)
 	@mkdir -p $(SIGNOFF_BUILD)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -326,16 +334,18 @@ signoff-grade: $(if $(filter mfp_status,$(GRADE)),eco,final)
 	echo "signoff $(GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.0's layout and its ECO first, whose pins, final DEF and database the other levels read, then the
-# four levels side by side, each step of a level in order and its whole log kept; the sign-off runs take turns. Each level
-# runs without the parallel jobs of this make, because the flow's stages given to one make call must run in turn
-SIGNOFF_GRADES = mfp mfp_fast mfp_compact mfp_status
-SIGNOFF_LEVEL_JOBS = 4
+# release 1.0's layout and its ECO first, whose pins, final DEF and database the other levels read, and release
+# 1.3's ECO, which the spare level starts from, then the five levels side by side, each step of a level in order and
+# its whole log kept; the sign-off runs take turns. Each level runs without the parallel jobs of this make, because
+# the flow's stages given to one make call must run in turn
+SIGNOFF_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare
+SIGNOFF_LEVEL_JOBS = 5
 SIGNOFF_LEVEL_THREADS = 4
 signoff_level_log = $(call grade_build,$(1))/signoff/level.log
 .PHONY: signoff-levels $(addprefix signoff-level-,$(SIGNOFF_GRADES))
 signoff:
 	$(MAKE) --no-print-directory GRADE=mfp FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) final eco $(REGFILE_LEF) $(REGFILE_LIB)
+	$(MAKE) --no-print-directory GRADE=mfp_status FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) eco
 	@rm -f $(foreach grade,$(SIGNOFF_GRADES),$(call signoff_level_log,$(grade)))
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_LEVEL_JOBS) signoff-levels
 	@passed=; failed=; \
@@ -444,9 +454,9 @@ ifeq ($(GRADE),mfp_compact)
 SIGNOFF_STEPS += release-synth
 endif
 
-# every check of a landing: the four levels side by side, each step in the order given and
+# every check of a landing: the levels side by side, each step in the order given and
 # each list with its own log folder; a failed step does not stop the others
-CI_GRADES = mfp mfp_fast mfp_compact mfp_status
+CI_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare
 CI_STEPS.mfp = unit unit-negative function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
 	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
 	fourstate fourstate-negative fourstate-netlist
@@ -458,6 +468,8 @@ CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorp
 # the status clear change: the patched copy's bench, coverage, mutants, extra bench and unit bench with its
 # mutants, and its netlist proved equal to it
 CI_STEPS.mfp_status = function status-unit status-unit-negative extra-bench synth equiv fourstate fourstate-status-negative
+# the spare level's plan from the Liberty, and its failing cases; its layout checks need release 1.3's layout
+CI_STEPS.mfp_spare = spare-plan spare-plan-negative
 # the coverage and mutants of release 1.0 and of the speed grade were closed at their releases (runs R09 and R12),
 # and their RTL and bench are unchanged since
 CI_CHECKS.mfp = lock,design,bench
@@ -517,4 +529,5 @@ ci:
 # the ECOs on the routed database and the hand-off views
 include eco/eco.mk
 include eco/status/status.mk
+include eco/spare/spare.mk
 include views/views.mk

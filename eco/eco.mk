@@ -21,8 +21,8 @@ export MFP_ECO_BATCH = 50
 .PHONY: eco vt-mix vt-mix-negative leakage
 eco: $(ECO_BUILD)/mfp.gds
 
-# the status clear level has an ECO of its own on release 1.0's ECO'd layout (eco/status/status.mk)
-ifneq ($(GRADE),mfp_status)
+# the status clear level and the spare level have ECOs of their own (eco/status/status.mk, eco/spare/spare.mk)
+ifeq ($(filter mfp_status mfp_spare,$(GRADE)),)
 $(ECO_BUILD)/inputs.sha256: STAGE_INPUTS = $(ECO_INPUTS)
 $(ECO_BUILD)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256
 

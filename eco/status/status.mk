@@ -26,15 +26,19 @@ $(STATUS_SRC)/patched: $(STATUS_BUILD)/source/inputs.sha256
 
 $(addprefix $(STATUS_SRC)/,$(STATUS_ORIGINALS)): $(STATUS_SRC)/patched
 
-ifeq ($(GRADE),mfp_status)
+# the spare level has release 1.3's function, so it reads the same patched copy
+ifneq ($(filter mfp_status mfp_spare,$(GRADE)),)
 function fourstate fourstate-netlist: $(STATUS_SRC)/patched
 FOURSTATE_TB = $(STATUS_SRC)/tb/mfp_fourstate_tb.sv
+# the new registers joined the chain nearest them, so the chains are held to the 5% balance, not to an even split
+SCAN_SHIFT_ARGS = --uneven
+endif
+
+ifeq ($(GRADE),mfp_status)
 # the status write's directed cases, a bench of their own in sign-off, since the locked bench fills the twelve runs
 extra-bench: $(STATUS_SRC)/patched
 EXTRA_BENCH_FILES = $(addprefix $(STATUS_SRC)/tb/,mfp_model_pkg.sv mfp_tb_pkg.sv mfp_tb.sv)
 EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15
-# the new registers joined the chain nearest them, so the chains are held to the 5% balance, not to an even split
-SCAN_SHIFT_ARGS = --uneven
 SYNTH_SCRIPT = $(STATUS_SRC)/tools/synth.tcl
 SYNTH_CONSTRAINTS = $(addprefix $(STATUS_SRC)/,$(wildcard constraints/*.sdc))
 $(SYNTH_BUILD)/inputs.sha256: $(STATUS_SRC)/patched

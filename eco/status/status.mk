@@ -8,8 +8,11 @@ STATUS_ORIGINALS = $(sort $(wildcard rtl/*.sv constraints/*.sdc tb/*.sv)) tools/
 .PHONY: status-src
 status-src: $(STATUS_SRC)/patched
 
-# the copy is written anew when a source or a patch changes; a patch that does not apply cleanly stops the build
+# the copy is written anew when a source or a patch changes; a patch that does not apply cleanly stops the build.
+# The stamp takes no settings: inherited from synthesis, whose prerequisite it is, they would make it differ by the
+# target that asked for it, and the copy would be written again under a level that reads it
 $(STATUS_BUILD)/source/inputs.sha256: STAGE_INPUTS = $(STATUS_ORIGINALS) $(STATUS_PATCHES)
+$(STATUS_BUILD)/source/inputs.sha256: STAGE_SETTINGS =
 $(STATUS_SRC)/patched: $(STATUS_BUILD)/source/inputs.sha256
 	rm -rf $(STATUS_SRC) $(STATUS_SRC).new
 	mkdir -p $(STATUS_SRC).new/rtl $(STATUS_SRC).new/constraints $(STATUS_SRC).new/tb $(STATUS_SRC).new/tools

@@ -31,6 +31,22 @@ mfp-eco,setup_slack_ns,0.026611
 mfp-eco,synth_cells,33704
 mfp-eco,timed_endpoints,31318
 mfp-eco,wire_length_um,213829
+mfp-spare,bench_load_cycles,110
+mfp-spare,bench_request_rate_pct,100
+mfp-spare,bench_worst_latency_cycles,5
+mfp-spare,cell_area_um2,5981.28
+mfp-spare,core_area_um2,12401.6
+mfp-spare,die_area_um2,12897.2
+mfp-spare,excepted_endpoints,478
+mfp-spare,exceptions,22
+mfp-spare,hold_slack_ns,0.00821
+mfp-spare,max_delays_ns,13
+mfp-spare,period_ns,1
+mfp-spare,power_mw,16.2135
+mfp-spare,setup_slack_ns,0.026566
+mfp-spare,synth_cells,33859
+mfp-spare,timed_endpoints,31374
+mfp-spare,wire_length_um,215647
 mfp-status,bench_load_cycles,110
 mfp-status,bench_request_rate_pct,100
 mfp-status,bench_worst_latency_cycles,5

@@ -269,6 +269,76 @@ The review also noted that the plan's "about ten flops" counts 13 of its own
 list; the change has 14 with ``status_busy``. The chain balance is read as
 the longest chain against the shortest.
 
+Review of the spare cell plan
+-----------------------------
+
+The plan of release 1.4 (specification, section Spare cells, release 1.4)
+was reviewed before the insertion was written. The review read the
+requirements, the plan, the sign-off command's notes on frozen layouts, ECOs
+and spares, and the kit's LEF and Liberty with release 1.3's measured
+figures. It recomputed a cluster (14 cells, 1.516 um2, about 12 nW at SS)
+and the total (about 0.1% of release 1.3's leakage), found the grid's count
+and reach, the spares' share of cells and area and the 0.5% budget sound,
+and found four faults. The plan was corrected for each.
+
+===== ======== ================================================================ ======================================================================== ====================================================
+No.   Severity Failing case                                                     Fix                                                                      Covered by
+===== ======== ================================================================ ======================================================================== ====================================================
+SP-1  high     Fill and decap cells have no M2, so release 1.3's router ran     A site is taken only if no existing M1, M2 or V1 shape lies within the   the stage's site rule and router check; run R18's
+               signal wires over the whitespace, while ``SDFHx1`` has M2 pins   end-of-line clearance of the cell's own shapes and every signal pin      ``routing``, ``drc`` and ``lvs`` checks and its
+               or obstructions on five of the six M2 tracks of its row and the  keeps a landing track. A cluster that finds no such sites within 4 um    count of 132 nets rerouted, the tie nets alone
+               B pins of ``AOI22xp5`` reach three M1 tracks only. A spare       moves. Every existing net is held while the tie nets are routed, and the
+               placed by site occupancy alone lands under an existing wire and  router's check runs before fill
+               shorts to it, and with no existing net rerouted the short stays
+SP-2  medium   The strip between the macro rows is about 40 x 21 um inside the  Six clusters in the strip, in two rows of three                          the spare map's reach in run R18: 8.91 um in the
+               halos. With one or two clusters on its centre line, a corner                                                                              west area (a register to cluster ``0_1``), 8.29 um
+               register lies 15 to 23 um from a spare, beyond the plan's 9 um                                                                            in the strip (to ``s0_0``)
+SP-3  medium   A change of this function lands in the ring node and the status  Four ring clusters, 4 um west and east of the ring node's and the status the spare map's counts in run R18: 12 flops and 6
+               logic, as release 1.3's did, and only one or two grid clusters   logic's registers, each with two more flops, one more XNOR2 and one more XNOR2 within 10 um of the ring node, 10 and 5 of the
+               lie within 9 um there, so such a change would draw flops and     AOI22                                                                    status logic
+               XNOR2 from clusters 20 to 25 um away
+SP-4  low      A goal of 1.005 times release 1.3's leakage allows 4.27 uW,      The goal is release 1.3's figure at full precision plus the spares'      the goal, 0.8555916 mW, met in run R18; the spare
+               while the spares add 0.76 uW, so every input at its worst state  leakage at their tie states, rounded up at 1e-7 mW. The spare map states map's tie check (case ``spare_map_wrong_tie``)
+               (1.47 uW) would still pass and a wrong tie would go unseen       each input's tie level and each cell's threshold, and checks both
+===== ======== ================================================================ ======================================================================== ====================================================
+
+Fresh review of the spare cell plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A further review read only the requirements, the interface specification,
+this specification and the plan, with the kit's LEF and Liberty at SS, TT
+and FF, and stopped at five findings. It confirmed the grid, the strip, the
+count of 940 cells, their area (103.9 um2) and the scan balance, and found
+that the kit has no antenna rules, so a metal-only change never needs a
+diode. Each finding is answered in the specification or by a check.
+
+===== ======== ================================================================ ======================================================================== ====================================================
+No.   Severity Failing case                                                     Fix                                                                      Covered by
+===== ======== ================================================================ ======================================================================== ====================================================
+SR4-1 high     A later change uses two spare flops by the ring node as new      Ring clusters are named ``ring_0`` to ``ring_3``, outside the grid's     cases ``spare_flop_renamed`` and
+               registers. Exempted by name alone, a used spare left off its     indices, and the stage stops on a name already in the design. The spare  ``spare_clock_open`` in ``spare-scan-negative``,
+               chain, with SE and SI still tied or no reset term, would still   map fails on a spare input off its own tie net or a connected output.    ``spare-fourstate-negative``,
+               pass the checks, and constraints that find registers by name     The scan shift, four-state and layout checks take a ``spare_*`` flop as  ``spare-floorplan-negative`` and
+               (the status request's crossing bound) would match nothing. Ring  a spare only while a tie-low cell alone drives each of CLK, D, SE and SI ``spare-measure-negative``; ``spare-map-negative``
+               clusters named after the nearest grid position would clash       and QN is open. The integration notes say that a used spare is renamed
+                                                                                to its register's name, after which every check treats it as a register
+SR4-2 medium   The tie rule named no corner. For five of the nine cell types    The corner is SS, the sign-off's leakage corner, and                     run R18's power table: every spare at its planned
+               the lowest-leakage state differs between TT and SS, and for      ``eco/spare/spare_cells.py`` takes every level from the SS Liberty. The  value
+               ``SDFHx1`` CLK high leaks less at every corner                   flops stay low as the plan fixes them, which costs 69 nW at SS over the
+                                                                                140 flops against CLK high (2,514.46 against 3,010.71 pW each)
+SR4-3 medium   The goal is rounded up at 1e-7 mW (100 pW), more than a wrong    The rounding leaves 14.6 pW at SS, below the smallest change of one      run R18's leakage, 0.8555915853510314 against
+               tie moves most cells at TT, and the unknown state of a flop that wrong tie (63.4 pW). The flops are counted in the state in which         0.8555916 mW; case ``spare_map_wrong_tie``
+               never clocks moves its leakage by 984.6 pW at SS, so the flops'  sign-off's power analysis reads a register that never clocks, QN at 1.
+               part of the goal was undefined                                   The spare map checks each input's tie level directly
+SR4-4 medium   About 18 to 20 flops and 58 to 68 logic cells lie within 10 um   None in the mix, which is the plan's. Within 10 um of the ring node are  the spare map's counts in run R18; Known weaknesses
+               of the ring node and ``u_cfg_cdc``, and a change the size of     12 flops and 6 XNOR2, and of the status logic 10 and 5. A change the     below
+               release 1.3's needs about 60 cells and 14 flops, with 7 to 10    size of release 1.3's would use most of the logic in reach and take some
+               XNOR2, so it would use all the logic in reach                    cells from clusters 10 to 20 um away. Kept as a known weakness
+SR4-5 low      At 35% RVT, 940 RVT spares among about 41,000 cells would raise  None needed. The block is 99.42% RVT, so 940 RVT spares move the RVT     run R18: 99.43% RVT with the spares, 99.42% without,
+               the RVT share by about 1.5 points, where the plan expected the   share by about 0.01 point. The record gives the mix with and without the as in release 1.3
+               mix to stay within a hundredth of a percent                      spares
+===== ======== ================================================================ ======================================================================== ====================================================
+
 Known weaknesses
 ----------------
 
@@ -335,3 +405,13 @@ read, which holds for ASAP7's naming only. The layout tool's extraction reads
 about 11% more net capacitance than sign-off's with the same rules, so the
 ECO's timer and the views' timing sessions read setup 6 to 10 ps below
 sign-off; the ECO keeps a 20 ps guard for that reason.
+
+The spares in reach of the ring node and the status logic are the plan's
+mix: 12 flops and 6 XNOR2 within 10 um of the ring node and 10 and 5 of the
+status logic (run R18). A change the size of release 1.3's, about 60 cells
+and 14 registers, would use most of the logic there and take some cells from
+clusters 10 to 20 um away, with longer wires to time. The spare flops keep
+CLK tied low as planned, although CLK high would leak 69 nW less at SS over
+the 140 flops. The spare map's checks expect every cluster's full mix, so the
+first change that uses a spare must also let the map take a used spare out
+of its cluster.

@@ -18,7 +18,10 @@ the speed grade ``mfp_fast`` at 1.1 GHz with the same pins and outline
 12.3% smaller with pins of its own positions (section Compact outline
 mfp_compact; commit 3a8b451, run R14). Release 1.3 adds the status clear
 change to release 1.0's layout as a functional ECO (section Status clear ECO
-mfp-status; commit 5de7e4e, run R17); releases 1.1 and 1.2 keep release 1.0's registers. Every figure below names its run. Power, IR drop and every path through a register file rest on
+mfp-status; commit 5de7e4e, run R17); releases 1.1 and 1.2 keep release 1.0's registers.
+Release 1.4 adds spare cells to release 1.3's base layers for later
+metal-only changes (section Spare cells mfp-spare; layout of commit a3e8e4c, run R18), and
+only release 1.4 has spares. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
 Views
@@ -382,6 +385,71 @@ The 270 new cells are RVT but one LVT buffer that hold repair chose
 (``make GRADE=mfp_status vt-mix``). The leakage goal of the level is
 release 1.0's ECO'd figure at full precision plus the new cells' leakage
 less the removed cells', 0.8548294 mW, which the layout meets.
+
+Spare cells mfp-spare
+---------------------
+
+Release 1.4 is release 1.3 with 940 spare cells in 66 clusters in its base
+layers, so that a later change of a few tens of gates and a few registers
+can be made in the metal and via layers alone (specification, section Spare
+cells, release 1.4). Only release 1.4 has spares: releases 1.0 to 1.3 keep
+their layouts. Function, ports, pins, outline, clocks, modes, budgets,
+latency, scan chains and every cell and wire are release 1.3's, so the block
+drops in for release 1.3 with its views. Every spare is RVT, each of its
+inputs is tied through its own cluster's tie cell, and every output is open.
+
+Its views are in ``views/mfp_spare/`` (the abstract, the six timing models
+and the spare map), with the GDS, netlist, parasitics and standalone
+constraints in ``build/spare/views`` from ``make GRADE=mfp_spare views``.
+The spare map, ``views/mfp_spare/spare_map.csv``, is written from the final
+DEF and lists every spare and tie cell, one a line after a comment line and
+a header:
+
+================ ======================================================================
+Column           Contents
+================ ======================================================================
+``cluster``      the cluster's name: ``<row>_<column>`` in the west grid,
+                 ``s<row>_<column>`` in the strip between the macro rows, ``ring_0`` to
+                 ``ring_3`` by the ring node and the status logic
+``cluster_x_um`` x of the centroid of the cluster's cells, um
+``cluster_y_um`` y of the same centroid, um
+``cell``         cell type, such as ``NAND2xp5``
+``kind``         ``flop``, ``logic`` or ``tie``
+``instance``     instance name, ``spare_<cluster>_<cell>_<n>``
+``master``       library cell, such as ``NAND2xp5_ASAP7_75t_R``
+``vt``           threshold flavour, ``R`` for every spare
+``x_um``         x of the instance's origin, um
+``y_um``         y of the instance's origin, um
+``orient``       orientation in the DEF (``N`` or ``FS``)
+``ties``         level of each input (``A=0 B=0``), empty for a tie cell
+================ ======================================================================
+
+The tie nets are ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi``.
+A metal-only change uses a spare as follows:
+
+#. The inputs that the change uses are disconnected from the tie net. The
+   tie cell stays and keeps the cluster's other spares tied.
+#. The spare is connected by new wires and vias, and no base layer changes.
+#. A spare flop's CLK goes onto an ungated leaf of its own clock, as release
+   1.3's new registers did: for ``vclk`` the leaf that clocks ``u_cfg_cdc``'s
+   status registers, for ``ring_clk`` the ring node's leaf after the test
+   clock mux. A leaf behind a window or lane clock gate is never used, since
+   the register would then clock only while that group loads.
+#. A spare flop is stitched into the nearest chain, and the chains must
+   stay within the 5% balance that the scan shift check holds them to
+   (chain 9 holds 638 flops and the other eleven 624).
+#. ``SDFHx1`` has no reset pin, and its only output is QN, the stored bit
+   inverted, so any reset and the polarity go into the logic around it.
+#. Each used spare is renamed to the register or cell name that the patched
+   RTL and constraints use, so that exceptions, crossing rules and register
+   matching by name find it. A rename changes no mask. Once renamed, the
+   scan shift check and the four-state run treat it as a register, which must
+   be in a chain, clocked and known after reset.
+#. The spare map is rebuilt from the changed layout.
+
+The change's sign-off then holds the base layers to release 1.4's final
+layout, with ``base_layers`` among the kept items of its ``[frozen]`` table.
+
 
 Speed grade mfp_fast
 --------------------

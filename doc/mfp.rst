@@ -756,6 +756,225 @@ at full precision from its sign-off plus the added cells' leakage less the
 removed cells'. A metal-only form of the change is not possible, since
 release 1.0's base layers hold no spare cells.
 
+Spare cells, release 1.4 (``mfp-spare``)
+-----------------------------------------
+
+Release 1.4 is release 1.3 with spare cells in its base layers, so that a
+later change of a few tens of gates and a few registers can be made in the
+metal and via layers alone. Function, ports, pins, clocks, modes, budgets,
+latency and outline are release 1.3's, every cell and wire of release 1.3
+keeps its place, and releases 1.0 to 1.3 keep their layouts. The spares
+are added as an ECO on release 1.3's ECO'd routed database.
+``make GRADE=mfp_spare`` builds the level in ``build/spare`` from the plan
+``eco/spare/plan.json``, and it is signed off with
+``signoff/mfp_spare_eco.toml``.
+
+Clusters
+~~~~~~~~
+
+The spares stand in clusters, whose points the insertion finds by query.
+The west area runs from the core's west edge to the first macro keep-out (a
+placement blockage, or a macro with its halo), and the strip lies between
+the keep-outs below and above the core's middle. The west area is split
+into as many columns and rows as whole pitches of 12 um fit, evenly spaced,
+and the strip into the plan's two rows of three. A cluster's point is the
+middle of its rectangle.
+
+The ring node and the status logic of ``u_cfg_cdc`` are where a register
+change of this function lands, as release 1.3's did, and only one or two
+grid clusters reach them. Four ring clusters therefore stand 4 um west and
+east of the centroid of ``u_cfg_node``'s 266 registers (82.42, 75.47 um) and
+of the 8 registers of ``u_cfg_cdc``'s status logic (``status_*``,
+``dropped_*`` and the request synchronizer, 80.87, 88.16 um).
+
+========== ====== ============================================== ================ =====
+Group      Count  Area or point                                  Pitch            Mix
+========== ====== ============================================== ================ =====
+west       56     x 1.08 to 99.306 um, y 1.08 to 92.07 um, 7     12.28 x 12.99 um grid
+                  rows by 8 columns
+strip      6      x 99.306 to 137.376 um, y 35.784 to 57.384 um, 12.69 x 10.80 um grid
+                  2 rows by 3 columns
+ring       4      4 um west and east of the two centroids above                   ring
+========== ====== ============================================== ================ =====
+
+That gives 66 clusters and 940 cells (62 x 14 + 4 x 18). Each cluster holds
+the cells that a small control fix uses:
+
+============= =============== ===== ============================================================
+Cell          Grid and strip  Ring  Use
+============= =============== ===== ============================================================
+``SDFHx1``    2               4     a new register, stitched into the nearest chain when used
+``NAND2xp5``  2               2     general logic
+``NOR2xp33``  2               2     general logic
+``AOI22xp5``  1               2     a multiplexer or an enable term
+``OAI22xp5``  1               1     a multiplexer or an enable term
+``XNOR2xp5``  1               2     a compare or a counter bit
+``INVx1``     2               2     polarity
+``BUFx2``     1               1     a long wire or a hold fix
+``TIELOx1``   1               1     the cluster's low tie
+``TIEHIx1``   1               1     the cluster's high tie
+all           14              18
+============= =============== ===== ============================================================
+
+Every spare is RVT, since a metal-only change cannot change a cell's
+threshold and the spares leak for the life of the product.
+
+Tie levels and leakage
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied through its own cluster's tie cells, never to a
+rail, and every output is open. Each input is tied at the level that gives
+the lowest leakage in the SS Liberty (0.63 V, 100 C), the corner at which
+sign-off reports leakage. ``eco/spare/spare_cells.py`` evaluates every input
+state of each cell from the Liberty's state tables and writes the levels into
+the plan that the insertion reads (``make spare-plan``). The flop's CLK, D,
+SE and SI are tied low, as the plan fixes them. A spare flop never clocks and
+holds no defined state. Sign-off's power analysis reads its open QN at 1, so
+the plan counts it in that state (3,010.71 pW); with QN at 0 it would leak
+3,995.35 pW.
+
+============= ====================== =============== ==============================
+Cell          Inputs tied            Leakage at SS   Leakage at the worst state
+============= ====================== =============== ==============================
+``SDFHx1``    CLK, D, SE, SI low     3,010.71 pW     3,995.35 pW (QN at 0)
+``NAND2xp5``  A, B low               180.76 pW       1,282.48 pW
+``NOR2xp33``  A, B high              239.19 pW       640.45 pW
+``AOI22xp5``  A1, A2, B1, B2 low     362.31 pW       1,923.52 pW
+``OAI22xp5``  A1, A2, B1, B2 low     362.31 pW       1,922.93 pW
+``XNOR2xp5``  A, B low               1,054.84 pW     2,364.84 pW
+``INVx1``     A low                  453.24 pW       961.07 pW
+``BUFx2``     A high                 1,547.32 pW     2,224.49 pW
+``TIELOx1``                          1.79 pW
+``TIEHIx1``                          1.13 pW
+============= ====================== =============== ==============================
+
+A grid or strip cluster leaks 11.10 nW and a ring cluster 18.54 nW, 54% and
+65% of it in the flops. The 66 clusters leak 0.762 uW in all, 0.089% of
+release 1.3's 0.8548 mW, against a budget of 0.5%.
+
+Names
+~~~~~
+
+A spare is named ``spare_<cluster>_<cell>_<n>``, where the cell is the
+library cell without its threshold suffix and ``n`` counts from 0 within the
+cluster (``spare_2_3_NAND2xp5_0``, ``spare_s1_2_SDFHx1_1``,
+``spare_ring_0_XNOR2xp5_1``). The tie cells are named in the same way
+(``spare_2_3_TIELOx1_0``), and the tie nets ``spare_<cluster>_tielo`` and
+``spare_<cluster>_tiehi``.
+
+======= ========================= ==================================================
+Group   Clusters                  Order
+======= ========================= ==================================================
+west    ``<row>_<column>``        rows 0 to 6 and columns 0 to 7 from the south-west
+                                  corner
+strip   ``s<row>_<column>``       rows ``s0`` and ``s1`` and columns 0 to 2 from the
+                                  south-west corner
+ring    ``ring_0`` to ``ring_3``  west and east of the ring node, then west and east
+                                  of the status logic
+======= ========================= ==================================================
+
+The ring clusters' names lie outside the grid's indices, and the insertion
+stops on a spare name that the design already holds.
+
+Sites
+~~~~~
+
+Fill and decap cells have no M2, so release 1.3's router ran signal wires
+and vias freely over the whitespace, while ``SDFHx1`` carries M2 pins or
+obstructions on five of the six M2 tracks of its row and the B pins of
+``AOI22xp5`` are reachable from three M1 tracks only. A spare placed by site
+occupancy alone would short to an existing wire, which may not be rerouted.
+
+A site is taken only if it is free in its row, lies outside every keep-out,
+and no existing M1, M2 or V1 shape, and no shape of a spare already placed,
+lies within 36 nm along the track and 19 nm across it of the cell's own M1
+and M2 shapes, or within 18 nm of its V1 shapes. M2 runs horizontally and
+M1 vertically, so M1's clearance is the transpose of M2's. The clearance
+follows M2's end-of-line rules, which ask 31 nm from a line end to the next
+and 20 nm corner to corner. Every signal pin must also keep a landing for
+its tie wire and for a later change's wire: an M2 track over an M1 pin, or
+an M3 track over an M2 pin, clear of existing wires and vias and of the
+cell's other shapes.
+
+Each cluster's cells are placed largest first, each at the nearest such
+site within 4 um of the cluster's point. A cluster that cannot place all its
+cells there moves to the nearest point where it can, searched in steps of
+0.5 um up to 12 um, and the stage stops if none is found. The spare map gives
+each cluster's real position.
+
+Insertion
+~~~~~~~~~
+
+``eco/spare/insert_spares.tcl`` runs on release 1.3's ECO'd database, built
+from the same checkout:
+
+#. Fill and decap cells are removed.
+#. The areas, the ring node's and the status logic's registers and the
+   existing wires on M1 to M3 are found by query, and the clusters are placed
+   as above. The spares and tie cells are RVT, LOCKED and dont_touch, and
+   every input is connected to its cluster's tie net at its level.
+#. Only the tie nets are routed. Every existing net is held as special wiring
+   during the route and put back unchanged afterwards, because the router
+   moves neighbours of a new wire even under dont_touch.
+#. The router's check runs before fill. The router does not check line ends
+   against special wiring, so a spot where a tie wire breaks a rule of an
+   existing wire is blocked on its layer and that tie net routed again, for
+   up to three rounds. Any other violation stops the stage.
+#. The stage fails if any existing wire, cell, place, orientation or master
+   changed, or if a tie net has no wire.
+#. The layout is filled again, and the router's check must find nothing.
+#. The flow's own final report and GDS merge follow.
+
+Spare map
+~~~~~~~~~
+
+``scripts/spare_map.py`` reads the final DEF and writes the spare map, a
+hand-off view whose columns the integration notes give, and sign-off holds
+the committed map to the rebuilt one. It fails on a cluster that is missing
+or not in the plan, a cell missing from its cluster's mix or beyond it, a
+master or threshold other than the plan's, a spare input off its own
+cluster's tie net or at another level than the plan's, a tie net that
+another cell drives or that reaches a cell of another cluster or a port, a
+spare output connected, a cluster more than 17 um from its planned point,
+spare leakage above 0.5% of release 1.3's, and a leakage goal in the sign-off
+configuration other than the one that it computes.
+``make GRADE=mfp_spare spare-map-negative`` shows it failing on a layout
+without cluster ``2_3`` and on one with a NAND2 input moved to the high tie
+net.
+
+The scan shift check, the four-state netlist run and the layout's scan and
+clock figures take a flop as a spare only while its name is a spare's and a
+tie-low cell alone drives each of its CLK, D, SE and SI, with QN open. Such a
+flop belongs to no chain and no clock tree, and its QN may stay unknown in
+the four-state run. Every other flop must be in a chain and clocked.
+
+============================================================== ====================================
+Figure (spare map, run R18)                                    Value
+============================================================== ====================================
+clusters, cells                                                66, 940
+largest distance from a register to its nearest cluster        8.91 um (to cluster ``0_1``)
+the same in the strip                                          8.29 um (to cluster ``s0_0``)
+flops and XNOR2 within 10 um of the ring node's centroid       12 and 6
+flops and XNOR2 within 10 um of the status logic's centroid    10 and 5
+spare leakage at SS                                            0.762 uW, 0.089% of release 1.3's
+============================================================== ====================================
+
+Sign-off
+~~~~~~~~
+
+The level's ``[frozen]`` table holds ports, pins, pin order, outline,
+placement, clock tree and netlist, with M8, V8 and M9, to release 1.3's
+ECO'd layout, except the ``spare_*`` cells and nets. Sign-off proves the
+final netlist equal to release 1.3's synthesized netlist and matches it to
+the patched RTL, and the equivalence tool proves it equal to the patched
+RTL (``make GRADE=mfp_spare equiv-eco``). The leakage goal is 0.8555916 mW,
+release 1.3's ECO'd figure at full precision from its sign-off
+(0.8548293972752062 mW) plus the spares' leakage at their tie states
+(0.000762188094 mW), rounded up at 1e-7 mW, 15 pW above the sum. A wrong
+tie changes a cell's leakage by 63 pW or more at SS, and a spare of another
+threshold by far more, so either fails the goal.
+
+
 RTL freeze
 ----------
 

@@ -37,6 +37,7 @@ R14    43fee5b     make signoff  0 (+28.5) 0       +11.7    1 edge       0      
 R15    750d2c1     ECO sign-off  0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 R16    c8e528c     ECO release   0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 R17    5de7e4e     make signoff  0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
+R18    a3e8e4c     ECO sign-off  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -60,7 +61,10 @@ gives its sign-off; the ECO routed only changed nets, so no global route ran.
 R16 is the same layout's whole sign-off with ``--release`` (SIGNOFF PASS).
 R17 is release 1.3, the four levels from a clean checkout; its row gives the
 status clear level, and it rebuilt releases 1.0 to 1.2 with R14's checksums
-(``r17-release.rst``).
+(``r17-release.rst``). R18 is the spare cells on release 1.3's ECO'd layout
+(``mfp-spare``), its sign-off with ``--record``; the insertion routed only the
+132 tie nets with every existing wire held, so no global route ran
+(``r18-spare-eco.rst``).
 
 Closure from R01 to R04
 -----------------------
@@ -100,4 +104,7 @@ layout and what limits the clock), ``r07-outline-goal.rst``,
 ``r08-eco.rst``, ``r09-release.rst`` (release 1.0), ``r10-release.rst``
 (release 1.0.1), ``p04-fast-placed.rst`` (the speed grade placed, at 0.909 ns),
 ``r11-fast-signoff.rst`` (the speed grade signed off, its worst paths by
-class), ``r12-release.rst`` (release 1.1).
+class), ``r12-release.rst`` (release 1.1), ``r13-compact-signoff.rst`` (the
+compact outline signed off), ``r14-release.rst`` (release 1.2),
+``r15-status-eco.rst`` (the status clear ECO), ``r17-release.rst`` (release
+1.3), ``r18-spare-eco.rst`` (the spare cells).

@@ -20,7 +20,7 @@ mfp_compact; commit 3a8b451, run R14). Release 1.3 adds the status clear
 change to release 1.0's layout as a functional ECO (section Status clear ECO
 mfp-status; commit 5de7e4e, run R17); releases 1.1 and 1.2 keep release 1.0's registers.
 Release 1.4 adds spare cells to release 1.3's base layers for later
-metal-only changes (section Spare cells mfp-spare; layout of commit a3e8e4c, run R18), and
+metal-only changes (section Spare cells mfp-spare; commit 2e41f9b, run R19), and
 only release 1.4 has spares. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 

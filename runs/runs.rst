@@ -38,6 +38,7 @@ R15    750d2c1     ECO sign-off  0 (+26.6) 0       +8.4     not run      0      
 R16    c8e528c     ECO release   0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 R17    5de7e4e     make signoff  0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 R18    a3e8e4c     ECO sign-off  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
+R19    2e41f9b     make signoff  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -64,7 +65,9 @@ status clear level, and it rebuilt releases 1.0 to 1.2 with R14's checksums
 (``r17-release.rst``). R18 is the spare cells on release 1.3's ECO'd layout
 (``mfp-spare``), its sign-off with ``--record``; the insertion routed only the
 132 tie nets with every existing wire held, so no global route ran
-(``r18-spare-eco.rst``).
+(``r18-spare-eco.rst``). R19 is release 1.4, the five levels from a clean
+checkout; its row gives the spare level, and it rebuilt releases 1.0 to 1.3
+with R17's checksums (``r19-release.rst``).
 
 Closure from R01 to R04
 -----------------------
@@ -107,4 +110,4 @@ layout and what limits the clock), ``r07-outline-goal.rst``,
 class), ``r12-release.rst`` (release 1.1), ``r13-compact-signoff.rst`` (the
 compact outline signed off), ``r14-release.rst`` (release 1.2),
 ``r15-status-eco.rst`` (the status clear ECO), ``r17-release.rst`` (release
-1.3), ``r18-spare-eco.rst`` (the spare cells).
+1.3), ``r18-spare-eco.rst`` (the spare cells), ``r19-release.rst`` (release 1.4).

@@ -10,7 +10,7 @@ EQ_HINTS = 'in/stages'
 
 # rtl in the order of the design description, else of the folder
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(GRADE_DESIGN)"))["files"] \
-	if f.startswith(("rtl/", "build/status/src/rtl/"))))' 2>/dev/null)
+	if f.startswith(("rtl/", "build/status/src/rtl/", "build/resetflag/src/rtl/"))))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
@@ -92,14 +92,24 @@ equiv: $(SYNTH_NETLIST)
 	$(call eq_job,$(EQ_SYNTH))
 
 # the chains are not part of the function: scan_en is held off and scan_out leaves both designs
-define eq_scan_netlist
-	$(call eq_reference,$(2),--remove-port scan_out)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+SCAN_OUT_STRIP = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  head = re.search(r"module\s+mfp\s*\(([^;]*?)\);", text); \
 	  ports = ", ".join(p.strip() for p in head.group(1).split(",") if p.strip() != "scan_out"); \
 	  text = text[:head.start(1)] + ports + text[head.end(1):]; \
 	  text = re.sub(r"\boutput(\s*\[11:0\]\s*scan_out\s*;)", r"wire\1", text, count=1); \
-	  open(sys.argv[2], "w").write(text)' $(1) $(2)/in/mfp.v
+	  open(sys.argv[2], "w").write(text)'
+
+define eq_scan_netlist
+	$(call eq_reference,$(2),--remove-port scan_out)
+	$(SCAN_OUT_STRIP) $(1) $(2)/in/mfp.v
+	$(call eq_job,$(2),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_R']")
+endef
+
+# the same against the level's synthesized netlist in place of the RTL
+define eq_scan_synth
+	$(call eq_reference,$(2),--remove-port scan_out)
+	$(SCAN_OUT_STRIP) $(SYNTH_NETLIST) $(2)/in/ref.v
+	$(SCAN_OUT_STRIP) $(1) $(2)/in/mfp.v
 	$(call eq_job,$(2),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_R']")
 endef
 
@@ -115,23 +125,41 @@ equiv-eco: EQ_HINTS =
 equiv-eco: eco $(SYNTH_NETLIST)
 	$(call eq_scan_netlist,$(ECO_NETLIST),$(EQ_ECO))
 
-# the same proof must fail on a copy of the ECO'd netlist with one gate of the order error's clear changed
-# (tests/cases/eco_order_error_gate.sed); any exit but 0 is a failure of the proof
+# the same proof must fail on a copy of the ECO'd netlist with one gate of the change altered (for release 1.3
+# tests/cases/eco_order_error_gate.sed, one gate of the order error's clear); any exit but 0 is a failure of the proof
+EQ_ECO_NEGATIVE_CASE ?= eco_order_error_gate
 EQ_ECO_NEGATIVE = $(realpath $(SYNTH_BUILD))/eq_eco_negative
+define eq_eco_negative
+	rm -rf $(1) && mkdir -p $(1)
+	sed -f tests/cases/$(EQ_ECO_NEGATIVE_CASE).sed $(ECO_NETLIST) > $(1)/edited.v
+	@if cmp -s $(ECO_NETLIST) $(1)/edited.v; then echo "the edit changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory $(2) ECO_NETLIST=$(1)/edited.v \
+	    EQ_ECO=$(1)/job EQ_ECO_SYNTH=$(1)/job > $(1)/make.log 2>&1; then \
+	  echo "the equivalence proof passed an edited ECO netlist"; exit 1; fi
+	@grep -m 1 "Verdict: \(NOT.EQUIVALENT\|INCONCLUSIVE\)" $(1)/make.log $(1)/job/eqcheck.log \
+	  || { echo "the proof failed without a verdict"; tail -n 20 $(1)/make.log; exit 1; }
+	@echo "$(EQ_ECO_NEGATIVE_CASE): failed as expected"
+endef
+
 equiv-eco-negative: EQ_HINTS =
 equiv-eco-negative: eco $(SYNTH_NETLIST)
-	rm -rf $(EQ_ECO_NEGATIVE) && mkdir -p $(EQ_ECO_NEGATIVE)
-	sed -f tests/cases/eco_order_error_gate.sed $(ECO_NETLIST) > $(EQ_ECO_NEGATIVE)/edited.v
-	@if cmp -s $(ECO_NETLIST) $(EQ_ECO_NEGATIVE)/edited.v; then echo "the edit changed nothing"; exit 1; fi
-	@if $(MAKE) --no-print-directory equiv-eco-run ECO_NETLIST=$(EQ_ECO_NEGATIVE)/edited.v \
-	    EQ_ECO=$(EQ_ECO_NEGATIVE)/job > $(EQ_ECO_NEGATIVE)/make.log 2>&1; then \
-	  echo "the equivalence proof passed an edited ECO netlist"; exit 1; fi
-	@grep -m 1 "Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)" $(EQ_ECO_NEGATIVE)/make.log $(EQ_ECO_NEGATIVE)/job/eqcheck.log \
-	  || { echo "the proof failed without a verdict"; tail -n 20 $(EQ_ECO_NEGATIVE)/make.log; exit 1; }
-	@echo "eco_order_error_gate: failed as expected"
+	$(call eq_eco_negative,$(EQ_ECO_NEGATIVE),equiv-eco-run)
 
 # the proof alone, on the netlist and folder given
 .PHONY: equiv-eco-run
 equiv-eco-run: EQ_HINTS =
 equiv-eco-run:
 	$(call eq_scan_netlist,$(ECO_NETLIST),$(EQ_ECO))
+
+# the ECO'd netlist against the level's synthesized netlist, and the same failing case against it
+EQ_ECO_SYNTH = $(realpath $(SYNTH_BUILD))/eq_eco_synth
+EQ_ECO_SYNTH_NEGATIVE = $(realpath $(SYNTH_BUILD))/eq_eco_synth_negative
+.PHONY: equiv-eco-synth equiv-eco-synth-run equiv-eco-synth-negative
+equiv-eco-synth: eco $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv-eco-synth-run
+equiv-eco-synth-run: EQ_HINTS =
+equiv-eco-synth-run:
+	$(call eq_scan_synth,$(ECO_NETLIST),$(EQ_ECO_SYNTH))
+equiv-eco-synth-negative: EQ_HINTS =
+equiv-eco-synth-negative: eco $(SYNTH_NETLIST)
+	$(call eq_eco_negative,$(EQ_ECO_SYNTH_NEGATIVE),equiv-eco-synth-run)

@@ -383,7 +383,8 @@ Address        Register       Type Contents
 0x09           RING_STATUS    RW   releases 1.0 to 1.2: bit 0: commit in progress (read only); bit 1: commit refused; bit 2: setup write ignored; writing 1 clears bits 1 and 2
 0x09           RING_STATUS    RW   release 1.3: bits 0 to 2 as above; bit 3: status write in progress (read only); bit 4: status write refused; writing 1 clears bits 1, 2 and 4
 0x0A           STREAM_STATUS  R    releases 1.0 to 1.2: bits 3:0: dropped records, held at 15; bit 4: request order error; writes are ignored
-0x0A           STREAM_STATUS  RW   release 1.3: read as in releases 1.0 to 1.2; a write takes bits 3:0 off the count and clears the error with bit 4 (section Status write)
+0x0A           STREAM_STATUS  RW   releases 1.3 and 1.4: read as in releases 1.0 to 1.2; a write takes bits 3:0 off the count and clears the error with bit 4 (section Status write)
+0x0A           STREAM_STATUS  RW   release 1.5: as in release 1.3; bit 5: video reset flag, read and written with bits 4:0 (section Video reset flag)
 0x10 + 16s     SLOT_CTRL[s]   RW   bit 0: slot enabled; bit 1: projection sign is -1
 0x11 + 16s     CUR_DIST[s]    RW   signed distance to the current frame
 0x11 + 16s + f REF_DIST[s][f] RW   signed distance to reference frame ``f`` (1 to 7)
@@ -392,10 +393,13 @@ Address        Register       Type Contents
 ``s`` is the slot, 0 to 2, so slot 1's registers start at 0x20. Register bits
 that are not named read as 0. All setup registers reset to 0. ``STREAM_STATUS``
 is kept in the ``vclk`` domain, cleared by ``vrst_n``, and read through
-synchronizers, so a read can lag an event by up to four ``ring_clk`` cycles.
+synchronizers, so a read can lag an event by up to four ``ring_clk`` cycles,
+and bit 5 of release 1.5 by up to five.
 Release 1.0 is the block without the status write, and releases 1.1 (the
 speed grade ``mfp_fast``) and 1.2 (the compact outline ``mfp_compact``) keep
-its registers. Release 1.3 adds the status write below.
+its registers. Release 1.3 adds the status write below, release 1.4 (spare
+cells) keeps release 1.3's registers, and release 1.5 adds the video reset
+flag.
 
 Status write
 ------------
@@ -416,10 +420,11 @@ the write reaches the ``vclk`` domain, as long as the count read was below 15.
 Drops beyond a count of 15 are not held, so a count read as 15 can stand for
 more, and drops after such a read are lost when 15 is written back.
 
-One host writes ``STREAM_STATUS``, and it writes back only a value read since
-the last ``vrst_n`` reset. A value read before that reset would take drops
-counted after the reset off the count, since the ring node does not see the
-reset.
+One host writes ``STREAM_STATUS``. In releases 1.3 and 1.4 it writes back
+only a value read since the last ``vrst_n`` reset. A value read before that
+reset would take drops counted after the reset off the count, since the ring
+node does not see the reset. Release 1.5 refuses such a write in the block
+(section Video reset flag).
 
 The write crosses to the ``vclk`` domain with a four-phase handshake of its
 own, built like the commit's. ``RING_STATUS`` bit 3 is high from the ring
@@ -465,8 +470,9 @@ follows:
 Reset      Effect on a status write in progress
 ========== ================================================================================================
 vrst_n     Both fields are cleared. A write whose request is still high when the ``vclk`` domain leaves
-           reset takes effect again on the cleared fields, leaving the count at 0, before the first stream
-           transfer can be accepted, and then completes. A drop in that first transfer is counted.
+           reset takes effect again on the cleared fields, leaving the count at 0, no later than the cycle
+           of the first stream transfer, and then completes. A drop in that first transfer is counted, since
+           a record's report follows its last beat by three cycles.
 ring_rst_n The write, its held bits and ``RING_STATUS`` bits 3 and 4 are cleared. A write that has taken
            effect stands, and one that has not is lost, both fields together. The ``vclk`` domain ignores
            the write's request as it does the commit request (section Resets). An acknowledge still high
@@ -476,6 +482,118 @@ both       Everything is cleared, and no part of the write remains.
 ========== ================================================================================================
 
 The minimum reset lengths stay those of section Resets.
+
+Video reset flag
+----------------
+
+Release 1.5 adds bit 5 of ``STREAM_STATUS``, the video reset flag. The
+``vclk`` domain's reset sets it, so it reads 1 after power-up and after every
+``vrst_n`` reset until a status write takes effect. A status write carries
+bit 5 with bits 4:0, and the ``vclk`` domain decides in the write's cycle:
+
+================================== ===================================================================
+Flag in the write's cycle, bit 5   Effect of the status write
+================================== ===================================================================
+set, bit 5 written as 0            refused: the count and the order error are left as they are and
+                                   the flag stays set
+set, bit 5 written as 1            takes effect as in release 1.3 and clears the flag
+clear, bit 5 written as 0 or 1     takes effect as in release 1.3, and the flag stays clear
+================================== ===================================================================
+
+A refused write completes its handshake as any write does, so ``RING_STATUS``
+bit 3 falls, and bit 4 is not set, since that bit reports only a write
+ignored while bit 3 was high. The host sees a refusal at its next read, which
+still shows bit 5 at 1. A drop or an order event in a refused write's cycle is
+counted as in any other cycle. The host procedure of section Status write
+is unchanged: it writes back the whole byte that it read, bit 5 included, so
+a host written for release 1.3 works with release 1.5. While ``RING_STATUS``
+bit 3 is high, bit 5 reads the flag as it is, while the count and the error
+are masked as in release 1.3. The same mask applies for one ``ring_clk`` cycle
+whenever the flag's copy in the ring node changes (see below): the count reads
+as 0, and the error as 0 if the last status write carried bit 4 as 1.
+
+=========================================================== ========================================================================
+Case                                                        Outcome
+=========================================================== ========================================================================
+power-up, read 0x20, write back 0x20                        nothing taken off, flag cleared
+read 0x0A (count 10), ``vrst_n`` reset, one drop,           refused: count 1, flag set; the next read gives 0x21, and its
+write back 0x0A                                             write-back takes 1 off and clears the flag
+``vrst_n`` reset, ten drops, read 0x2A, write back 0x2A     count 0, flag cleared; drops after the read stay counted
+read 0x05, no reset, write back 0x05                        as in release 1.3
+read 0x05, write in flight across a ``vrst_n`` reset        refused if it takes effect after the reset (reset table below)  
+read 0x23 after one reset, a second reset, write back 0x23  takes effect on the count of the second reset (host rule below)
+=========================================================== ========================================================================
+
+One case stays a rule for the host. A value read after one ``vrst_n`` reset
+and written back after a second one, with no status write that took effect
+between them, carries bit 5 as 1, so it takes effect on the count that
+followed the second reset. A host that must count across closely spaced
+resets writes back within one reset interval.
+
+The flag crosses to the ``ring_clk`` domain in the status synchronizer with
+the count and the acknowledge, and is then delayed by one ``ring_clk`` stage
+before it is read. At a reset the count can jump by several Gray steps in one
+``vclk`` cycle, so the count's bits and the flag reach the synchronizer in a
+window of at most about 2 ns: up to one ``vclk`` period between their launches
+(the last drop before the reset and the reset itself), and the one ``vclk``
+period that bounds each path to the first stage. The ring period is 10 ns, so
+at most one ring edge falls inside the window. A bit that arrives before that
+edge is taken at it, or at the next edge if it resolves late, and a bit that
+arrives after it is taken at the next edge. The flag therefore reaches the
+synchronizer's output at most one ring cycle ahead of the latest count bit,
+and with the one delay stage a read that shows bit 5 at 1 shows the settled
+count from after the reset.
+
+The delay also works the other way. A drop counted after the reset, at least
+eight ``vclk`` cycles after the flag was set, can reach the synchronizer's
+output in the same ring cycle as the flag, and so one cycle before the delay
+stage shows the flag. In that cycle the synchronized flag and its delayed
+copy differ, and the count and the error are masked as while bit 3 is high.
+A read then returns 0 or the error alone, with bit 5 at 0, and a host that
+writes it back takes nothing off. Without the mask it would count that drop
+once from a read with bit 5 at 0, whose write-back is refused, and once more
+from the next read. A read that shows bit 5 at 0 outside that cycle returns a
+count from before the reset or a partly reset one, and its write-back is
+refused. A second delay stage would widen the masked window to two cycles
+and take one more spare register near the ring node, for no gain.
+
+A write that takes effect clears the flag in the ``vclk`` cycle that raises the
+acknowledge. The flag passes the synchronizer with the acknowledge, so its
+delay stage holds the cleared flag at most one ring cycle after the ring node
+drops the request. ``RING_STATUS`` bit 3 falls at least three ring cycles
+after that drop, because the acknowledge must first fall in the ``vclk``
+domain and cross back. A read after bit 3 has fallen therefore shows the flag
+clear, except after a ``vrst_n`` reset during the handshake: the write is then
+applied again after the reset (table below) and its second clear of the flag
+can reach the delay stage up to two ring cycles after bit 3 has fallen, so
+bit 5 can read 1 for those cycles. The count that such a read shows is the
+one after the reset.
+
+The flag protects the reset that sets it. While the flag is already set,
+after power-up or after a reset with no status write taken since, a further
+``vrst_n`` reset does not change it, so nothing masks the count as it jumps
+to 0. As in release 1.3, a read in the two ring cycles after such a reset can
+then return a count whose Gray bits mix values from before and after the
+reset, with bit 5 at 1, and its write-back takes effect on the count after
+the reset. The host can keep this window short by writing back the first
+read after power-up, which clears the flag.
+
+Each reset alone and both together act on the flag as follows:
+
+========== ======================================================================================================
+Reset      Effect on the flag
+========== ======================================================================================================
+vrst_n     The flag is set. A write whose request is still high when the ``vclk`` domain leaves reset carries
+           bit 5 of its read: with bit 5 at 0 it is refused and completes, with bit 5 at 1 it takes effect on
+           the cleared count and clears the flag.
+ring_rst_n The flag is kept. The ring node's copy of bit 5 of a write in progress is cleared with the write, and
+           the synchronizer and the delay stage have no reset, so a read in the first cycle in which the node
+           takes a packet shows the flag as it was in the ``vclk`` domain up to five ring cycles earlier.
+both       The flag is set, and no part of a write remains. The first read after both resets gives 0x20 plus the
+           drops counted since the ``vclk`` domain left reset.
+========== ======================================================================================================
+
+Releases 1.0 to 1.4 read bit 5 as 0 and ignore it on a write.
 
 Resets
 ------

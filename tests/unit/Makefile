@@ -25,6 +25,8 @@ mfp_ring_ctrl_fast_SOURCES := ../../tb/mfp_model_pkg.sv $(filter-out $(CLOCK_GAT
 mfp_ingest_fast_SOURCES := $(FAST)/mfp_ingest.sv
 # the status clear level's vclk side, on its patched copy: make GRADE=mfp_status status-unit gives RTL
 mfp_cfg_cdc_status_SOURCES := $(RTL)/mfp_sync.sv $(RTL)/mfp_cfg_cdc.sv
+# the same side with the video reset flag, on its level's patched copy: make GRADE=mfp_resetflag resetflag-unit gives RTL
+mfp_cfg_cdc_flag_SOURCES := $(RTL)/mfp_sync.sv $(RTL)/mfp_cfg_cdc.sv
 # the whole block, with the register file model and the cells of the test clock mux
 mfp_smoke_SOURCES := $(filter-out $(CLOCK_GATE),$(wildcard $(RTL)/*.sv)) ../../macros/fakeregfile_128x64.sv \
   $(STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v $(STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v

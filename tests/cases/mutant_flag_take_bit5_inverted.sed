@@ -1,0 +1,2 @@
+# bit 5 of a status write counts inverted in the take term
+s/assign status_take = status_apply & (status_bits\[5\] | ~status_flag);/assign status_take = status_apply \& (~status_bits[5] | ~status_flag);/

@@ -1,6 +1,7 @@
 # level: release 1.0 (mfp), the speed grade (mfp_fast), the compact outline (mfp_compact), the status
-# clear ECO on release 1.0's layout (mfp_status) or the spare cells on release 1.3's layout (mfp_spare), each
-# with its own design description and build folder
+# clear ECO on release 1.0's layout (mfp_status), the spare cells on release 1.3's layout (mfp_spare) or the
+# video reset flag made from them on release 1.4's layout (mfp_resetflag), each with its own design description
+# and build folder
 GRADE ?= mfp
 grade_build = $(if $(filter mfp,$(1)),build,build/$(patsubst mfp_%,%,$(1)))
 GRADE_BUILD = $(call grade_build,$(GRADE))
@@ -22,7 +23,13 @@ CONSTRAINTS = build/status/src/constraints
 SIGNOFF_CONFIG = signoff/mfp_spare_eco.toml
 SYNTH_SOURCE = build/status/synth
 endif
-ifneq ($(filter mfp mfp_status mfp_spare,$(GRADE)),)
+ifeq ($(GRADE),mfp_resetflag)
+# release 1.4's layout with the video reset flag, made from its spares; its sources patch release 1.3's again
+GRADE_DESIGN = designs/mfp_resetflag.json
+CONSTRAINTS = build/resetflag/src/constraints
+SIGNOFF_CONFIG = signoff/mfp_resetflag_eco.toml
+endif
+ifneq ($(filter mfp mfp_status mfp_spare mfp_resetflag,$(GRADE)),)
 ifeq ($(GRADE),mfp)
 GRADE_DESIGN = design.json
 endif
@@ -319,7 +326,7 @@ scan-shift-final: final
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
 fourstate-netlist-final: final
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(FINAL_NETLIST)
-signoff-grade: $(if $(filter mfp_status mfp_spare,$(GRADE)),eco,final)
+signoff-grade: $(if $(filter mfp_status mfp_spare mfp_resetflag,$(GRADE)),eco,final)
 	@mkdir -p $(SIGNOFF_BUILD)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -334,18 +341,19 @@ signoff-grade: $(if $(filter mfp_status mfp_spare,$(GRADE)),eco,final)
 	echo "signoff $(GRADE): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# release 1.0's layout and its ECO first, whose pins, final DEF and database the other levels read, and release
-# 1.3's ECO, which the spare level starts from, then the five levels side by side, each step of a level in order and
-# its whole log kept; the sign-off runs take turns. Each level runs without the parallel jobs of this make, because
-# the flow's stages given to one make call must run in turn
-SIGNOFF_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare
-SIGNOFF_LEVEL_JOBS = 5
+# release 1.0's layout and its ECO first, whose pins, final DEF and database the other levels read, release 1.3's
+# ECO, which the spare level starts from, and release 1.4's, which the video reset flag level starts from, then the
+# six levels side by side, each step of a level in order and its whole log kept; the sign-off runs take turns. Each
+# level runs without the parallel jobs of this make, because the flow's stages given to one make call must run in turn
+SIGNOFF_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare mfp_resetflag
+SIGNOFF_LEVEL_JOBS = 6
 SIGNOFF_LEVEL_THREADS = 4
 signoff_level_log = $(call grade_build,$(1))/signoff/level.log
 .PHONY: signoff-levels $(addprefix signoff-level-,$(SIGNOFF_GRADES))
 signoff:
 	$(MAKE) --no-print-directory GRADE=mfp FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) final eco $(REGFILE_LEF) $(REGFILE_LIB)
 	$(MAKE) --no-print-directory GRADE=mfp_status FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) eco
+	$(MAKE) --no-print-directory GRADE=mfp_spare FLOW_THREADS=$(SIGNOFF_LEVEL_THREADS) eco
 	@rm -f $(foreach grade,$(SIGNOFF_GRADES),$(call signoff_level_log,$(grade)))
 	-@$(MAKE) --no-print-directory -j $(SIGNOFF_LEVEL_JOBS) signoff-levels
 	@passed=; failed=; \
@@ -456,7 +464,7 @@ endif
 
 # every check of a landing: the levels side by side, each step in the order given and
 # each list with its own log folder; a failed step does not stop the others
-CI_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare
+CI_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare mfp_resetflag
 CI_STEPS.mfp = unit unit-negative function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
 	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
 	fourstate fourstate-negative fourstate-netlist
@@ -470,6 +478,10 @@ CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorp
 CI_STEPS.mfp_status = function status-unit status-unit-negative extra-bench synth equiv fourstate fourstate-status-negative
 # the spare level's plan from the Liberty, and its failing cases; its layout checks need release 1.3's layout
 CI_STEPS.mfp_spare = spare-plan spare-plan-negative
+# the video reset flag level: the unit bench of the write's vclk side with its mutants, the patched bench's runs with
+# the ring node's mutants, and the four-state run with its failing case; its layout checks need release 1.4's layout
+CI_STEPS.mfp_resetflag = resetflag-unit resetflag-unit-negative extra-bench resetflag-bench-negative fourstate \
+	fourstate-flag-negative
 # the coverage and mutants of release 1.0 and of the speed grade were closed at their releases (runs R09 and R12),
 # and their RTL and bench are unchanged since
 CI_CHECKS.mfp = lock,design,bench
@@ -530,4 +542,5 @@ ci:
 include eco/eco.mk
 include eco/status/status.mk
 include eco/spare/spare.mk
+include eco/resetflag/resetflag.mk
 include views/views.mk

@@ -21,8 +21,8 @@ export MFP_ECO_BATCH = 50
 .PHONY: eco vt-mix vt-mix-negative leakage
 eco: $(ECO_BUILD)/mfp.gds
 
-# the status clear level and the spare level have ECOs of their own (eco/status/status.mk, eco/spare/spare.mk)
-ifeq ($(filter mfp_status mfp_spare,$(GRADE)),)
+# the status clear, spare and video reset flag levels have ECOs of their own (eco/status, eco/spare, eco/resetflag)
+ifeq ($(filter mfp_status mfp_spare mfp_resetflag,$(GRADE)),)
 $(ECO_BUILD)/inputs.sha256: STAGE_INPUTS = $(ECO_INPUTS)
 $(ECO_BUILD)/inputs.sha256: $(FLOW_BUILD)/final/inputs.sha256
 

@@ -27,8 +27,13 @@ set_cmd_units -time ns
 read_sdc $run/timing/$mode/$corner/effective.sdc
 set_operating_conditions -analysis_type on_chip_variation
 
-# pins of the new cells
-set cells [get_cells $::env(MFP_PATHS_CELLS)]
+# pins of the new cells; the patterns are split on spaces, so that escaped brackets reach the search as written
+set cells {}
+foreach pattern [split [string trim $::env(MFP_PATHS_CELLS)]] {
+  if {$pattern ne ""} {
+    lappend cells {*}[get_cells -quiet $pattern]
+  }
+}
 if {[llength $cells] == 0} {
   error "no cell matches $::env(MFP_PATHS_CELLS)"
 }
@@ -53,4 +58,16 @@ worst hold_through_new -through $pins -path_delay min
 worst setup_from_new -from $cells -path_delay max
 worst hold_from_new -from $cells -path_delay min
 worst hold_from_ring_in -from [get_ports ring_in_*] -path_delay min
+
+# each scan hop that the change made, by the scan input that ends it
+if {[info exists ::env(MFP_PATHS_HOPS)] && $::env(MFP_PATHS_HOPS) ne ""} {
+  foreach name [split [string trim $::env(MFP_PATHS_HOPS)]] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "the hop's end $name matches [llength $pin] pins"
+    }
+    worst "hop_hold" -to $pin -path_delay min
+    worst "hop_setup" -to $pin -path_delay max
+  }
+}
 close $summary

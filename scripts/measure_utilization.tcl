@@ -8,6 +8,7 @@ set level_bounds [dict create \
   mfp         {utilization 0.56 tolerance 0.01} \
   mfp_status  {utilization 0.56 tolerance 0.01} \
   mfp_spare   {utilization 0.56 tolerance 0.01} \
+  mfp_resetflag {utilization 0.56 tolerance 0.01} \
   mfp_fast    {core {2524 337} core_name "release 1.0's" ceiling 0.60} \
   mfp_compact {core {2363 315} core_name "the compact outline's" utilization 0.64 tolerance 0.01}]
 if { [dict exists $level_bounds $grade] } {

@@ -295,7 +295,7 @@ def distance(a, b):
 
 # checks of one cluster's cells, pins and tie nets
 
-def check_cluster(label, kind, members, mix, cells, flavour, design, faults):
+def check_cluster(label, kind, members, mix, cells, flavour, design, faults, used):
     present = {}
     for spare in members:
         present.setdefault(spare["cell"], set()).add(spare["index"])
@@ -350,7 +350,7 @@ def check_cluster(label, kind, members, mix, cells, flavour, design, faults):
     # each spare: master, threshold, inputs on the tie nets at the plan's levels, outputs open
     for spare in members:
         entry = cells.get(spare["cell"])
-        if entry is None:
+        if entry is None or spare["instance"] in used:
             continue
         name = spare["instance"]
         planned = VT_SUFFIX.match(entry["master"]).group(1)
@@ -400,6 +400,8 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="LEFs for the cell area")
     parser.add_argument("--base-leakage-mw", help="release 1.3's leakage at full precision, for the goal")
     parser.add_argument("--signoff-config", help="sign-off configuration whose leakage goal must equal the goal")
+    parser.add_argument("--mapping", help="mapping of a metal-only change onto spares (JSON)")
+    parser.add_argument("--start-def", help="final DEF of the release that the change starts from")
     args = parser.parse_args()
 
     faults = []
@@ -428,7 +430,16 @@ def main():
             if len(goals) != 1 or "max" not in goals[0]:
                 raise MapError(f"{args.signoff_config} holds {len(goals)} leakage goals with a max, not one")
             configured = (args.signoff_config, decimal.Decimal(goals[0]["max"]))
-        return report(design, plan, sizes, base, configured, args.out, faults)
+        mapping = None
+        if args.mapping is not None:
+            if args.start_def is None or base is not None:
+                raise MapError("--mapping needs --start-def, and its leakage goal comes from the power table")
+            try:
+                mapping = json.load(open(args.mapping))
+            except (OSError, ValueError) as error:
+                raise MapError(f"cannot read the mapping {args.mapping}: {error}")
+            mapping["start"] = read_def(args.start_def)
+        return report(design, plan, sizes, base, configured, args.out, faults, mapping)
     except (MapError, KeyError) as error:
         text = f"missing key {error}" if isinstance(error, KeyError) else str(error)
         print(f"FAULT spare map cannot be made: {text}")
@@ -437,8 +448,41 @@ def main():
         return 1
 
 
-def report(design, plan, sizes, base, configured, out, faults):
+def used_spares(design, mapping, faults):
+    used = {}
+    start = mapping["start"]
+    layout_names = {plain(component): component for component in design.components}
+    for spare in mapping["spares"]:
+        name = spare["instance"]
+        current = layout_names.get(spare.get("register", name), spare.get("register", name))
+        if not SPARE_NAME.match(name) or name not in start.components:
+            faults.append(f"the mapping uses {name}, which is not a spare of the start layout")
+            continue
+        if current not in design.components:
+            faults.append(f"the used spare {name} is not in the layout as {current}")
+            continue
+        if current != name and name in design.components:
+            faults.append(f"the used spare {name} keeps its spare name beside {current}")
+        before = start.components[name]
+        after = design.components[current]
+        if (before.master, before.x, before.y, before.orient) != (after.master, after.x, after.y, after.orient):
+            faults.append(f"the used spare {name} ({current}) is {after.master} at ({after.x}, {after.y}) "
+                          f"{after.orient}, the start layout has {before.master} at ({before.x}, {before.y}) "
+                          f"{before.orient}")
+        pins = spare["pins"]
+        for pin in sorted(design.pins.get(current, set()) | set(pins)):
+            nets = [net for net in design.pin_net.get((current, pin), []) if net not in design.special]
+            wanted = [pins[pin]] if pin in pins else []
+            if nets != wanted:
+                faults.append(f"the used spare {name} ({current}) pin {pin} is on {', '.join(nets) or 'nothing'}, "
+                              f"the mapping states {', '.join(wanted) or 'nothing'}")
+        used[name] = {"current": current, "function": spare["function"], "component": after}
+    return used
+
+
+def report(design, plan, sizes, base, configured, out, faults, mapping=None):
     dbu = design.dbu
+    used = used_spares(design, mapping, faults) if mapping is not None else {}
     cells = plan["cells"]
     flavour = plan["flavour"]
     for cell, entry in cells.items():
@@ -498,6 +542,16 @@ def report(design, plan, sizes, base, configured, out, faults):
             "instance": component.name, "cell": cell, "index": index, "master": component.master,
             "base": vt.group(1) if vt else component.master, "vt": vt.group(2) if vt else "",
             "x": component.x, "y": component.y, "orient": component.orient, "ties": ""})
+    for name, entry in sorted(used.items()):
+        if entry["current"] == name:
+            continue
+        match = SPARE_NAME.match(name)
+        component = entry["component"]
+        vt = VT_SUFFIX.match(component.master)
+        members.setdefault(match.group(1), []).append({
+            "instance": name, "cell": match.group(2), "index": int(match.group(3)), "master": component.master,
+            "base": vt.group(1) if vt else component.master, "vt": vt.group(2) if vt else "",
+            "x": component.x, "y": component.y, "orient": component.orient, "ties": ""})
     for label in sorted(set(members) - set(expected)):
         faults.append(f"cluster {label} ({len(members[label])} cells) is not in the plan's grid, strip or ring")
     for label in sorted(set(expected) - set(members)):
@@ -526,7 +580,7 @@ def report(design, plan, sizes, base, configured, out, faults):
                 faults.append(f"{spare['instance']} lies {distance((spare['x'], spare['y']), centre) / dbu:.3f} um "
                               f"from its cluster's centroid, beyond {(2 * search + slack) / dbu:.1f} um")
         check_cluster(label, kind, members[label], plan["mix"]["ring" if kind == "ring" else "grid"], cells,
-                      flavour, design, faults)
+                      flavour, design, faults, used)
 
     # counts and area
     placed_spares = [spare for label in expected for spare in members.get(label, [])]
@@ -581,16 +635,21 @@ def report(design, plan, sizes, base, configured, out, faults):
     # flops and compare gates near the ring node and the status logic
     for patterns, (name, centre, count) in sorted(groups.items(), key=lambda item: item[1][0]):
         near = [spare for spare in placed_spares if spare["x"] is not None and spare["cell"] in cells
-                and distance((spare["x"], spare["y"]), centre) <= NEAR_UM * dbu]
+                and spare["instance"] not in used and distance((spare["x"], spare["y"]), centre) <= NEAR_UM * dbu]
         flops = sum(1 for spare in near if cells[spare["cell"]]["kind"] == "flop")
         xnors = sum(1 for spare in near if spare["cell"].startswith("XNOR2"))
-        print(f"FIGURE spare_near_{name} {flops} flops, {xnors} XNOR2 within {NEAR_UM:.0f} um of "
+        print(f"FIGURE spare_near_{name} {flops} flops, {xnors} XNOR2{' unused' if used else ''} within {NEAR_UM:.0f} um of "
               f"({centre[0] / dbu:.3f}, {centre[1] / dbu:.3f}) um, the centroid of {count} registers "
               f"({', '.join(patterns)})")
 
     # planned leakage at the tie states
-    leakage = sum((cells[spare["cell"]]["leakage_pw"] for spare in placed_spares if spare["cell"] in cells),
-                  decimal.Decimal(0))
+    if used:
+        used_leakage = sum((cells[spare["cell"]]["leakage_pw"] for spare in placed_spares
+                            if spare["cell"] in cells and spare["instance"] in used), decimal.Decimal(0))
+        print(f"FIGURE spare_used {len(used)} ({sum(1 for name in used if used[name]['current'] != name)} flops renamed)")
+        print(f"FIGURE spare_used_tie_leakage_pw {used_leakage}")
+    leakage = sum((cells[spare["cell"]]["leakage_pw"] for spare in placed_spares
+                   if spare["cell"] in cells and spare["instance"] not in used), decimal.Decimal(0))
     leakage_mw = leakage * decimal.Decimal("1e-9")
     print(f"FIGURE spare_leakage_pw {leakage}")
     print(f"FIGURE spare_leakage_mw {leakage_mw:f}")
@@ -621,13 +680,17 @@ def report(design, plan, sizes, base, configured, out, faults):
     text.write(HEADER)
     writer = csv.writer(text, lineterminator="\n")
     writer.writerow(["cluster", "cluster_x_um", "cluster_y_um", "cell", "kind", "instance", "master", "vt",
-                     "x_um", "y_um", "orient", "ties"])
+                     "x_um", "y_um", "orient", "ties"] + (["use", "name"] if mapping is not None else []))
     for label in sorted(expected, key=lambda label: (group_order[expected[label][0]], expected[label][1])):
         centre = centres[label]
         for spare in sorted(members[label], key=lambda spare: (spare["cell"], spare["index"])):
-            writer.writerow([label, f"{centre[0] / dbu:.3f}", f"{centre[1] / dbu:.3f}", spare["cell"],
-                             cells[spare["cell"]]["kind"], spare["instance"], spare["master"], spare["vt"],
-                             f"{spare['x'] / dbu:.3f}", f"{spare['y'] / dbu:.3f}", spare["orient"], spare["ties"]])
+            row = [label, f"{centre[0] / dbu:.3f}", f"{centre[1] / dbu:.3f}", spare["cell"],
+                   cells[spare["cell"]]["kind"], spare["instance"], spare["master"], spare["vt"],
+                   f"{spare['x'] / dbu:.3f}", f"{spare['y'] / dbu:.3f}", spare["orient"], spare["ties"]]
+            if mapping is not None:
+                entry = used.get(spare["instance"])
+                row += [entry["function"], entry["current"]] if entry else ["spare", spare["instance"]]
+            writer.writerow(row)
     if out:
         os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
         with open(out, "w") as handle:

@@ -1,0 +1,200 @@
+# video reset flag (release 1.5): release 1.3's patched sources patched again, and the change made as a
+# metal-only ECO on release 1.4's final layout from its spare cells
+RESETFLAG_BUILD = build/resetflag
+RESETFLAG_SRC = $(RESETFLAG_BUILD)/src
+RESETFLAG_PATCHES = $(STATUS_PATCHES) eco/resetflag/rtl.patch eco/resetflag/constraints.patch eco/resetflag/tb.patch \
+	eco/resetflag/fourstate_tb.patch
+
+.PHONY: resetflag-src
+resetflag-src: $(RESETFLAG_SRC)/patched
+
+$(RESETFLAG_BUILD)/source/inputs.sha256: STAGE_INPUTS = $(STATUS_ORIGINALS) $(RESETFLAG_PATCHES)
+$(RESETFLAG_BUILD)/source/inputs.sha256: STAGE_SETTINGS =
+$(RESETFLAG_SRC)/patched: $(RESETFLAG_BUILD)/source/inputs.sha256
+	rm -rf $(RESETFLAG_SRC) $(RESETFLAG_SRC).new
+	mkdir -p $(RESETFLAG_SRC).new/rtl $(RESETFLAG_SRC).new/constraints $(RESETFLAG_SRC).new/tb $(RESETFLAG_SRC).new/tools
+	cp rtl/*.sv $(RESETFLAG_SRC).new/rtl/
+	cp constraints/*.sdc $(RESETFLAG_SRC).new/constraints/
+	cp tb/*.sv $(RESETFLAG_SRC).new/tb/
+	cp tools/synth.tcl $(RESETFLAG_SRC).new/tools/
+	for patch in $(RESETFLAG_PATCHES); do \
+	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(RESETFLAG_SRC).new < $$patch || exit 1; \
+	done
+	! find $(RESETFLAG_SRC).new -name '*.rej' -o -name '*.orig' | grep .
+	mv $(RESETFLAG_SRC).new $(RESETFLAG_SRC)
+	touch $@
+
+$(addprefix $(RESETFLAG_SRC)/,$(STATUS_ORIGINALS)): $(RESETFLAG_SRC)/patched
+
+ifeq ($(GRADE),mfp_resetflag)
+function fourstate fourstate-netlist extra-bench: $(RESETFLAG_SRC)/patched
+FOURSTATE_TB = $(RESETFLAG_SRC)/tb/mfp_fourstate_tb.sv
+SCAN_SHIFT_ARGS = --uneven
+EXTRA_BENCH_FILES = $(addprefix $(RESETFLAG_SRC)/tb/,mfp_model_pkg.sv mfp_tb_pkg.sv mfp_tb.sv)
+EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15 flag_cases:16 flag_timing:17 flag_resets:18 flag_host:19
+SYNTH_SCRIPT = $(RESETFLAG_SRC)/tools/synth.tcl
+SYNTH_CONSTRAINTS = $(addprefix $(RESETFLAG_SRC)/,$(wildcard constraints/*.sdc))
+$(SYNTH_BUILD)/inputs.sha256: $(RESETFLAG_SRC)/patched
+endif
+
+ifeq ($(GRADE),mfp_resetflag)
+# release 1.4's final layout, from the same checkout
+RESETFLAG_BASE = build/spare/eco
+$(RESETFLAG_BASE)/mfp.gds: FORCE
+	$(MAKE) --no-print-directory GRADE=mfp_spare eco
+
+# the change on release 1.4's database, then the flow's final report and GDS merge
+export MFP_RESETFLAG_DB = $(CURDIR)/$(RESETFLAG_BASE)/6_final.odb
+export MFP_RESETFLAG_MAPPING = $(CURDIR)/eco/resetflag/mapping.json
+ECO_INPUTS = $(RESETFLAG_BASE)/6_final.def eco/resetflag/mapping.json eco/resetflag/resetflag.mk \
+	eco/resetflag/apply_mapping.tcl $(CONSTRAINTS)/mfp.sdc $(CONSTRAINTS)/mfp_func.sdc
+$(ECO_BUILD)/inputs.sha256: STAGE_INPUTS = $(ECO_INPUTS)
+$(ECO_BUILD)/inputs.sha256: $(RESETFLAG_BASE)/mfp.gds $(RESETFLAG_SRC)/patched
+
+$(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	$(SDC_BUILT) > $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/resetflag/apply_mapping.tcl RUN_LOG_NAME_STEM=6_0_resetflag
+	$(ECO_MAKE) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(@D)/
+	cp $(ECO_RESULTS)/6_final.gds $@
+	cat $(ECO_BUILD)/reports/asap7/mfp/eco/resetflag_eco.rpt
+endif
+
+ifeq ($(GRADE),mfp_resetflag)
+EQ_ECO_NEGATIVE_CASE = resetflag_take_gate
+MEASURE_ECO_ENV = MFP_GRADE=mfp_resetflag MFP_MEASURE_SDC=$(CURDIR)/$(CONSTRAINTS)/mfp_func.sdc \
+	MFP_MEASURE_OUT=$(CURDIR)/$(RESETFLAG_BUILD)/measure/final-eco
+
+# the spare map of release 1.5, a hand-off view rebuilt from the final layout before sign-off compares it
+RESETFLAG_MAP = $(RESETFLAG_BUILD)/views/spare_map.csv
+RESETFLAG_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+RESETFLAG_MAP_ARGS = --plan $(SPARE_PLAN) --lef $(RESETFLAG_LEFS) --mapping eco/resetflag/mapping.json \
+	--start-def $(RESETFLAG_BASE)/6_final.def
+.PHONY: resetflag-map resetflag-map-negative resetflag-goal resetflag-goal-negative
+resetflag-map: $(ECO_BUILD)/mfp.gds $(SPARE_PLAN)
+	python3 scripts/spare_map.py --def $(ECO_BUILD)/6_final.def --out $(RESETFLAG_MAP) $(RESETFLAG_MAP_ARGS)
+signoff-eco-run: resetflag-map
+
+# each case must fail for its reason: an unused spare's input moved onto a design net, a used spare's pin moved
+# onto another net than the mapping's
+RESETFLAG_MAP_CASES = resetflag_map_unused_input:spare_ring_2_AOI22xp5_1.input.A1.is.on \
+	resetflag_map_used_pin:the.used.spare.spare_ring_2_SDFHx1_2.*pin.D.is.on.*the.mapping.states.status_flag_next
+resetflag-map-negative: $(ECO_BUILD)/mfp.gds $(SPARE_PLAN)
+	@mkdir -p $(ECO_BUILD)/check
+	@for case in $(RESETFLAG_MAP_CASES); do \
+	  name=$${case%%:*}; reason=$${case#*:}; def=$(ECO_BUILD)/check/$$name.def; \
+	  sed -f tests/cases/$$name.sed $(ECO_BUILD)/6_final.def > $$def; \
+	  if cmp -s $$def $(ECO_BUILD)/6_final.def; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  if python3 scripts/spare_map.py --def $$def $(RESETFLAG_MAP_ARGS) > $(ECO_BUILD)/check/$$name.log 2>&1; then \
+	    echo "$$name: the spare map passed a bad layout"; exit 1; fi; \
+	  if ! grep -m 2 "^FAULT $$reason" $(ECO_BUILD)/check/$$name.log; then \
+	    echo "$$name: the spare map failed without its reason"; cat $(ECO_BUILD)/check/$$name.log; exit 1; fi; \
+	  echo "$$name: failed as expected"; \
+	done
+
+# the leakage ceiling from the sign-off run's power table, which the configuration's goal must equal; it must fail
+# on a configuration whose goal is 1e-7 mW looser
+RESETFLAG_RELEASE_LEAKAGE_MW = 0.8555915853510314
+RESETFLAG_GOAL_ARGS = --plan $(SPARE_PLAN) --mapping eco/resetflag/mapping.json \
+	--power $(SIGNOFF_BUILD)/eco/power/instances.tsv --release-mw $(RESETFLAG_RELEASE_LEAKAGE_MW)
+resetflag-goal: $(SPARE_PLAN)
+	python3 eco/resetflag/leakage_goal.py $(RESETFLAG_GOAL_ARGS) --signoff-config signoff/mfp_resetflag_eco.toml
+resetflag-goal-negative: $(SPARE_PLAN)
+	@mkdir -p $(ECO_BUILD)/check
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(?m)^max = ([0-9.]+)$$", lambda m: "max = %.7f" % (float(m.group(1)) + 1e-7), text); \
+	  sys.exit(count != 1) or open(sys.argv[2], "w").write(text)' \
+	  signoff/mfp_resetflag_eco.toml $(ECO_BUILD)/check/goal_loose.toml
+	@if python3 eco/resetflag/leakage_goal.py $(RESETFLAG_GOAL_ARGS) --signoff-config $(ECO_BUILD)/check/goal_loose.toml \
+	    > $(ECO_BUILD)/check/goal_loose.log 2>&1; then echo "the ceiling check passed a looser goal"; exit 1; fi
+	@grep -m 1 "^FAULT .*sets the leakage goal at" $(ECO_BUILD)/check/goal_loose.log \
+	  || { echo "the ceiling check failed without its reason"; cat $(ECO_BUILD)/check/goal_loose.log; exit 1; }
+	@echo "goal_loose: failed as expected"
+
+# worst paths through the used spares, the renamed flops and the rewired cells, on the level's sign-off run, and
+# each new scan hop by the scan input that ends it
+RESETFLAG_HOPS = $(shell python3 -c 'import json; mapping = json.load(open("eco/resetflag/mapping.json")); \
+	names = [spare["register"] + "/SI" for spare in mapping["spares"] if "register" in spare] \
+	+ [change["instance"] + "/SI" for change in mapping["rewired"] if change["pin"] == "SI"]; \
+	print(" ".join(name.replace("[", "\\[").replace("]", "\\]") for name in names))')
+RESETFLAG_NEW_CELLS = $(shell python3 -c 'import json; mapping = json.load(open("eco/resetflag/mapping.json")); \
+	print(" ".join(sorted({spare.get("register", spare["instance"]).replace("[", "\\[").replace("]", "\\]") for spare in mapping["spares"]} \
+	| {change["instance"].replace("[", "\\[").replace("]", "\\]") for change in mapping["rewired"]})))')
+.PHONY: resetflag-paths
+resetflag-paths:
+	mkdir -p $(RESETFLAG_BUILD)/paths
+	for mode in func shift; do for corner in SS FF; do \
+	  MFP_PATHS_RUN=$(SIGNOFF_BUILD)/eco MFP_PATHS_MODE=$$mode MFP_PATHS_CORNER=$$corner MFP_PATHS_KIT=$(ASAP7_LIB) \
+	  MFP_PATHS_REGFILE_LIB=$(REGFILE_LIB) MFP_PATHS_OUT=$(RESETFLAG_BUILD)/paths MFP_PATHS_CELLS='$(RESETFLAG_NEW_CELLS)' \
+	  MFP_PATHS_HOPS='$(RESETFLAG_HOPS)' \
+	  sta -no_splash -threads 2 -exit scripts/eco_paths.tcl > $(RESETFLAG_BUILD)/paths/$${mode}_$$corner.log 2>&1 \
+	  || { tail -n 5 $(RESETFLAG_BUILD)/paths/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(RESETFLAG_BUILD)/paths/*_SS.txt $(RESETFLAG_BUILD)/paths/*_FF.txt
+
+# the project's checks that take a spare flop by its name must still fail on release 1.4's cases
+include eco/spare/checks.mk
+
+SIGNOFF_STEPS = signoff-eco-run resetflag-goal resetflag-goal-negative signoff-eco-drc equiv-eco equiv-eco-negative \
+	equiv-eco-synth equiv-eco-synth-negative extra-bench resetflag-bench-negative resetflag-unit resetflag-unit-negative \
+	scan-shift-eco fourstate \
+	fourstate-flag-negative fourstate-netlist-eco measure-eco vt-mix vt-mix-negative views-sdc-negative \
+	views-check-negative resetflag-map-negative spare-floorplan spare-floorplan-negative spare-scan-negative \
+	spare-fourstate-negative spare-measure-negative
+endif
+
+# unit bench of the write's vclk side with the flag, on the patched copy, and the mutants of the flag's vclk
+# logic (tests/cases), each of which the bench must fail; the ring node's mutants are left to the block bench
+RESETFLAG_UNIT_MUTANTS = reset_clear take_bit5_dropped take_bit5_inverted take_flag_dropped take_flag_inverted \
+	take_wrong_bit take_and take_every_cycle count_on_apply error_on_apply not_cleared cleared_on_refusal
+RESETFLAG_UNIT_CASES = $(foreach name,$(RESETFLAG_UNIT_MUTANTS),mutant_flag_$(name):mfp_cfg_cdc.sv:mfp_cfg_cdc_flag) \
+	flag_reset_removed:mfp_cfg_cdc.sv:mfp_cfg_cdc_flag
+.PHONY: resetflag-unit resetflag-unit-negative
+resetflag-unit: $(RESETFLAG_SRC)/patched
+	$(MAKE) -C tests/unit RTL=$(CURDIR)/$(RESETFLAG_SRC)/rtl BUILD=$(CURDIR)/$(RESETFLAG_BUILD)/unit BENCHES=mfp_cfg_cdc_flag
+resetflag-unit-negative: $(RESETFLAG_SRC)/patched
+	$(MAKE) -C tests/unit RTL=$(CURDIR)/$(RESETFLAG_SRC)/rtl BUILD=$(CURDIR)/$(RESETFLAG_BUILD)/unit \
+	  NEGATIVE_CASES="$(RESETFLAG_UNIT_CASES)" negative
+
+# the four-state run must fail on a copy whose video reset flag has no reset
+RESETFLAG_FOURSTATE_NEGATIVE = $(SIM_BUILD)/fourstate_flag_negative
+.PHONY: fourstate-flag-negative
+fourstate-flag-negative: $(RESETFLAG_SRC)/patched
+	mkdir -p $(RESETFLAG_FOURSTATE_NEGATIVE)/rtl
+	sed -f tests/cases/flag_reset_removed.sed $(RESETFLAG_SRC)/rtl/mfp_cfg_cdc.sv \
+	  > $(RESETFLAG_FOURSTATE_NEGATIVE)/rtl/mfp_cfg_cdc.sv
+	@if cmp -s $(RESETFLAG_SRC)/rtl/mfp_cfg_cdc.sv $(RESETFLAG_FOURSTATE_NEGATIVE)/rtl/mfp_cfg_cdc.sv; then \
+	  echo "the edit changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory fourstate SIM_BUILD=$(RESETFLAG_FOURSTATE_NEGATIVE) \
+	    RTL_FILES="$(patsubst $(RESETFLAG_SRC)/rtl/mfp_cfg_cdc.sv,$(RESETFLAG_FOURSTATE_NEGATIVE)/rtl/mfp_cfg_cdc.sv,$(RTL_FILES))" \
+	    > $(RESETFLAG_FOURSTATE_NEGATIVE)/make.log 2>&1; then \
+	  echo "the four-state simulation passed a video reset flag without reset"; exit 1; fi
+	@grep -m 3 "ring_out_data .*X" $(RESETFLAG_FOURSTATE_NEGATIVE)/make.log \
+	  || { echo "the four-state simulation failed without its reason"; tail -n 20 $(RESETFLAG_FOURSTATE_NEGATIVE)/make.log; exit 1; }
+	@echo "flag_reset_removed: failed as expected"
+
+# the mutants of the ring node's part of the change, which the unit bench cannot reach, each of which the patched
+# bench's flag runs must fail (tests/cases, name:file)
+RESETFLAG_BENCH_CASES = mutant_flag_held_bit_not_loaded:mfp_cfg_node.sv mutant_flag_held_bit_one:mfp_cfg_node.sv \
+	mutant_flag_masked_while_busy:mfp_cfg_node.sv mutant_flag_not_synchronized:mfp_cfg_node.sv \
+	mutant_flag_sync_swapped:mfp_cfg_node.sv mutant_flag_delay_stopped:mfp_cfg_node.sv \
+	mutant_flag_read_bit_six:mfp_cfg_node.sv mutant_flag_read_from_sync:mfp_cfg_node.sv \
+	mutant_flag_change_dropped:mfp_cfg_node.sv
+RESETFLAG_BENCH_RUNS = flag_cases:16 flag_timing:17 flag_resets:18 flag_host:19
+.PHONY: resetflag-bench-negative
+resetflag-bench-negative: $(RESETFLAG_SRC)/patched
+	@for case in $(RESETFLAG_BENCH_CASES); do \
+	  name=$${case%%:*}; file=$${case#*:}; folder=$(SIM_BUILD)/bench_negative/$$name; \
+	  mkdir -p $$folder/rtl; \
+	  sed -f tests/cases/$$name.sed $(RESETFLAG_SRC)/rtl/$$file > $$folder/rtl/$$file; \
+	  if cmp -s $(RESETFLAG_SRC)/rtl/$$file $$folder/rtl/$$file; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  files=; for source in $(RTL_FILES); do \
+	    case $$source in */$$file) files="$$files $$folder/rtl/$$file" ;; *) files="$$files $$source" ;; esac; \
+	  done; \
+	  if $(MAKE) --no-print-directory extra-bench SIM_BUILD=$$folder EXTRA_BENCH_RUNS="$(RESETFLAG_BENCH_RUNS)" \
+	      RTL_FILES="$$files" > $$folder/make.log 2>&1; then \
+	    echo "$$name: the flag runs passed a mutant"; exit 1; fi; \
+	  echo "$$name: caught by $$(grep -c '^FAIL' $$folder/make.log) of 4 runs ($$(grep '^FAIL' $$folder/make.log | cut -d' ' -f2 | tr '\n' ' '))"; \
+	done

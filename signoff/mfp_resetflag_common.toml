@@ -1,0 +1,55 @@
+include = ["signoff/mfp_block.toml", "signoff/mfp_supply.toml"]
+
+# release 1.3's design with the video reset flag, from the patched copy that make writes
+design = "designs/mfp_resetflag.json"
+
+[[mode]]
+name = "func"
+sdc = ["build/resetflag/src/constraints/mfp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/resetflag/src/constraints/mfp_shift.sdc"]
+
+# the status write's and the video reset flag's directed cases, in the patched bench; the design description's
+# twelve runs are the most that a bench may have, and the locked bench fills them
+[[extra_bench]]
+top = "mfp_tb"
+files = ["build/resetflag/src/tb/mfp_model_pkg.sv", "build/resetflag/src/tb/mfp_tb_pkg.sv", "build/resetflag/src/tb/mfp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=status_write +seed=13", "+test=status_cycle +seed=14", "+test=status_resets +seed=15",
+  "+test=flag_cases +seed=16", "+test=flag_timing +seed=17", "+test=flag_resets +seed=18", "+test=flag_host +seed=19"]
+
+# stream status write
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cfg_node.status_req"]
+to = ["u_cfg_cdc.u_status_request_sync.capture"]
+stages = 2
+reason = "the status write request is held until its acknowledge returns and enters vclk through a two-register synchronizer, as the commit request does"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cfg_cdc.status_ack"]
+to = ["u_cfg_node.u_status_sync.capture"]
+stages = 2
+reason = "the status write's acknowledge is a level and returns through the ring node's status synchronizer beside the commit acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_cfg_node.status_bits"]
+to = ["u_cfg_cdc.dropped_gray", "u_cfg_cdc.order_error", "u_cfg_cdc.status_flag"]
+gated_by = ["u_cfg_cdc.u_status_request_sync.q"]
+reason = "the ring node holds the written bits, bit 5 among them, from the request until the acknowledge has fallen, and vclk applies them, and decides whether the write takes effect, only in the cycle after it first sees the synchronized request"
+
+# video reset flag
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cfg_cdc.status_flag"]
+to = ["u_cfg_node.u_status_sync.capture"]
+stages = 2
+reason = "the video reset flag is a level that changes at a vclk reset and at a status write that takes effect, and enters the ring domain through the status synchronizer beside the count; the ring node reads it one stage later"

@@ -31,6 +31,22 @@ mfp-eco,setup_slack_ns,0.026611
 mfp-eco,synth_cells,33704
 mfp-eco,timed_endpoints,31318
 mfp-eco,wire_length_um,213829
+mfp-resetflag,bench_load_cycles,110
+mfp-resetflag,bench_request_rate_pct,100
+mfp-resetflag,bench_worst_latency_cycles,5
+mfp-resetflag,cell_area_um2,5981.28
+mfp-resetflag,core_area_um2,12401.6
+mfp-resetflag,die_area_um2,12897.2
+mfp-resetflag,excepted_endpoints,482
+mfp-resetflag,exceptions,22
+mfp-resetflag,hold_slack_ns,0.006816
+mfp-resetflag,max_delays_ns,13
+mfp-resetflag,period_ns,1
+mfp-resetflag,power_mw,16.2161
+mfp-resetflag,setup_slack_ns,0.026566
+mfp-resetflag,synth_cells,33842
+mfp-resetflag,timed_endpoints,31394
+mfp-resetflag,wire_length_um,215869
 mfp-spare,bench_load_cycles,110
 mfp-spare,bench_request_rate_pct,100
 mfp-spare,bench_worst_latency_cycles,5

@@ -42,8 +42,11 @@ def main():
     parser.add_argument("--signoff-config", help="configuration whose leakage goal must equal the ceiling")
     arguments = parser.parse_args()
 
-    plan = json.load(open(arguments.plan), parse_float=decimal.Decimal)
-    mapping = json.load(open(arguments.mapping))
+    try:
+        plan = json.load(open(arguments.plan), parse_float=decimal.Decimal)
+        mapping = json.load(open(arguments.mapping))
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the plan or the mapping: {error}")
     power = table(arguments.power)
     release = decimal.Decimal(arguments.release_mw)
 
@@ -72,7 +75,10 @@ def main():
     print(f"ceiling                    {goal:f} mW, rounded up {rounded:f} mW")
     print(f"layout's leakage           {measured:f} mW")
     if arguments.signoff_config:
-        config = tomllib.load(open(arguments.signoff_config, "rb"), parse_float=decimal.Decimal)
+        try:
+            config = tomllib.load(open(arguments.signoff_config, "rb"), parse_float=decimal.Decimal)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            fail(f"cannot read {arguments.signoff_config}: {error}")
         goals = [item["max"] for item in config.get("goal", []) if item.get("figure") == "leakage_power_mw"]
         if len(goals) != 1:
             fail(f"{arguments.signoff_config} holds {len(goals)} leakage goals, not one")

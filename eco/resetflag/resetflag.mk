@@ -105,7 +105,7 @@ resetflag-goal-negative: $(SPARE_PLAN)
 	@mkdir -p $(ECO_BUILD)/check
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text, count = re.subn(r"(?m)^max = ([0-9.]+)$$", lambda m: "max = %.7f" % (float(m.group(1)) + 1e-7), text); \
-	  sys.exit(count != 1) or open(sys.argv[2], "w").write(text)' \
+	  sys.exit(1) if count != 1 else open(sys.argv[2], "w").write(text)' \
 	  signoff/mfp_resetflag_eco.toml $(ECO_BUILD)/check/goal_loose.toml
 	@if python3 eco/resetflag/leakage_goal.py $(RESETFLAG_GOAL_ARGS) --signoff-config $(ECO_BUILD)/check/goal_loose.toml \
 	    > $(ECO_BUILD)/check/goal_loose.log 2>&1; then echo "the ceiling check passed a looser goal"; exit 1; fi

@@ -269,6 +269,10 @@ The review also noted that the plan's "about ten flops" counts 13 of its own
 list; the change has 14 with ``status_busy``. The chain balance is read as
 the longest chain against the shortest.
 
+SR-1 is fixed in release 1.5, whose video reset flag refuses a status write
+carrying a value read before a ``vrst_n`` reset (section Review of the video
+reset flag plan). In releases 1.3 and 1.4 it stays a rule for the host.
+
 Review of the spare cell plan
 -----------------------------
 
@@ -337,6 +341,80 @@ SR4-4 medium   About 18 to 20 flops and 58 to 68 logic cells lie within 10 um   
 SR4-5 low      At 35% RVT, 940 RVT spares among about 41,000 cells would raise  None needed. The block is 99.42% RVT, so 940 RVT spares move the RVT     run R18: 99.43% RVT with the spares, 99.42% without,
                the RVT share by about 1.5 points, where the plan expected the   share by about 0.01 point. The record gives the mix with and without the as in release 1.3
                mix to stay within a hundredth of a percent                      spares
+===== ======== ================================================================ ======================================================================== ====================================================
+
+Review of the video reset flag plan
+-----------------------------------
+
+The plan of release 1.5 (specification, section Video reset flag, release
+1.5) was reviewed before the RTL was written. The review read the
+requirements, the plan and the sections it builds on, release 1.3's
+interface specification, ring node, crossing and patch, the spare layout's
+record and map, and the sign-off command's notes on frozen layouts,
+equivalence and ECOs. It worked every step of the status write's handshake
+under each reset alone and together, recomputed the spares in reach, the
+chain lengths and the leakage, and found five faults. The plan was corrected
+for each.
+
+===== ======== ================================================================ ======================================================================== ====================================================
+No.   Severity Failing case                                                     Fix                                                                      Covered by
+===== ======== ================================================================ ======================================================================== ====================================================
+RF-1  high     The first plan refused the first status write after a video      Bit 5 is carried with the written bits as a sixth held bit. A write is   ``flag_cases`` (write-back of a value read after the
+               reset whatever it carried. After a reset the host reads 0x2A and refused only when the flag is set and its bit 5 is 0, a refused write    reset, of one read before it, power-up read of
+               writes it back: nothing comes off, so eight more drops take the  leaves the flag set, and a write that takes effect clears it. Two resets 0x20); ``flag_host`` (a host of release 1.3 through
+               count to 15 with three not held, and the host logs 25 for 18     between a read and its write-back stay a rule for the host               random resets and drops, scoreboard); unit bench
+               drops                                                                                                                                     ``mfp_cfg_cdc_flag``
+RF-2  medium   Sign-off counts cells by name, and constraints and crossing      Each used flop takes its register's name, the ``[frozen]`` except list   run R20: ``frozen`` (cells added 5, removed 5, none
+               rules find registers by name, so a renamed spare flop counts as  names it by both names with the reason, and the spare map shows every    moved or resized), ``exceptions`` and ``crossings``;
+               added and removed, and one left with its spare name matches no   used cell with release 1.4's master, place and orientation               ``resetflag-map`` and ``resetflag-map-negative``
+               rule
+RF-3  medium   One chain alternates between ring node and ``vclk`` registers    The flag goes between ``dropped_gray[2]`` and ``dropped_gray[0]`` on its ``resetflag-paths`` on run R20: every new hop's hold
+               near the status logic, and a hop from a ring flop to a ``vclk``  own leaf, and each ring flop between two ring node registers on the ring in ``shift`` at FF; ``scan-shift-eco`` through every
+               flop misses hold at FF in ``shift`` by up to about 100 ps, more  node's leaf. The ten new hops are timed in ``shift`` at FF before sign-  chain
+               than a spare ``BUFx2`` gives                                     off
+RF-4  low      A goal that adds each used spare's largest leakage less its tie  The goal is release 1.4's figure less the used spares' leakage at their  ``resetflag-goal`` and ``resetflag-goal-negative``
+               state allows about 5 nW, fifty times the smallest wrong tie      tie states plus their leakage in the level's power table, rounded up at  on run R20; ``resetflag-map-negative``
+               among the other spares (63.4 pW), so such a fault would pass     1e-7 mW, and the spare map keeps its tie check
+RF-5  low      At a reset the Gray count jumps by several steps as the flag     The flag passes one more ``ring_clk`` stage before it is read; the       ``flag_timing`` (``vrst_n`` released at each ring
+               rises. Bits launched up to a ``vclk`` period apart, each         interface specification derives that one is enough, and the fresh        phase, a read in each following ring cycle, each
+               resolving a ring cycle late, let a read show bit 5 at 1 with a   review's SR5-1 adds a mask for the cycle between the two copies          written back); the equivalence proofs of the mapping
+               count from before the reset, whose write-back would take effect
+===== ======== ================================================================ ======================================================================== ====================================================
+
+Fresh review of the video reset flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A further review read only the requirements, the interface specification,
+this specification and the plan, worked cases cycle by cycle at both clocks
+and stopped at five findings. It could not break the one-stage argument in
+the direction it was made, and found the handshake under each reset, a host
+of release 1.3 and the events in a write's cycle sound. Each finding is
+answered in the specifications, the RTL or a run.
+
+===== ======== ================================================================ ======================================================================== ====================================================
+No.   Severity Failing case                                                     Fix                                                                      Covered by
+===== ======== ================================================================ ======================================================================== ====================================================
+SR5-1 medium   With the delay stage alone, a drop counted eight ``vclk`` cycles The count and the error are masked while the synchronized flag and its   ``flag_timing``; the mutants
+               after a reset reaches the synchronizer's output in the same ring delayed copy differ, with one ``XNOR2xp5`` and one ``NAND2xp5`` on the   ``mutant_flag_change_dropped`` and
+               cycle as the flag, so one read shows it with bit 5 at 0. Its     busy term of the read. The RTL was changed before the layout             ``mutant_flag_read_from_sync`` against the patched
+               write-back is refused, and the next read shows it again with bit                                                                          bench
+               5 at 1: the host counts it twice
+SR5-2 medium   While the flag is already set, a further reset does not change   None in the design: a mask on any change of the count takes four flops   none: a rule for the host; the bench's synchronizer
+               it, so a read in the next two ring cycles can show a count       and four ``XNOR2xp5`` of the ten flops and five left by the ring node.   resolves every bit on time, so no run shows it
+               mixing Gray bits from before and after the reset with bit 5 at   The interface specification states the case and the window, as for       (Known weaknesses)
+               1, and its write-back takes effect                               release 1.3
+SR5-3 low      A ``vrst_n`` reset during the handshake lets the write apply     The interface specification states the exception; the count shown is the ``flag_resets`` (``vrst_n`` at each cycle of the
+               again after the reset, and its second clear of the flag can      one after the reset                                                      handshake)
+               reach the delay stage after bit 3 has fallen, so bit 5 reads 1
+               for up to two ring cycles after completion
+SR5-4 low      Outcomes stated wrongly or not at all: the first read after both Each is stated in the interface specification: 0x20 plus the drops since ``flag_resets``; unit bench ``mfp_cfg_cdc_flag``
+               resets, a refused write with an event in its cycle, the two      ``vclk`` left reset, the event counted, a refusal seen at the next read,
+               meanings of refused, the read lag of bit 5 and the cycle in      five ring cycles, no later than the first transfer's cycle
+               which a write applies again after a reset
+SR5-5 medium   The specification had no section for release 1.5, so the         Section Video reset flag, release 1.5 of the specification names them,   run R20: ``crossings`` and ``slack`` (the bounds),
+               premises of the delay stage's argument (the count read straight  with the registers, spares, mapping, ECO method and sign-off             ``equiv``
+               from the synchronizer, the one-period bound on the flag's path,
+               bit 3 as a register) were written nowhere
 ===== ======== ================================================================ ======================================================================== ====================================================
 
 Known weaknesses
@@ -412,6 +490,22 @@ status logic (run R18). A change the size of release 1.3's, about 60 cells
 and 14 registers, would use most of the logic there and take some cells from
 clusters 10 to 20 um away, with longer wires to time. The spare flops keep
 CLK tied low as planned, although CLK high would leak 69 nW less at SS over
-the 140 flops. The spare map's checks expect every cluster's full mix, so the
-first change that uses a spare must also let the map take a used spare out
-of its cluster.
+the 140 flops. Release 1.5's spare map takes a used spare as the mapping
+states it and keeps it in its cluster's mix.
+
+Release 1.5 leaves 10 spare flops and 5 ``XNOR2xp5`` within 10 um of the ring
+node and 5 and 4 of the status logic, so a further change there of more than
+a few registers would draw on clusters farther away (record R20). Two
+mutants of the change survive every bench (``mutant_flag_held_bit_not_reset``
+and ``mutant_flag_change_rise_only``): the sixth held bit is loaded with
+every request and read only while the request is high, so its ring reset
+cannot be seen at the ports, and the flag falls only while ``RING_STATUS``
+bit 3 already masks the count, or after a reset during the handshake when
+the count does not move. The bench checks the delay stage by the order in
+which bit 5 and a new count first appear, since its synchronizers resolve
+every bit on time; it would also accept two delay stages, and no run shows
+the mixed count of SR5-2. The leakage goal follows the plan's formula, which
+leaves out the existing cells whose pins the change moved; they leak
+0.941 nW less than in release 1.4, so the layout lies 0.956 nW below the
+goal, and a wrong tie among the unused spares (63 pW or more) is caught by
+the spare map's tie check rather than by the goal.

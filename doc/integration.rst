@@ -451,6 +451,37 @@ The change's sign-off then holds the base layers to release 1.4's final
 layout, with ``base_layers`` among the kept items of its ``[frozen]`` table.
 
 
+Video reset flag mfp-resetflag
+------------------------------
+
+Release 1.5 is release 1.4 with the video reset flag, ``STREAM_STATUS``
+bit 5 (interface specification, section Video reset flag). It is a
+metal-only change of release 1.4: every cell, its master, place and
+orientation, the tie cells and the fill are release 1.4's, and only the
+masks of M1 to M7 and of the vias V1 to V6 change. The base layers, M8, V8,
+M9, the ports, pins, pin order, outline, clocks, modes and budgets are
+release 1.4's, so the block drops in for release 1.4 with release 1.5's
+views. Releases 1.0 to 1.4 keep their layouts and read bit 5 as 0. A host
+written for release 1.3 works unchanged with release 1.5, since it writes
+back the whole byte that it read.
+
+Its views are in ``views/mfp_resetflag/`` (the abstract, the six timing
+models and the spare map), with the GDS, netlist, parasitics and standalone
+constraints in ``build/resetflag/views`` from ``make GRADE=mfp_resetflag
+views``. The spare map has two more columns than release 1.4's: ``use``,
+the function of a used spare or ``spare``, and ``name``, the instance's name
+in the layout, which for a used flop is its register's. Every other column,
+the master, place and orientation among them, is release 1.4's.
+
+The change uses 20 spares: 5 ``SDFHx1``, 4 ``INVx1``, 3 ``NAND2xp5`` and 3
+``NOR2xp33``, 2 ``OAI22xp5``, 1 ``AOI22xp5`` and 1 ``XNOR2xp5``, in the
+clusters ``ring_0``, ``ring_2``, ``ring_3`` and ``6_6``
+(``eco/resetflag/mapping.json``). Within 10 um of the ring node's register
+centroid 10 spare flops and 5 ``XNOR2xp5`` remain, and within 10 um of the
+status logic's 5 flops and 4 ``XNOR2xp5`` (release 1.4: 12 and 6, 10 and 5).
+A later change of the status logic would take most of what remains there.
+
+
 Speed grade mfp_fast
 --------------------
 

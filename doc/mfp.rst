@@ -975,6 +975,134 @@ tie changes a cell's leakage by 63 pW or more at SS, and a spare of another
 threshold by far more, so either fails the goal.
 
 
+Video reset flag, release 1.5 (``mfp-resetflag``)
+-------------------------------------------------
+
+Release 1.5 adds the video reset flag, ``STREAM_STATUS`` bit 5 (interface
+specification, section Video reset flag), so that the block refuses a status
+write whose value was read before a ``vrst_n`` reset. It is the first
+metal-only change: it is built from release 1.4's spare cells, every cell
+keeps release 1.4's master, place and orientation, the fill and the tie
+cells stay, and only wires and vias of M1 to M7 change. Release 1.4's final
+layout is the start, and the level builds in ``build/resetflag``.
+
+Registers
+~~~~~~~~~
+
+========================================= ======== ================== ================================================================
+Register                                  Clock    Spare              Role
+========================================= ======== ================== ================================================================
+``u_cfg_cdc.status_flag``                 vclk     ``ring_2`` flop 2  the flag: set in reset, cleared by a write that takes effect
+``u_cfg_node.status_bits[5]``             ring_clk ``6_6`` flop 0     sixth held bit, loaded with bits 4:0 and cleared in ring reset
+``u_cfg_node.u_status_sync`` bit 7        ring_clk ``ring_2`` flops   the flag's two-register synchronizer, beside the count's
+                                                   0 and 1
+``u_cfg_node.flag_delayed``               ring_clk ``6_6`` flop 1     one more stage, which bit 5 reads
+========================================= ======== ================== ================================================================
+
+The ``vclk`` side gates the apply term in front of the count and the error:
+a write takes effect when it applies and its bit 5 is 1 or the flag is
+clear. The acknowledge keeps the ungated term, so a refused write completes
+its handshake. The flag's next state is set in reset, cleared where a write
+takes effect, and held otherwise. The ring node reads bit 5 of 0x0A from the
+delay stage, and masks the count and the error while bit 3 is high or while
+the synchronized flag and its delayed copy differ.
+
+The flag and the count's Gray bits reach the synchronizer within about 2 ns
+of each other at a reset (interface specification), inside one 10 ns ring
+period, so the flag leads the latest count bit by at most one ring cycle and
+one delay stage is enough. The mask covers the cycle in which the flag has
+passed the synchronizer but not the delay stage, when a drop counted after
+the reset could otherwise show without the flag. The derivation rests on
+four properties of the layout, each held by a constraint or by the netlist:
+the count is read straight from the synchronizer's second stage; the flag is
+launched by a ``vclk`` register on the status registers' clock leaf, as the
+count's Gray register is; every path into the synchronizer's first stage,
+the flag's among them, is bounded by one ``vclk`` period; and ``RING_STATUS``
+bit 3 is a register that falls only after the synchronized acknowledge has
+fallen.
+
+Logic and spares
+~~~~~~~~~~~~~~~~
+
+The change is 5 flops and 15 gates, all spares within 10 um of the ring
+node's and the status logic's register centroids, and the rewiring of 12
+existing pins and 5 scan links. ``eco/resetflag/mapping.json`` names each
+used spare, its function, the register name that a flop takes and the net
+of every pin, and each existing pin that moves with its old and new net:
+
+============================ ============================================================================
+Function                     Cells
+============================ ============================================================================
+flag, ``vclk``               ``INVx1`` (true flag), ``AOI22xp5`` (write takes effect, on the flag, the
+                             held bit 5 and release 1.3's inverted apply term), ``OAI22xp5`` (next state
+                             on the flop's QN and the reset's QN)
+apply term                   release 1.3's inverter ``eco_c_157`` takes the new term, so its output feeds
+                             the count's inverted loads, and the term itself its true loads
+sixth held bit               ``INVx1``, ``OAI22xp5`` (load on release 1.3's load terms and
+                             ``ring_in_data[5]``), ``NOR2xp33`` (ring reset)
+synchronizer and delay       two ``INVx1`` between the stages, as in the other status bits
+read of bit 5 at 0x0A        ``NAND2xp5`` and ``NOR2xp33`` on the read access and the existing address
+                             decode nets (0x00 to 0x0F, bits 3:2 at 2, bits 1:0 at 2), ``NOR2xp33`` with
+                             the delayed flag, ``NAND2xp5`` twice into ``out_data[5]``
+mask                         ``XNOR2xp5`` of the two flag copies and ``NAND2xp5`` with ``status_busy``,
+                             which replaces the busy term at the two gates of the 0x0A count and error read
+============================ ============================================================================
+
+The read term leaves release 1.0's inverter in front of ``out_data[5]``
+(``_34809_``) without a load, since the new ``NAND2xp5`` takes the
+inverter's input directly. Synthesis of the patched RTL builds the same
+function with other cells; the mapping is proved equal to it, not copied
+from it.
+
+Each new flop is stitched into a chain between two registers of its own
+clock and leaf: the flag between ``dropped_gray[2]`` and ``dropped_gray[0]``,
+the ring flops between ring node registers on the ring node's leaf behind the
+test clock mux (design review, finding RF-3). All five join chain 9, which
+grows from 638 to 643 registers.
+
+ECO method
+~~~~~~~~~~
+
+``make GRADE=mfp_resetflag`` builds the level from committed files:
+
+#. Release 1.3's patched copy is patched again with ``eco/resetflag``'s RTL,
+   constraints, bench and four-state bench patches, and synthesized as
+   release 1.3's copy is. That netlist is the equivalence reference and is
+   not placed.
+#. ``eco/resetflag/apply_mapping.tcl`` opens release 1.4's final database,
+   takes the used spares' inputs off their tie nets, renames the used flops
+   to their registers' names, connects every pin by the mapping, and moves
+   the existing pins. Every net whose pins changed is a touched net: its
+   wiring is removed and routed again, while every other net is held as
+   special wiring. The script then checks that no held wire and no cell
+   moved, runs the router's check and the antenna check, and writes the
+   table of touched nets. No cell is added, removed, moved or resized, and
+   the fill is not touched. The flow's own final report and GDS merge
+   follow.
+
+Antenna faults could only be mended by changing layers, since no diode can
+be added; the kit has no antenna rules, and the layout tool's check found
+none.
+
+Sign-off
+~~~~~~~~
+
+The level's ``[frozen]`` table holds ports, pins, pin order, outline, base
+layers and clock tree to release 1.4's final layout, with M8, V8 and M9,
+except the five used flops under both their spare and their register names.
+Sign-off proves the final netlist equal to the patched synthesized netlist
+and matches it to the patched RTL; the equivalence tool proves it equal to
+both (``make GRADE=mfp_resetflag equiv-eco equiv-eco-synth``), and each proof
+fails on a copy with the take gate changed. The leakage goal is release 1.4's
+figure at full precision (0.8555915853510314 mW), less the used spares'
+leakage at their planned tie states, plus their leakage in this layout's
+power table, rounded up at 1e-7 mW (``eco/resetflag/leakage_goal.py``):
+0.8556000 mW. The existing cells whose pins the change moved leak 0.941 nW
+less than before, so the layout lies 0.956 nW below the goal (record R20),
+and a wrong tie among the unused spares is caught by the spare map's tie
+check rather than by the goal.
+
+
 RTL freeze
 ----------
 

@@ -39,6 +39,7 @@ R16    c8e528c     ECO release   0 (+26.6) 0       +8.4     not run      0      
 R17    5de7e4e     make signoff  0 (+26.6) 0       +8.4     not run      0         40,344 cells     7,563
 R18    a3e8e4c     ECO sign-off  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
 R19    2e41f9b     make signoff  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
+R20    ee54235     ECO sign-off  0 (+26.6) 0       +6.8     not run      0         41,284 cells     7,667
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -67,7 +68,10 @@ status clear level, and it rebuilt releases 1.0 to 1.2 with R14's checksums
 132 tie nets with every existing wire held, so no global route ran
 (``r18-spare-eco.rst``). R19 is release 1.4, the five levels from a clean
 checkout; its row gives the spare level, and it rebuilt releases 1.0 to 1.3
-with R17's checksums (``r19-release.rst``).
+with R17's checksums (``r19-release.rst``). R20 is the video reset flag, a metal-only
+change of release 1.4's final layout from its spares (``mfp-resetflag``), its
+sign-off with ``--record``; only the 51 nets whose pins changed were routed,
+with every other wire held, so no global route ran (``r20-resetflag-eco.rst``).
 
 Closure from R01 to R04
 -----------------------

@@ -86,6 +86,9 @@ def main():
             for (ax, ay), (bx, by) in zip(points, points[1:]):
                 fill(min(ax, bx) - 0.03, min(ay, by) - 0.03, max(ax, bx) + 0.03, max(ay, by) + 0.03, touched[head.group(1)])
                 segments += 1
+    # the used spares again on top of the wires, with a margin, so that none is hidden
+    for box in (box for item, box in boxes if item == "used"):
+        fill(box[0] - 0.15, box[1] - 0.15, box[2] + 0.15, box[3] + 0.15, colours["used"])
     if not counts["used"] or not segments:
         sys.exit("the window holds no used spare or no wire of a touched net")
     write_png(args.png, width, height, pixels)

@@ -93,9 +93,11 @@ fourstate-netlist:
 	done; \
 	test $$failed -eq 0
 
-# runs of the bench beyond the design description's, each with the simulator; a run passes on BENCH PASS alone
+# runs of the bench beyond the design description's, each with the simulator; a run passes on BENCH PASS alone.
+# START_STATE_SEED starts the design's registers from a random two-state value drawn with that seed
 EXTRA_BENCH_FILES ?=
 EXTRA_BENCH_RUNS ?=
+START_STATE_SEED ?=
 .PHONY: extra-bench
 extra-bench:
 	@test -n "$(EXTRA_BENCH_RUNS)" || { echo "extra-bench: GRADE=$(GRADE) has no extra runs"; exit 1; }
@@ -103,6 +105,7 @@ extra-bench:
 	@failed=0; for run in $(EXTRA_BENCH_RUNS); do \
 	  test=$${run%%:*}; seed=$${run#*:}; log=$(SIM_BUILD)/extra_bench/$$test.log; \
 	  timeout $(SIM_LIMIT_S) poppy sim --seed $$seed --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    $(if $(START_STATE_SEED),--two-state=random:$(START_STATE_SEED) --two-state-module mfp) \
 	    --timescale 1ns/1ps $(FOURSTATE_CELLS) $(MACRO_MODEL) $(RTL_FILES) $(EXTRA_BENCH_FILES) --top mfp_tb \
 	    +test=$$test +seed=$$seed > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && tail -n 5 $$log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $$log; then \

@@ -480,8 +480,8 @@ CI_STEPS.mfp_status = function status-unit status-unit-negative extra-bench synt
 CI_STEPS.mfp_spare = spare-plan spare-plan-negative
 # the video reset flag level: the unit bench of the write's vclk side with its mutants, the patched bench's runs with
 # the ring node's mutants, and the four-state run with its failing case; its layout checks need release 1.4's layout
-CI_STEPS.mfp_resetflag = resetflag-unit resetflag-unit-negative extra-bench resetflag-bench-negative fourstate \
-	fourstate-flag-negative
+CI_STEPS.mfp_resetflag = resetflag-unit resetflag-unit-negative extra-bench resetflag-bench-negative \
+	resetflag-random-start fourstate fourstate-flag-negative
 # the coverage and mutants of release 1.0 and of the speed grade were closed at their releases (runs R09 and R12),
 # and their RTL and bench are unchanged since
 CI_CHECKS.mfp = lock,design,bench

@@ -138,7 +138,8 @@ resetflag-paths:
 include eco/spare/checks.mk
 
 SIGNOFF_STEPS = signoff-eco-run resetflag-goal resetflag-goal-negative signoff-eco-drc equiv-eco equiv-eco-negative \
-	equiv-eco-synth equiv-eco-synth-negative extra-bench resetflag-bench-negative resetflag-unit resetflag-unit-negative \
+	equiv-eco-synth equiv-eco-synth-negative extra-bench resetflag-bench-negative resetflag-random-start resetflag-unit \
+	resetflag-unit-negative \
 	scan-shift-eco fourstate \
 	fourstate-flag-negative fourstate-netlist-eco measure-eco vt-mix vt-mix-negative views-sdc-negative \
 	views-check-negative resetflag-map-negative spare-floorplan spare-floorplan-negative spare-scan-negative \
@@ -198,3 +199,23 @@ resetflag-bench-negative: $(RESETFLAG_SRC)/patched
 	    echo "$$name: the flag runs passed a mutant"; exit 1; fi; \
 	  echo "$$name: caught by $$(grep -c '^FAIL' $$folder/make.log) of 4 runs ($$(grep '^FAIL' $$folder/make.log | cut -d' ' -f2 | tr '\n' ' '))"; \
 	done
+
+# the resets' run from three random start states of every register, and its failing case: a flag without reset
+RESETFLAG_START_SEEDS = 1 2 3
+.PHONY: resetflag-random-start
+resetflag-random-start: $(RESETFLAG_SRC)/patched
+	@for seed in $(RESETFLAG_START_SEEDS); do \
+	  $(MAKE) --no-print-directory extra-bench SIM_BUILD=$(SIM_BUILD)/random_start_$$seed \
+	    EXTRA_BENCH_RUNS=flag_resets:18 START_STATE_SEED=$$seed || exit 1; \
+	done
+	@mkdir -p $(SIM_BUILD)/random_start_negative/rtl
+	@sed -f tests/cases/flag_reset_removed.sed $(RESETFLAG_SRC)/rtl/mfp_cfg_cdc.sv \
+	  > $(SIM_BUILD)/random_start_negative/rtl/mfp_cfg_cdc.sv
+	@if $(MAKE) --no-print-directory extra-bench SIM_BUILD=$(SIM_BUILD)/random_start_negative \
+	    EXTRA_BENCH_RUNS=flag_resets:18 START_STATE_SEED=1 \
+	    RTL_FILES="$(patsubst $(RESETFLAG_SRC)/rtl/mfp_cfg_cdc.sv,$(SIM_BUILD)/random_start_negative/rtl/mfp_cfg_cdc.sv,$(RTL_FILES))" \
+	    > $(SIM_BUILD)/random_start_negative/make.log 2>&1; then \
+	  echo "flag_reset_removed: the random start passed a flag without reset"; exit 1; fi
+	@grep -m 1 "expected 20" $(SIM_BUILD)/random_start_negative/extra_bench/flag_resets.log \
+	  || { echo "flag_reset_removed: the run failed without its reason"; tail -n 20 $(SIM_BUILD)/random_start_negative/make.log; exit 1; }
+	@echo "flag_reset_removed: failed as expected from a random start"

@@ -20,8 +20,11 @@ mfp_compact; commit 3a8b451, run R14). Release 1.3 adds the status clear
 change to release 1.0's layout as a functional ECO (section Status clear ECO
 mfp-status; commit 5de7e4e, run R17); releases 1.1 and 1.2 keep release 1.0's registers.
 Release 1.4 adds spare cells to release 1.3's base layers for later
-metal-only changes (section Spare cells mfp-spare; commit 2e41f9b, run R19), and
-only release 1.4 has spares. Every figure below names its run. Power, IR drop and every path through a register file rest on
+metal-only changes (section Spare cells mfp-spare; commit 2e41f9b, run R19).
+Release 1.5 adds the video reset flag to release 1.4's layout as a metal-only
+change from 20 of its spares (section Video reset flag mfp-resetflag; commit
+25358e6, run R21); releases 1.4 and 1.5 have spares, and only release 1.5 has
+the flag. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
 Views
@@ -392,8 +395,8 @@ Spare cells mfp-spare
 Release 1.4 is release 1.3 with 940 spare cells in 66 clusters in its base
 layers, so that a later change of a few tens of gates and a few registers
 can be made in the metal and via layers alone (specification, section Spare
-cells, release 1.4). Only release 1.4 has spares: releases 1.0 to 1.3 keep
-their layouts. Function, ports, pins, outline, clocks, modes, budgets,
+cells, release 1.4). Releases 1.0 to 1.3 have no spares and keep their
+layouts. Function, ports, pins, outline, clocks, modes, budgets,
 latency, scan chains and every cell and wire are release 1.3's, so the block
 drops in for release 1.3 with its views. Every spare is RVT, each of its
 inputs is tied through its own cluster's tie cell, and every output is open.
@@ -480,6 +483,18 @@ clusters ``ring_0``, ``ring_2``, ``ring_3`` and ``6_6``
 centroid 10 spare flops and 5 ``XNOR2xp5`` remain, and within 10 um of the
 status logic's 5 flops and 4 ``XNOR2xp5`` (release 1.4: 12 and 6, 10 and 5).
 A later change of the status logic would take most of what remains there.
+
+Release 1.5 is the layout of commit 25358e6, signed off with ``--release``
+from a clean checkout in run R21; later commits change only tests, records
+and documents. Its sign-off figures equal release 1.4's within a picosecond
+on every ``vclk`` path and in ``func`` at SS (record R20). The ring node's
+clock leaf was rerouted to reach four new flops, so its registers are
+clocked about 1.5 ps later at FF: hold in ``shift`` at FF fell from +8.2 to
++6.8 ps on the ring inputs, the ring port registers' skew rose from +5.7 to
++8.4 ps at SS and their mean insertion from 141.5 to 142.3 ps, and the ring
+ports' arcs in the timing models moved with them. The worst ``shift`` setup
+at SS is now the new read term from ``ring_in_valid`` into ``out_data[5]``,
++4.21 ns within the ring's 4.5 ns budget.
 
 
 Speed grade mfp_fast

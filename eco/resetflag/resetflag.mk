@@ -43,11 +43,16 @@ RESETFLAG_BASE = build/spare/eco
 $(RESETFLAG_BASE)/mfp.gds: FORCE
 	$(MAKE) --no-print-directory GRADE=mfp_spare eco
 
+# the new scan hops' hold in shift at FF, with the change connected and not routed, which must be met before routing
+RESETFLAG_HOPS_RUN = MFP_RESETFLAG_SHIFT_SDC=$(CURDIR)/$(CONSTRAINTS)/mfp_shift.sdc \
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/resetflag/hop_timing.tcl RUN_LOG_NAME_STEM=6_0_resetflag_hops
+
 # the change on release 1.4's database, then the flow's final report and GDS merge
 export MFP_RESETFLAG_DB = $(CURDIR)/$(RESETFLAG_BASE)/6_final.odb
 export MFP_RESETFLAG_MAPPING = $(CURDIR)/eco/resetflag/mapping.json
 ECO_INPUTS = $(RESETFLAG_BASE)/6_final.def eco/resetflag/mapping.json eco/resetflag/resetflag.mk \
-	eco/resetflag/apply_mapping.tcl $(CONSTRAINTS)/mfp.sdc $(CONSTRAINTS)/mfp_func.sdc
+	eco/resetflag/apply_mapping.tcl eco/resetflag/connect_mapping.tcl eco/resetflag/hop_timing.tcl \
+	$(CONSTRAINTS)/mfp.sdc $(CONSTRAINTS)/mfp_func.sdc $(CONSTRAINTS)/mfp_shift.sdc
 $(ECO_BUILD)/inputs.sha256: STAGE_INPUTS = $(ECO_INPUTS)
 $(ECO_BUILD)/inputs.sha256: $(RESETFLAG_BASE)/mfp.gds $(RESETFLAG_SRC)/patched
 
@@ -55,6 +60,7 @@ $(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	$(SDC_BUILT) > $(ECO_RESULTS)/6_1_fill.sdc
+	$(RESETFLAG_HOPS_RUN)
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/resetflag/apply_mapping.tcl RUN_LOG_NAME_STEM=6_0_resetflag
 	$(ECO_MAKE) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(@D)/

@@ -1069,6 +1069,9 @@ ECO method
    constraints, bench and four-state bench patches, and synthesized as
    release 1.3's copy is. That netlist is the equivalence reference and is
    not placed.
+#. ``eco/resetflag/hop_timing.tcl`` connects the change on release 1.4's
+   final database without routing it and times each new scan hop's hold in
+   ``shift`` at FF with placement estimates; the stage stops if one misses.
 #. ``eco/resetflag/apply_mapping.tcl`` opens release 1.4's final database,
    takes the used spares' inputs off their tie nets, renames the used flops
    to their registers' names, connects every pin by the mapping, and moves

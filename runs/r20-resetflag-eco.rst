@@ -119,7 +119,7 @@ The hops' setup in ``shift`` at FF is +9.90 ns or more. Commit 7a25188
 added the same check before routing to the stage
 (``eco/resetflag/hop_timing.tcl``, placement estimates on release 1.4's
 database with the change connected): it reads 23.6 to 35.9 ps for the ten
-hops, within 1 ps of the routed figures, and the stage then routed the same
+hops, within 2 ps of the routed figures, and the stage then routed the same
 layout (final DEF checksum f291109a).
 
 Against release 1.4

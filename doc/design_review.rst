@@ -499,7 +499,8 @@ survivors are release 1.0's register-file write clock and lane last-block
 bit. At ``--release`` only the locked runs count, and they leave a third,
 release 1.3's ``status_bits[3:0] > dropped_count`` stuck at 1, which
 ``status_write`` catches. The draw holds no mutant of the flag's own logic;
-those are the cases ``mutant_flag_*`` above.
+those are the 23 cases ``tests/cases/mutant_flag_*.sed``, of which the unit
+bench and the flag runs catch all but the two below.
 
 Release 1.5 leaves 10 spare flops and 5 ``XNOR2xp5`` within 10 um of the ring
 node and 5 and 4 of the status logic, so a further change there of more than

@@ -493,9 +493,9 @@ CLK tied low as planned, although CLK high would leak 69 nW less at SS over
 the 140 flops. Release 1.5's spare map takes a used spare as the mapping
 states it and keeps it in its cluster's mix.
 
-Sign-off's draw of mutants on release 1.5's RTL (run R20) holds 30, of which
-the locked bench and the extra runs catch 28 and one is equivalent; the two
-survivors are release 1.0's register-file write clock and lane last-block
+Sign-off's draw of mutants on release 1.5's RTL (run R20) holds 31, one of
+them proved equivalent; of the other 30 the locked bench and the extra runs
+catch 28, and the two survivors are release 1.0's register-file write clock and lane last-block
 bit. At ``--release`` only the locked runs count, and they leave a third,
 release 1.3's ``status_bits[3:0] > dropped_count`` stuck at 1, which
 ``status_write`` catches. The draw holds no mutant of the flag's own logic;

@@ -52,6 +52,45 @@ Cluster    Cells Used
 ``ring_3`` 1     ``NOR2xp33`` (delayed flag at address bits 1:0)
 ========== ===== ============================================================================
 
+The mapping (``eco/resetflag/mapping.json``), spare by spare:
+
+=========================== ================================================ ==================================== ================================================================
+Spare                       Register                                         Function                             Pins
+=========================== ================================================ ==================================== ================================================================
+``spare_ring_2_SDFHx1_2``   ``u_cfg_cdc.status_flag$_SDFFE_PP1P_``           video reset flag                     ``CLK=clknet_leaf_130_vclk`` ``D=status_flag_next``
+                                                                                                                  ``SE=net2551`` ``SI=_00249_`` ``QN=status_flag_n``
+``spare_ring_2_INVx1_1``                                                     flag, true polarity                  ``A=status_flag_n`` ``Y=status_flag``
+``spare_ring_2_AOI22xp5_0``                                                  status write takes effect            ``A1=status_bits5_n`` ``A2=status_flag`` ``B1=eco_n_133``
+                                                                                                                  ``B2=eco_n_133`` ``Y=status_take``
+``spare_ring_2_OAI22xp5_0``                                                  flag next state: set in reset,       ``A1=status_flag_n`` ``A2=status_take`` ``B1=_07345_``
+                                                                             cleared by a write that takes effect ``B2=_07345_`` ``Y=status_flag_next``
+``spare_6_6_SDFHx1_0``      ``u_cfg_node.status_bits[5]$_SDFFE_PP0P_``       sixth held bit                       ``CLK=clknet_leaf_2__07873_`` ``D=status_bits5_next``
+                                                                                                                  ``SE=net2381`` ``SI=_00142_`` ``QN=status_bits5_n``
+``spare_6_6_INVx1_1``                                                        held bit, true polarity              ``A=status_bits5_n`` ``Y=status_bits5``
+``spare_6_6_OAI22xp5_0``                                                     held bit load, inverted              ``A1=eco_n_58`` ``A2=status_bits5`` ``B1=eco_n_56``
+                                                                                                                  ``B2=net634`` ``Y=status_bits5_load_n``
+``spare_6_6_NOR2xp33_0``                                                     held bit next state, cleared in ring ``A=eco_n_63`` ``B=status_bits5_load_n`` ``Y=status_bits5_next``
+                                                                             reset
+``spare_ring_2_SDFHx1_0``   ``u_cfg_node.u_status_sync.capture[7]$_DFF_P_``  flag synchronizer, first stage       ``CLK=clknet_leaf_2__07873_`` ``D=status_flag`` ``SE=net2552``
+                                                                                                                  ``SI=_00148_`` ``QN=flag_capture_n``
+``spare_ring_2_INVx1_0``                                                     synchronizer stage link              ``A=flag_capture_n`` ``Y=flag_capture``
+``spare_ring_2_SDFHx1_1``   ``u_cfg_node.u_status_sync.q[7]$_DFF_P_``        flag synchronizer, second stage      ``CLK=clknet_leaf_2__07873_`` ``D=flag_capture`` ``SE=net2380``
+                                                                                                                  ``SI=_00242_`` ``QN=flag_sync_n``
+``spare_6_6_INVx1_0``                                                        delay stage link                     ``A=flag_sync_n`` ``Y=flag_sync``
+``spare_6_6_SDFHx1_1``      ``u_cfg_node.flag_delayed$_DFF_P_``              flag delay stage                     ``CLK=clknet_leaf_2__07873_`` ``D=flag_sync`` ``SE=net2381``
+                                                                                                                  ``SI=_07338_`` ``QN=flag_delayed_n``
+``spare_6_6_NAND2xp5_0``                                                     read access below 0x10, inverted     ``A=_08583_`` ``B=net2620`` ``Y=read_low_n``
+``spare_6_6_XNOR2xp5_0``                                                     flag copies agree                    ``A=flag_sync_n`` ``B=flag_delayed_n`` ``Y=flag_steady``
+``spare_ring_0_NAND2xp5_1``                                                  count and error masked while a       ``A=eco_n_10`` ``B=flag_steady`` ``Y=status_mask``
+                                                                             status write is in progress or the
+                                                                             flag changes
+``spare_6_6_NOR2xp33_1``                                                     read access at 0x08 to 0x0B          ``A=read_low_n`` ``B=eco_n_141`` ``Y=read_status``
+``spare_ring_3_NOR2xp33_0``                                                  delayed flag at address bits 1:0 = 2 ``A=_08479_`` ``B=flag_delayed_n`` ``Y=flag_read``
+``spare_6_6_NAND2xp5_1``                                                     bit 5 of a STREAM_STATUS read,       ``A=read_status`` ``B=flag_read`` ``Y=flag_read_n``
+                                                                             inverted
+``spare_ring_2_NAND2xp5_0``                                                  ring output bit 5 next state         ``A=_08755_`` ``B=flag_read_n`` ``Y=out_data5_next``
+=========================== ================================================ ==================================== ================================================================
+
 The 51 touched nets are the 18 new nets, the 5 scan links that the new
 flops break, the two clock leaves and four scan enable nets that gain a
 flop, the apply term's two nets (``eco_n_133``, ``eco_n_92``), the busy term

@@ -520,7 +520,7 @@ read 0x0A (count 10), ``vrst_n`` reset, one drop,           refused: count 1, fl
 write back 0x0A                                             write-back takes 1 off and clears the flag
 ``vrst_n`` reset, ten drops, read 0x2A, write back 0x2A     count 0, flag cleared; drops after the read stay counted
 read 0x05, no reset, write back 0x05                        as in release 1.3
-read 0x05, write in flight across a ``vrst_n`` reset        refused if it takes effect after the reset (reset table below)  
+read 0x05, write in flight across a ``vrst_n`` reset        refused if it takes effect after the reset (reset table below)
 read 0x23 after one reset, a second reset, write back 0x23  takes effect on the count of the second reset (host rule below)
 =========================================================== ========================================================================
 
@@ -575,8 +575,8 @@ after power-up or after a reset with no status write taken since, a further
 to 0. As in release 1.3, a read in the two ring cycles after such a reset can
 then return a count whose Gray bits mix values from before and after the
 reset, with bit 5 at 1, and its write-back takes effect on the count after
-the reset. The host can keep this window short by writing back the first
-read after power-up, which clears the flag.
+the reset. The flag stays set only until the next write that takes effect,
+so a host that writes back each read promptly keeps this case rare.
 
 Each reset alone and both together act on the flag as follows:
 

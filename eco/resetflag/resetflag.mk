@@ -81,7 +81,8 @@ RESETFLAG_MAP_ARGS = --plan $(SPARE_PLAN) --lef $(RESETFLAG_LEFS) --mapping eco/
 .PHONY: resetflag-map resetflag-map-negative resetflag-goal resetflag-goal-negative
 resetflag-map: $(ECO_BUILD)/mfp.gds $(SPARE_PLAN)
 	python3 scripts/spare_map.py --def $(ECO_BUILD)/6_final.def --out $(RESETFLAG_MAP) $(RESETFLAG_MAP_ARGS)
-signoff-eco-run: resetflag-map
+# sign-off compares the layout with the level's synthesized netlist, which nothing else before it builds
+signoff-eco-run: resetflag-map $(SYNTH_NETLIST)
 
 # each case must fail for its reason: an unused spare's input moved onto a design net, a used spare's pin moved
 # onto another net than the mapping's

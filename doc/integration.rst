@@ -23,7 +23,7 @@ Release 1.4 adds spare cells to release 1.3's base layers for later
 metal-only changes (section Spare cells mfp-spare; commit 2e41f9b, run R19).
 Release 1.5 adds the video reset flag to release 1.4's layout as a metal-only
 change from 20 of its spares (section Video reset flag mfp-resetflag; commit
-25358e6, run R21); releases 1.4 and 1.5 have spares, and only release 1.5 has
+abefc5a, run R22); releases 1.4 and 1.5 have spares, and only release 1.5 has
 the flag. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
@@ -484,9 +484,9 @@ centroid 10 spare flops and 5 ``XNOR2xp5`` remain, and within 10 um of the
 status logic's 5 flops and 4 ``XNOR2xp5`` (release 1.4: 12 and 6, 10 and 5).
 A later change of the status logic would take most of what remains there.
 
-Release 1.5 is the layout of commit 25358e6, signed off with ``--release``
-from a clean checkout in run R21; later commits change only tests, records
-and documents. Its sign-off figures equal release 1.4's within a picosecond
+Release 1.5 is the layout of commit abefc5a, signed off with ``--release``
+from a clean checkout in run R22; later commits change only records and
+documents. The layout is the one of run R20 (final DEF checksum f291109a). Its sign-off figures equal release 1.4's within a picosecond
 on every ``vclk`` path and in ``func`` at SS (record R20). The ring node's
 clock leaf was rerouted to reach four new flops, so its registers are
 clocked about 1.5 ps later at FF: hold in ``shift`` at FF fell from +8.2 to

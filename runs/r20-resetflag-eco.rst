@@ -15,7 +15,7 @@ commit ee54235 took the layout through the whole sign-off in 32 minutes
 The kit has no antenna rules, so the change needed no layer change for
 antennas. The level's other steps ran one by one on the same build between
 05:30 and 07:20 UTC (below); the two further DRC draws ran in the release
-run R21 only.
+run R22 only.
 
 .. image:: r20-resetflag-spares.png
    :width: 450

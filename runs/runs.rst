@@ -40,6 +40,8 @@ R17    5de7e4e     make signoff  0 (+26.6) 0       +8.4     not run      0      
 R18    a3e8e4c     ECO sign-off  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
 R19    2e41f9b     make signoff  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
 R20    ee54235     ECO sign-off  0 (+26.6) 0       +6.8     not run      0         41,284 cells     7,667
+R21    ee54235     make signoff  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
+R22    abefc5a     ECO release   0 (+26.6) 0       +6.8     not run      0         41,284 cells     7,667
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -71,7 +73,11 @@ checkout; its row gives the spare level, and it rebuilt releases 1.0 to 1.3
 with R17's checksums (``r19-release.rst``). R20 is the video reset flag, a metal-only
 change of release 1.4's final layout from its spares (``mfp-resetflag``), its
 sign-off with ``--record``; only the 51 nets whose pins changed were routed,
-with every other wire held, so no global route ran (``r20-resetflag-eco.rst``).
+with every other wire held, so no global route ran (``r20-resetflag-eco.rst``). R21 is ``make signoff`` of the six levels from a
+clean checkout, stopped after six of its nine sign-offs had passed and release
+1.5's had failed on a missing dependency; its row gives the spare level
+(``r21-release.rst``). R22 is release 1.5's level alone from a clean checkout,
+with ``--release`` (``r22-resetflag.rst``).
 
 Closure from R01 to R04
 -----------------------

@@ -3,7 +3,7 @@ R22: release 1.5 from a clean checkout
 
 Release 1.5's level alone, ``make GRADE=mfp_resetflag FLOW_THREADS=8
 signoff-grade``, ran on a clean checkout of commit abefc5a with an empty
-build folder and an empty home directory, from 09:21 UTC. It built release
+build folder and an empty home directory, from 09:21 to 10:20 UTC (3,543 s). It built release
 1.0's layout and its ECO, release 1.3's ECO, release 1.4's spare layout and
 release 1.5's metal-only change, then took every step of the level in order.
 Release 1.5's sign-off with ``--release``, which compares its figures with
@@ -41,7 +41,18 @@ leakage at SS (estimate)         0.8555990 mW, goal 0.8556000 mW
 IR drop at SS (estimate)         1.48%
 ================================ ====================================
 
-STEPS_PLACEHOLDER
+Every one of the level's 29 steps passed (``signoff mfp_resetflag: 29
+passed, 0 failed``): the sign-off above, the leakage ceiling and its failing
+case, the two further DRC draws (seeds 3 and 4), both equivalence proofs and
+their failing cases (the one against the RTL undecided after 5 minutes, which
+counts as a failed proof), the seven extra runs, the nine ring node mutants,
+the random start states and their failing case, the unit bench and its 13
+mutants, the scan shift, the four-state runs and their failing case, the
+four-state netlist run, the measurements, the Vt mix and its cases, the
+views' failing cases, the spare map's failing cases, and release 1.4's
+failing cases of the floorplan, scan shift, four-state and measurement
+scripts. The ECO stage's check before routing read the ten new scan hops'
+hold in ``shift`` at FF at 23.6 to 35.9 ps.
 
 Releases 1.0 to 1.4 were not signed off again in this run; their last
 sign-offs from a clean checkout are run R19's, and run R21 gave six of them

@@ -118,7 +118,9 @@ package mfp_model_pkg;
 
     for (int s = 0; s < 3; s++) begin
       if (!setup.slot[s].enable) continue;
-      numerator = int'(clip3(-MAX_FRAME_DISTANCE, MAX_FRAME_DISTANCE, longint'($signed(setup.slot[s].cur_dist))));
+      numerator = int'($signed(setup.slot[s].cur_dist));
+      // the standard projects no source of a reference further than MAX_FRAME_DISTANCE from the current frame
+      if (numerator < -MAX_FRAME_DISTANCE || numerator > MAX_FRAME_DISTANCE) continue;
       sign = setup.slot[s].negative ? -1 : 1;
 
       for (int y = 0; y < h8; y++) begin

@@ -224,9 +224,12 @@ module mfp_lane (
     endcase
   end
 
-  // numerator clipped to -31..31
+  // a slot further than 31 frames from the current frame projects nothing
+  logic        cur_near;
+
   assign cur_abs = in_cur_dist[7] ? 8'(-in_cur_dist) : in_cur_dist;
-  assign numerator = (cur_abs[7:5] != 3'd0) ? 5'd31 : cur_abs[4:0];
+  assign cur_near = (cur_abs[7:5] == 3'd0);
+  assign numerator = cur_abs[4:0];
 
   // bands and blocks, neighbours of the last block from the setup
   assign row_band = in_src_y[9:3];
@@ -258,7 +261,7 @@ module mfp_lane (
   logic [7:0]  s1_index;
 
   always_ff @(posedge lane_clock) begin
-    s1_usable <= in_en & distance_ok[frame];
+    s1_usable <= in_en & cur_near & distance_ok[frame];
     s1_distance <= distance;
     s1_numerator <= numerator;
     s1_row_mv <= row_mv;

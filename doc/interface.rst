@@ -147,6 +147,9 @@ beat and an error mark, so that a request that needs it is answered with
 status 3 and the records around it are unaffected. Each malformed record
 increments the dropped-record count in the ``STREAM_STATUS`` register. A
 record whose slot set differs from the active setup is not counted there.
+A malformed record that adds or removes a frame's first record (an extra
+``ms_tlast`` in it, or a missing one before it) shifts the matching of records
+to frames until the next ``vrst_n`` reset.
 
 The slots that a well-formed record carries are stored with it. When a
 request needs the record, a slot set that differs from the enables of the
@@ -257,7 +260,7 @@ active, and empties the window. If the setup enables any slot, the block then
 retires records until the first record of the next frame (``ms_tuser[16]``
 set) is at the head of the ring, waiting for it if necessary. The request is
 then served like any other. With no slot enabled, the ring is left alone and
-every request of the frame is answered with status 0.
+every request inside the frame is answered with status 0.
 
 The predictor must send one ``req_first`` request for every committed setup,
 in the same order, even for a frame in which it needs no vector; it may
@@ -294,8 +297,8 @@ window holds every needed record or the search ends:
    needed and kept columns, or the first record of a later frame is held, the
    search ends with status 4. In a legal record order such a record arrives
    only after the needed one.
-#. If a needed record that is not in the window is held in the ring, it is
-   loaded into the window, in place of a window record that the request does
+#. If a needed record that is not in the window is held in the ring, its
+   latest held copy is loaded into the window, in place of a window record that the request does
    not need. Loading takes ``192/LANES + LOAD_DEPTH`` cycles.
 #. Otherwise the record at the head of the ring (the oldest held) is retired
    when any of these holds:
@@ -322,7 +325,8 @@ never meets them. An error-marked or mismatched record is never loaded into
 the window, so every request that needs it searches again and gets status 3.
 
 A request that goes back to a band that the stream has left breaks the record
-order. It is answered with status 4 once the ring is full, and the records
+order. It is answered with status 4 once the first record of a later frame is
+held, and the records
 retired on the way are lost to the rest of the frame, whose requests may then
 get status 4 as well. A request that goes back within its band meets rule 2
 and leaves the ring as it is.
@@ -380,8 +384,8 @@ Address        Register       Type Contents
 0x03           FRAME_H_HI     RW   ``H8 - 1``, bits 9:8 in bits 1:0
 0x04           FRAME_CTRL     RW   bit 0: 128 x 128 superblocks
 0x08           COMMIT         W    any write commits the setup
-0x09           RING_STATUS    RW   releases 1.0 to 1.2: bit 0: commit in progress (read only); bit 1: commit refused; bit 2: setup write ignored; writing 1 clears bits 1 and 2
-0x09           RING_STATUS    RW   release 1.3: bits 0 to 2 as above; bit 3: status write in progress (read only); bit 4: status write refused; writing 1 clears bits 1, 2 and 4
+0x09           RING_STATUS    RW   releases 1.0 to 1.2: bit 0: commit in progress (read only); bit 1: commit refused; bit 2: setup write ignored; writing 1 to bit 1 or 2 clears that bit
+0x09           RING_STATUS    RW   release 1.3: bits 0 to 2 as above; bit 3: status write in progress (read only); bit 4: status write refused; writing 1 to bit 1, 2 or 4 clears that bit
 0x0A           STREAM_STATUS  R    releases 1.0 to 1.2: bits 3:0: dropped records, held at 15; bit 4: request order error; writes are ignored
 0x0A           STREAM_STATUS  RW   releases 1.3 and 1.4: read as in releases 1.0 to 1.2; a write takes bits 3:0 off the count and clears the error with bit 4 (section Status write)
 0x0A           STREAM_STATUS  RW   release 1.5: as in release 1.3; bit 5: video reset flag, read and written with bits 4:0 (section Video reset flag)
@@ -415,7 +419,7 @@ Bits  Effect of a write
 ===== =================================================================
 
 The host reads ``STREAM_STATUS`` and writes back the value that it read.
-Drops and order events that arrive after its read stay counted, however late
+Drops that arrive after its read stay counted, however late
 the write reaches the ``vclk`` domain, as long as the count read was below 15.
 Drops beyond a count of 15 are not held, so a count read as 15 can stand for
 more, and drops after such a read are lost when 15 is written back.
@@ -620,11 +624,16 @@ A ``vrst_n`` reset alone leaves the ring node's registers as they are. A
 commit in progress completes after the reset, and its setup becomes pending.
 A request or stream beat that was accepted before the reset is lost, as is the
 record in progress; the rest of a cut record that arrives afterwards is
-checked like any record (see the record check).
+checked like any record (see the record check). The stream may go on where it
+was cut or start again at a frame's first record. The frame start after the
+reset takes the first frame whose first record, or the rest of one, arrives
+after the reset, and the host commits that frame's setup first.
 
 A ``ring_rst_n`` reset alone clears the ring node. A commit whose capture has
 not been acknowledged is lost completely; one that was acknowledged stands, and
-the frame in progress continues. The ``vclk`` side takes ``ring_rst_n`` through
+the frame in progress continues. ``RING_STATUS`` does not show which, so a
+host that resets the ring during a commit resets ``vrst_n`` with it and
+commits again. The ``vclk`` side takes ``ring_rst_n`` through
 a two-stage synchronizer of its own and ignores the commit request while the
 pin is low and for two ``vclk`` cycles after it rises, because the ring node's
 request register is unknown until the ring reset has reached it.

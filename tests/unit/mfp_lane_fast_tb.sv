@@ -99,7 +99,8 @@ module mfp_lane_fast_tb;
     if (mv[0] < -4095 || mv[0] > 4095 || mv[1] < -4095 || mv[1] > 4095) return 8'hFF;
     d = job.ref_dist[frame];
     if (d < 1 || d > 31) return 8'hFF;
-    n = int'(clip3(-31, 31, job.cur_dist));
+    if (job.cur_dist < -31 || job.cur_dist > 31) return 8'hFF;
+    n = job.cur_dist;
     s = job.sign ? -1 : 1;
     row = job.y + s * offset_of(mv[0], n, d);
     col = job.x + s * offset_of(mv[1], n, d);
@@ -282,7 +283,7 @@ module mfp_lane_fast_tb;
     end
   endtask
 
-  // distances: valid range 1..31 and the clip of the numerator
+  // distances: REF_DIST valid in 1..31, CUR_DIST in -31..31
   task automatic run_distance_cases();
     int distances [] = '{-128, -32, -31, -2, -1, 0, 1, 2, 30, 31, 32, 33, 64, 127};
     job_t job;
@@ -524,6 +525,8 @@ module mfp_lane_fast_tb;
   endfunction
 
   // component that gives an offset of about -reach..reach units with the job's setup
+  // a CUR_DIST beyond -31..31 is aimed with the numerator clipped, so that a lane which clips it
+  // instead of dropping the entry lands it
   function automatic int aimed_component(job_t job, int reach);
     int n;
     int d;
@@ -531,9 +534,41 @@ module mfp_lane_fast_tb;
     n = int'(clip3(-31, 31, job.cur_dist));
     d = job.ref_dist[job.entry[31:29]];
     if (n == 0 || d < 1 || d > 31) return random_component();
-    value = (($urandom_range(0, 2 * reach) - reach) * 64 * d + $urandom_range(0, 63)) / n;
+    // the casts keep the division signed
+    value = ((int'($urandom_range(0, 2 * reach)) - reach) * 64 * d + int'($urandom_range(0, 63))) / n;
     return int'(clip3(-4095, 4095, value));
   endfunction
+
+  // CUR_DIST at the edges of -31..31 and beyond them, entries aimed to land at 31 or -31
+  task automatic run_cur_dist_cases();
+    int distances [] = '{31, -31, 32, -32, 40, -51, 127, -128};
+    job_t job;
+    job_t clipped;
+    int near_landed;
+    int tries;
+    foreach (distances[i]) begin
+      near_landed = 0;
+      for (tries = 0; tries < 4000 && near_landed < 200; tries++) begin
+        job = base_job();
+        job.y = 80 + $urandom_range(0, 7);
+        job.x = 160 + $urandom_range(0, 7);
+        job.sign = 1'($urandom);
+        job.cur_dist = distances[i];
+        for (int f = 1; f < 8; f++) job.ref_dist[f] = $urandom_range(1, 31);
+        job.entry = make_entry($urandom_range(1, 7), 0, 0);
+        job.entry[27:0] = {14'(aimed_component(job, 9)), 14'(aimed_component(job, 25))};
+        clipped = job;
+        clipped.cur_dist = int'(clip3(-31, 31, job.cur_dist));
+        if (model(clipped) != 8'hFF) near_landed++;
+        drive(job, $sformatf("CUR_DIST %0d", distances[i]));
+      end
+
+      if (near_landed < 200) begin
+        failed++;
+        $display("FAIL CUR_DIST %0d: %0d of %0d entries land at 31 or -31", distances[i], near_landed, tries);
+      end
+    end
+  endtask
 
   task automatic run_random(int count);
     job_t job;
@@ -574,7 +609,7 @@ module mfp_lane_fast_tb;
           for (int b = 0; b < burst; b++) begin
             job = base_job();
             job.sign = 1'($urandom);
-            job.cur_dist = $urandom_range(0, 62) - 31;
+            job.cur_dist = ($urandom_range(0, 7) != 0) ? $urandom_range(0, 62) - 31 : int'(signed'(8'($urandom)));
             for (int f = 1; f < 8; f++) job.ref_dist[f] = $urandom_range(1, 31);
             job.y = 80 + $urandom_range(0, 7);
             job.x = 160 + $urandom_range(0, 7);
@@ -610,6 +645,7 @@ module mfp_lane_fast_tb;
     run_offset_cases();
     run_limit_cases();
     run_distance_cases();
+    run_cur_dist_cases();
     run_frame_select();
     run_edge_cases();
     run_outside_sweep();

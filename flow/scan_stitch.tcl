@@ -43,6 +43,21 @@ proc feeds_one_flop_only { flop } {
   return 0
 }
 
+# the ring domain's clock passes the test mux and reaches its flops later than the vclk leaves, on which the scan
+# inputs are timed, so a chain that starts there misses hold at its scan input
+proc behind_ring_mux { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [expr { [[$iterm getInst] getName] == "u_ring_clock.u_mux" }]
+    }
+  }
+  return 0
+}
+
 proc remove_if_unused { net } {
   if { [llength [$net getBTerms]] > 0 } {
     return
@@ -122,6 +137,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   if { $i != $last } {
     set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
+  }
+
+  # start the chain at its first vclk flop
+  for { set i 0 } { $i < [llength $order] && [behind_ring_mux [lindex $order $i]] } { incr i } {}
+  if { $i == [llength $order] } {
+    utl::error FLW 943 "Chain $chain has no vclk flop that may start it."
+  }
+  if { $i != 0 } {
+    set order [concat [list [lindex $order $i]] [lreplace $order $i $i]]
   }
 
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -465,10 +465,10 @@ endif
 # every check of a landing: the levels side by side, each step in the order given and
 # each list with its own log folder; a failed step does not stop the others
 CI_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare mfp_resetflag
-CI_STEPS.mfp = unit unit-negative function synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
+CI_STEPS.mfp = unit unit-negative function extra-bench synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
 	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
 	fourstate fourstate-negative fourstate-netlist
-CI_STEPS.mfp_fast = function synth place equiv-placed early check-floorplan check-floorplan-negative \
+CI_STEPS.mfp_fast = function extra-bench synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative scan-shift scan-shift-negative fourstate fourstate-netlist
 # the compact outline has release 1.0's RTL, whose function release 1.0's list checks
 CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorplan check-floorplan-negative \
@@ -539,6 +539,7 @@ ci:
 	test $$failed -eq 0
 
 # the ECOs on the routed database and the hand-off views
+include tests/bench/bench.mk
 include eco/eco.mk
 include eco/status/status.mk
 include eco/spare/spare.mk

@@ -30,3 +30,11 @@ sources.VSS = [
   ["M9", 41.88, 63.6], ["M9", 41.88, 67.6], ["M9", 41.88, 71.6], ["M9", 41.88, 75.6], ["M9", 41.88, 79.6],
   ["M9", 99.48, 63.6], ["M9", 99.48, 67.6], ["M9", 99.48, 71.6], ["M9", 99.48, 75.6], ["M9", 99.48, 79.6],
 ]
+
+# the repairs' directed runs, in the patched bench; the design description's twelve runs are the most that a bench
+# may have, and the locked bench fills them
+[[extra_bench]]
+top = "mfp_tb"
+files = ["build/bench/src/tb/mfp_model_pkg.sv", "build/bench/src/tb/mfp_tb_pkg.sv", "build/bench/src/tb/mfp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=distance +seed=20", "+test=tile_search +seed=21", "+test=commit_window +seed=22"]

@@ -18,7 +18,8 @@ top = "mfp_tb"
 files = ["build/resetflag/src/tb/mfp_model_pkg.sv", "build/resetflag/src/tb/mfp_tb_pkg.sv", "build/resetflag/src/tb/mfp_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=status_write +seed=13", "+test=status_cycle +seed=14", "+test=status_resets +seed=15",
-  "+test=flag_cases +seed=16", "+test=flag_timing +seed=17", "+test=flag_resets +seed=18", "+test=flag_host +seed=19"]
+  "+test=flag_cases +seed=16", "+test=flag_timing +seed=17", "+test=flag_resets +seed=18", "+test=flag_host +seed=19",
+  "+test=distance +seed=20", "+test=tile_search +seed=21", "+test=commit_window +seed=22"]
 
 # stream status write
 [[crossing]]

@@ -17,7 +17,8 @@ sdc = ["build/status/src/constraints/mfp_shift.sdc"]
 top = "mfp_tb"
 files = ["build/status/src/tb/mfp_model_pkg.sv", "build/status/src/tb/mfp_tb_pkg.sv", "build/status/src/tb/mfp_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=status_write +seed=13", "+test=status_cycle +seed=14", "+test=status_resets +seed=15"]
+plusargs = ["+test=status_write +seed=13", "+test=status_cycle +seed=14", "+test=status_resets +seed=15",
+  "+test=distance +seed=20", "+test=tile_search +seed=21", "+test=commit_window +seed=22"]
 
 # stream status write
 [[crossing]]

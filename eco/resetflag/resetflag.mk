@@ -31,7 +31,8 @@ function fourstate fourstate-netlist extra-bench: $(RESETFLAG_SRC)/patched
 FOURSTATE_TB = $(RESETFLAG_SRC)/tb/mfp_fourstate_tb.sv
 SCAN_SHIFT_ARGS = --uneven
 EXTRA_BENCH_FILES = $(addprefix $(RESETFLAG_SRC)/tb/,mfp_model_pkg.sv mfp_tb_pkg.sv mfp_tb.sv)
-EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15 flag_cases:16 flag_timing:17 flag_resets:18 flag_host:19
+EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15 flag_cases:16 flag_timing:17 flag_resets:18 flag_host:19 \
+	$(BENCH_RUNS)
 SYNTH_SCRIPT = $(RESETFLAG_SRC)/tools/synth.tcl
 SYNTH_CONSTRAINTS = $(addprefix $(RESETFLAG_SRC)/,$(wildcard constraints/*.sdc))
 $(SYNTH_BUILD)/inputs.sha256: $(RESETFLAG_SRC)/patched

@@ -2,7 +2,7 @@
 # functional ECO on release 1.0's ECO'd layout
 STATUS_BUILD = build/status
 STATUS_SRC = $(STATUS_BUILD)/src
-STATUS_PATCHES = eco/status/rtl.patch eco/status/constraints.patch eco/status/tb.patch eco/status/fourstate_tb.patch
+STATUS_PATCHES = eco/status/rtl.patch eco/status/constraints.patch $(BENCH_PATCHES) eco/status/tb.patch eco/status/fourstate_tb.patch
 STATUS_ORIGINALS = $(sort $(wildcard rtl/*.sv constraints/*.sdc tb/*.sv)) tools/synth.tcl
 
 .PHONY: status-src
@@ -41,7 +41,7 @@ ifeq ($(GRADE),mfp_status)
 # the status write's directed cases, a bench of their own in sign-off, since the locked bench fills the twelve runs
 extra-bench: $(STATUS_SRC)/patched
 EXTRA_BENCH_FILES = $(addprefix $(STATUS_SRC)/tb/,mfp_model_pkg.sv mfp_tb_pkg.sv mfp_tb.sv)
-EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15
+EXTRA_BENCH_RUNS = status_write:13 status_cycle:14 status_resets:15 $(BENCH_RUNS)
 SYNTH_SCRIPT = $(STATUS_SRC)/tools/synth.tcl
 SYNTH_CONSTRAINTS = $(addprefix $(STATUS_SRC)/,$(wildcard constraints/*.sdc))
 $(SYNTH_BUILD)/inputs.sha256: $(STATUS_SRC)/patched

@@ -15,8 +15,8 @@ diff -ruN a/tb/mfp_tb.sv b/tb/mfp_tb.sv
  
      scenario = "ring-other-nodes";
      ring_packet(1, 'h14, ADDR_FRAME_W_LO, 'h11);
-@@ -2444,6 +2444,587 @@
-     end
+@@ -2954,6 +2954,587 @@
+       end
    endtask
  
 +  // status write of release 1.3
@@ -603,7 +603,7 @@ diff -ruN a/tb/mfp_tb.sv b/tb/mfp_tb.sv
    // main
  
    initial begin
-@@ -2463,8 +3044,8 @@
+@@ -2973,8 +3554,8 @@
        end
      join_none
  
@@ -614,10 +614,10 @@ diff -ruN a/tb/mfp_tb.sv b/tb/mfp_tb.sv
        vrst_n = 1'b1;
        ring_rst_n = 1'b1;
      end else begin
-@@ -2490,6 +3071,9 @@
-       "resets": test_resets();
-       "reset_min": test_reset_min();
-       "random": test_random();
+@@ -3003,6 +3584,9 @@
+       "distance": test_distance();
+       "tile_search": test_tile_search();
+       "commit_window": test_commit_window();
 +      "status_write": test_status_write();
 +      "status_cycle": test_status_cycle();
 +      "status_resets": test_status_resets();

@@ -352,6 +352,7 @@ module mfp_ring_ctrl #(
   logic       eval_head_kept;
   logic       eval_head_left;
   logic       eval_full;
+  logic [7:0] eval_retirable;
 
   logic [7:0] live;
   logic [7:0] active;
@@ -365,6 +366,11 @@ module mfp_ring_ctrl #(
   logic [5:0] pair;
   logic [7:0] pair_left;
   logic [7:0] keep_high;
+  logic [5:0] keep_pair;
+  logic [7:0] keep_first;
+  logic [7:0] keep_last;
+  logic [7:0] kept;
+  logic [7:0] retirable;
   logic [7:0] right_limit;
   logic [7:0] left_limit;
   logic [7:0] head_col;
@@ -373,6 +379,14 @@ module mfp_ring_ctrl #(
   assign pair = column[6:1];
   assign pair_left = {1'b0, pair, 1'b0};
   assign keep_high = pair_left + 8'd2;
+
+  // the same region for the check of every place, registered to keep its load off r0; r0 stands still
+  // from DRAIN through the whole search
+  always_ff @(posedge clk) begin
+    keep_pair <= pair;
+    keep_first <= {1'b0, pair, 1'b0} - 8'd1;
+    keep_last <= {1'b0, pair, 1'b0} + 8'd2;
+  end
 
   // bounds of the needed and kept columns; a record is left of them when its column + 1 is below left_limit
   assign right_limit = frame_sb128 ? keep_high : (need_right ? r0_column_right : {1'b0, column});
@@ -388,6 +402,10 @@ module mfp_ring_ctrl #(
       match[s][2] = live[s] & need_right & ({1'b0, slot_col[s]} == r0_column_right);
       right_of[s] = slot_ready[s] & active[s] & in_band[s] & ({1'b0, slot_col[s]} > right_limit);
       later_first[s] = slot_ready[s] & slot_first[s] & ~active[s];
+
+      // the kept columns as equalities, the carry bit of keep_first and keep_last stands for no column
+      kept[s] = frame_sb128 & active[s] & in_band[s] & ((slot_col[s][6:1] == keep_pair) | ({1'b0, slot_col[s]} == keep_first) | ({1'b0, slot_col[s]} == keep_last));
+      retirable[s] = slot_ready[s] & (slot_superseded[s] | ((match[s] == 3'd0) & ~kept[s]));
     end
 
     match_any = 3'd0;
@@ -427,6 +445,7 @@ module mfp_ring_ctrl #(
       eval_head_kept <= frame_sb128 & active[head] & in_band[head] & (head_col + 8'd1 >= pair_left) & (head_col <= keep_high);
       eval_head_left <= active[head] & in_band[head] & (head_col + 8'd1 < left_limit);
       eval_full <= (arrival_count == 4'd8);
+      eval_retirable <= retirable;
     end
   end
 
@@ -440,6 +459,10 @@ module mfp_ring_ctrl #(
   logic [1:0] load_role;
   logic [2:0] load_slot;
   logic       head_retire;
+  logic       full_retire;
+  logic [7:0] retire_first;
+  logic [7:0] retire_from;
+  logic [2:0] retire_choice;
 
   always_comb begin
     needed = {eval_need_right, 1'b1, eval_need_left};
@@ -471,6 +494,29 @@ module mfp_ring_ctrl #(
   // superseded copy, or not needed nor kept and either passed by a needed record, left of the request,
   // or blocking a full ring; the last case lets the stream pass the unread tail of a band or tile
   assign head_retire = eval_head_valid & (eval_head_superseded | (~eval_head_needed & ~eval_head_kept & ((|eval_held) | eval_head_left | eval_full)));
+
+  // with every place complete, the oldest record that is neither needed nor kept goes, wherever it stands;
+  // a legal stream can send a needed record after unread ones, which a needed or kept head would hold back
+  assign full_retire = eval_full & (eval_retirable != 8'd0);
+
+  // queue positions from the oldest retirable record on; without a full ring the head alone
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      retire_first[i] = eval_full ? eval_retirable[arrival[i]] : (i == 0);
+    end
+
+    retire_from[0] = retire_first[0];
+    for (int i = 1; i < 8; i++) begin
+      retire_from[i] = retire_from[i - 1] | retire_first[i];
+    end
+
+    retire_choice = arrival[0];
+    for (int i = 7; i > 0; i--) begin
+      if (retire_from[i] & ~retire_from[i - 1]) begin
+        retire_choice = arrival[i];
+      end
+    end
+  end
 
   // frame start
   logic head_aligned;
@@ -516,7 +562,7 @@ module mfp_ring_ctrl #(
           state_next = RUN;
         end else if (load_roles != 3'd0) begin
           state_next = LOAD;
-        end else if (head_retire) begin
+        end else if (head_retire | full_retire) begin
           state_next = RETIRE;
         end else if (eval_full) begin
           state_next = RUN;
@@ -535,13 +581,27 @@ module mfp_ring_ctrl #(
     endcase
   end
 
+  // the retired record, registered ahead of RETIRE: the head at a frame start, else the search's choice
+  logic [2:0] retire_slot;
+  logic [7:0] retire_shift;
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      retire_slot <= retire_choice;
+      retire_shift <= retire_from;
+    end else if (state == ALIGN) begin
+      retire_slot <= head;
+      retire_shift <= 8'hFF;
+    end
+  end
+
   logic [2:0] release_slot_window;
 
-  assign slot_release = (state == RETIRE) ? (8'd1 << head) : 8'd0;
+  assign slot_release = (state == RETIRE) ? (8'd1 << retire_slot) : 8'd0;
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      release_slot_window[p] = (state == RETIRE) & (win_ring_slot[p] == head);
+      release_slot_window[p] = (state == RETIRE) & (win_ring_slot[p] == retire_slot);
     end
   end
 
@@ -663,7 +723,7 @@ module mfp_ring_ctrl #(
     for (int i = 0; i < 8; i++) begin
       if (done_valid & (push_index == 4'(i))) begin
         arrival[i] <= done_slot;
-      end else if ((state == RETIRE) & (i < 7)) begin
+      end else if ((state == RETIRE) & retire_shift[i] & (i < 7)) begin
         arrival[i] <= arrival[(i + 1) % 8];
       end
     end

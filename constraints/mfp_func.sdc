@@ -86,13 +86,13 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 # crossings between vclk and ring_clk
-set request_sync [get_pins {u_cfg_cdc.u_request_sync.capture*/D}]
+set request_sync [get_pins {u_cfg_cdc.u_request_sync.capture*/D u_cfg_cdc.u_busy_sync.capture*/D}]
 set status_sync [get_pins {u_cfg_node.u_status_sync.capture*/D}]
 set pending_setup [get_pins {u_cfg_cdc.pending_w8_m1*/D u_cfg_cdc.pending_h8_m1*/D u_cfg_cdc.pending_sb128*/D u_cfg_cdc.pending_en*/D u_cfg_cdc.pending_sign*/D u_cfg_cdc.pending_cur_dist*/D u_cfg_cdc.pending_ref_dist*/D}]
 
-# the commit request enters the vclk domain through a two-flop synchronizer; one vclk period bounds its latency
+# the commit request and RING_STATUS bit 0 enter the vclk domain through two-flop synchronizers; one vclk period bounds their latency
 set_max_delay -ignore_clock_latency $vclk_period -to $request_sync
-# the request synchronizer samples an unrelated clock, so there is no hold requirement
+# the synchronizers sample an unrelated clock, so there is no hold requirement
 set_false_path -hold -to $request_sync
 # commit ack and the Gray-coded stream status enter the ring domain through synchronizers; one vclk period keeps the status bits within a ring cycle of each other
 set_max_delay -ignore_clock_latency $vclk_period -to $status_sync

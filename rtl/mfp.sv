@@ -77,6 +77,7 @@ module mfp #(
 
   // ring node and setup crossing
   logic         commit_req;
+  logic         commit_busy;
   logic         commit_ack;
   logic [3:0]   dropped_gray;
   logic         order_error;
@@ -110,6 +111,7 @@ module mfp #(
     .out_valid     (ring_out_valid),
     .out_data      (ring_out_data),
     .commit_req    (commit_req),
+    .commit_busy   (commit_busy),
     .commit_ack    (commit_ack),
     .dropped_gray  (dropped_gray),
     .order_error   (order_error),
@@ -127,6 +129,7 @@ module mfp #(
     .reset         (reset),
     .ring_rst_n    (ring_rst_n),
     .commit_req    (commit_req),
+    .commit_busy   (commit_busy),
     .commit_ack    (commit_ack),
     .node_w8_m1    (node_w8_m1),
     .node_h8_m1    (node_h8_m1),

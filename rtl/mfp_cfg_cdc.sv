@@ -5,6 +5,7 @@ module mfp_cfg_cdc (
   // commit handshake with the ring node
   input  logic         ring_rst_n,
   input  logic         commit_req,
+  input  logic         commit_busy,
   output logic         commit_ack,
   input  logic [9:0]   node_w8_m1,
   input  logic [9:0]   node_h8_m1,
@@ -52,6 +53,15 @@ module mfp_cfg_cdc (
 
   assign request = request_synced & ring_running;
 
+  // RING_STATUS bit 0, which tells vrst_n whether the pending setup's commit has completed
+  logic busy_synced;
+
+  mfp_sync u_busy_sync (
+    .clk (clk),
+    .d   (commit_busy),
+    .q   (busy_synced)
+  );
+
   // capture, confirm and acknowledge
   typedef enum logic [1:0] {
     IDLE,
@@ -65,12 +75,15 @@ module mfp_cfg_cdc (
 
   assign capture = (state == IDLE) & request & ~pending_valid;
 
+  // the ring reset alone clears the handshake, so a commit runs on through a vrst_n reset
+  logic completing;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (~ring_running) begin
       state <= IDLE;
       commit_ack <= 1'b0;
-      pending_valid <= 1'b0;
       confirm_count <= 2'd0;
+      completing <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -86,7 +99,6 @@ module mfp_cfg_cdc (
           end else if (request) begin
             state <= ACKNOWLEDGE;
             commit_ack <= 1'b1;
-            pending_valid <= 1'b1;
           end else begin
             state <= IDLE;
           end
@@ -99,9 +111,42 @@ module mfp_cfg_cdc (
         end
       endcase
 
-      if (activate) begin
-        pending_valid <= 1'b0;
+      // the ring node completes the commit only once it sees the acknowledge fall
+      if ((state == ACKNOWLEDGE) & ~request) begin
+        completing <= 1'b1;
+      end else if (~busy_synced) begin
+        completing <= 1'b0;
       end
+    end
+  end
+
+  // vrst_n drops the pending setup of a commit that had completed when it fell, and keeps one that it met, even
+  // if that commit completes during the reset. A ring reset during vrst_n, or before a commit that vrst_n met has
+  // completed, drops the pending setup as both resets together would; this also clears the setup that the
+  // power-up state leaves when the two resets do not overlap
+  logic in_commit;
+  logic commit_met;
+  logic reset_seen;
+
+  assign in_commit = (state != IDLE) | completing;
+
+  always_ff @(posedge clk) begin
+    if ((state == CONFIRM) & (confirm_count == 2'd0) & request) begin
+      pending_valid <= 1'b1;
+    end else if (activate | (reset & ~in_commit & ~commit_met) | (~ring_running & (reset | reset_seen))) begin
+      pending_valid <= 1'b0;
+    end
+
+    if (reset & in_commit) begin
+      commit_met <= 1'b1;
+    end else if (~reset & ~in_commit) begin
+      commit_met <= 1'b0;
+    end
+
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (~in_commit) begin
+      reset_seen <= 1'b0;
     end
   end
 

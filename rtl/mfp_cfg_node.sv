@@ -11,6 +11,7 @@ module mfp_cfg_node #(
   output logic [7:0]   out_data,
 
   output logic         commit_req,
+  output logic         commit_busy,
   input  logic         commit_ack,
   input  logic [3:0]   dropped_gray,
   input  logic         order_error,
@@ -151,7 +152,6 @@ module mfp_cfg_node #(
   end
 
   // commit request and ring status
-  logic commit_busy;
   logic commit_refused;
   logic write_ignored;
 

@@ -48,6 +48,14 @@ reason = "the commit request is held until the acknowledge returns and enters vc
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
+from = ["u_cfg_node.commit_busy"]
+to = ["u_cfg_cdc.u_busy_sync.capture"]
+stages = 2
+reason = "RING_STATUS bit 0 is a level that changes once per commit and enters vclk through a two-register synchronizer of its own, which tells a vrst_n reset whether the pending setup's commit has completed"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
 from = ["u_cfg_cdc.commit_ack", "u_cfg_cdc.order_error", "u_cfg_cdc.dropped_gray"]
 to = ["u_cfg_node.u_status_sync.capture"]
 stages = 2

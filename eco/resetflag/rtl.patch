@@ -1,7 +1,7 @@
 diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
 --- a/rtl/mfp.sv
 +++ b/rtl/mfp.sv
-@@ -99,8 +99,9 @@
+@@ -100,8 +100,9 @@
    logic         drop_event;
    logic         order_event;
    logic         status_req;
@@ -12,7 +12,7 @@ diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
  
    mfp_cfg_node #(
      .NODE_ID (NODE_ID)
-@@ -119,6 +120,7 @@
+@@ -121,6 +122,7 @@
      .status_req    (status_req),
      .status_bits   (status_bits),
      .status_ack    (status_ack),
@@ -20,7 +20,7 @@ diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
      .frame_w8_m1   (node_w8_m1),
      .frame_h8_m1   (node_h8_m1),
      .frame_sb128   (node_sb128),
-@@ -156,7 +158,8 @@
+@@ -159,7 +161,8 @@
      .order_error   (order_error),
      .status_req    (status_req),
      .status_bits   (status_bits),
@@ -33,7 +33,7 @@ diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
 diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
 --- a/rtl/mfp_cfg_cdc.sv
 +++ b/rtl/mfp_cfg_cdc.sv
-@@ -33,8 +33,9 @@
+@@ -34,8 +34,9 @@
  
    // stream status write from the ring node
    input  logic         status_req,
@@ -45,7 +45,7 @@ diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
  );
  
    logic request_synced;
-@@ -170,6 +171,19 @@
+@@ -215,6 +216,19 @@
      end
    end
  
@@ -65,7 +65,7 @@ diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
    // dropped records, gray coded and held at 15; a write takes its number off first, stopping at 0
    logic [3:0] dropped_count;
    logic [3:0] dropped_left;
-@@ -179,7 +193,7 @@
+@@ -224,7 +238,7 @@
    assign dropped_count[2] = dropped_count[3] ^ dropped_gray[2];
    assign dropped_count[1] = dropped_count[2] ^ dropped_gray[1];
    assign dropped_count[0] = dropped_count[1] ^ dropped_gray[0];
@@ -74,7 +74,7 @@ diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
                          (status_bits[3:0] > dropped_count) ? 4'd0 : dropped_count - status_bits[3:0];
    assign dropped_next = dropped_left + {3'd0, drop_event & (dropped_left != 4'd15)};
  
-@@ -190,7 +204,7 @@
+@@ -235,7 +249,7 @@
        order_error <= 1'b0;
      end else begin
        dropped_gray <= dropped_next ^ (dropped_next >> 1);
@@ -86,7 +86,7 @@ diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
 diff -ruN a/rtl/mfp_cfg_node.sv b/rtl/mfp_cfg_node.sv
 --- a/rtl/mfp_cfg_node.sv
 +++ b/rtl/mfp_cfg_node.sv
-@@ -16,8 +16,9 @@
+@@ -17,8 +17,9 @@
    input  logic         order_error,
  
    output logic         status_req,
@@ -97,7 +97,7 @@ diff -ruN a/rtl/mfp_cfg_node.sv b/rtl/mfp_cfg_node.sv
  
    output logic [9:0]   frame_w8_m1,
    output logic [9:0]   frame_h8_m1,
-@@ -33,15 +34,28 @@
+@@ -34,15 +35,28 @@
    logic [3:0] dropped_sync;
    logic       order_sync;
    logic       status_ack_sync;

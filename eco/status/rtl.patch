@@ -1,7 +1,7 @@
 diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
 --- a/rtl/mfp.sv
 +++ b/rtl/mfp.sv
-@@ -98,6 +98,9 @@
+@@ -99,6 +99,9 @@
    logic [167:0] slot_ref_dist;
    logic         drop_event;
    logic         order_event;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
  
    mfp_cfg_node #(
      .NODE_ID (NODE_ID)
-@@ -113,6 +116,9 @@
+@@ -115,6 +118,9 @@
      .commit_ack    (commit_ack),
      .dropped_gray  (dropped_gray),
      .order_error   (order_error),
@@ -21,7 +21,7 @@ diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
      .frame_w8_m1   (node_w8_m1),
      .frame_h8_m1   (node_h8_m1),
      .frame_sb128   (node_sb128),
-@@ -147,7 +153,10 @@
+@@ -150,7 +156,10 @@
      .drop_event    (drop_event),
      .order_event   (order_event),
      .dropped_gray  (dropped_gray),
@@ -36,7 +36,7 @@ diff -ruN a/rtl/mfp.sv b/rtl/mfp.sv
 diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
 --- a/rtl/mfp_cfg_cdc.sv
 +++ b/rtl/mfp_cfg_cdc.sv
-@@ -29,7 +29,12 @@
+@@ -30,7 +30,12 @@
    input  logic         drop_event,
    input  logic         order_event,
    output logic [3:0]   dropped_gray,
@@ -50,7 +50,7 @@ diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
  );
  
    logic request_synced;
-@@ -136,27 +141,56 @@
+@@ -181,27 +186,56 @@
      end
    end
  
@@ -118,7 +118,7 @@ diff -ruN a/rtl/mfp_cfg_cdc.sv b/rtl/mfp_cfg_cdc.sv
 diff -ruN a/rtl/mfp_cfg_node.sv b/rtl/mfp_cfg_node.sv
 --- a/rtl/mfp_cfg_node.sv
 +++ b/rtl/mfp_cfg_node.sv
-@@ -15,6 +15,10 @@
+@@ -16,6 +16,10 @@
    input  logic [3:0]   dropped_gray,
    input  logic         order_error,
  
@@ -129,7 +129,7 @@ diff -ruN a/rtl/mfp_cfg_node.sv b/rtl/mfp_cfg_node.sv
    output logic [9:0]   frame_w8_m1,
    output logic [9:0]   frame_h8_m1,
    output logic         frame_sb128,
-@@ -28,13 +32,14 @@
+@@ -29,13 +33,14 @@
    logic       ack_sync;
    logic [3:0] dropped_sync;
    logic       order_sync;
@@ -147,7 +147,7 @@ diff -ruN a/rtl/mfp_cfg_node.sv b/rtl/mfp_cfg_node.sv
    );
  
    logic [3:0] dropped_count;
-@@ -85,6 +90,7 @@
+@@ -86,6 +91,7 @@
    logic       setup_write;
    logic       commit_write;
    logic       status_write;
@@ -155,7 +155,7 @@ diff -ruN a/rtl/mfp_cfg_node.sv b/rtl/mfp_cfg_node.sv
  
    assign frame_address = (address <= 8'h04);
    assign slot_address = (address[7:6] == 2'd0) & (address[5:4] != 2'd0) & (address[3:0] <= 4'd8);
-@@ -94,6 +100,7 @@
+@@ -95,6 +101,7 @@
    assign setup_write = write_access & setup_address & ~commit_req;
    assign commit_write = write_access & (address == 8'h08);
    assign status_write = write_access & (address == 8'h09);

@@ -35,6 +35,7 @@ module mfp_cfg_cdc_flag_tb;
     .reset         (reset),
     .ring_rst_n    (ring_rst_n),
     .commit_req    (1'b0),
+    .commit_busy   (1'b0),
     .commit_ack    (commit_ack),
     .node_w8_m1    ('0),
     .node_h8_m1    ('0),

@@ -18,11 +18,13 @@ if { [catch { exec python3 -c $converter $::env(MFP_RESETFLAG_MAPPING) } mapping
   utl::error FLW 1301 "Mapping $::env(MFP_RESETFLAG_MAPPING) cannot be read: $mapping"
 }
 
+set created {}
 proc find_or_create_net { name } {
   set net [$::block findNet $name]
   if { $net == "NULL" } {
     set net [odb::dbNet_create $::block $name]
     $net setSigType SIGNAL
+    lappend ::created $net
   }
   return $net
 }
@@ -86,11 +88,24 @@ foreach change [dict get $mapping rewired] {
     utl::error FLW 1308 "The mapping names $name, which is not in the layout."
   }
   set iterm [$inst findITerm [dict get $change pin]]
+  if { $iterm == "NULL" } {
+    utl::error FLW 1321 "$name has no pin [dict get $change pin]."
+  }
   set net [$iterm getNet]
   if { $net == "NULL" || [$net getName] != [dict get $change from] } {
     utl::error FLW 1309 "$name/[dict get $change pin] is not on [dict get $change from]."
   }
   $iterm disconnect
   $iterm connect [find_or_create_net [dict get $change to]]
+}
+
+# A net that the mapping names but the layout lacks is made new, so it must be driven by a used spare; one that is
+# not names a net of another release 1.4.
+foreach net $created {
+  set drivers [llength [lsearch -all -exact [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]]
+  if { $drivers != 1 } {
+    utl::error FLW 1322 "The mapping's net [$net getName] has $drivers drivers: it names a net that this release 1.4\
+      does not have."
+  }
 }
 note "used $used spare cells, renamed [dict size $renamed] flops, moved [llength [dict get $mapping rewired]] pins"

@@ -1,4 +1,5 @@
 {
+  "generated": "written by eco/resetflag/derive_mapping.py from eco/resetflag/mapping_template.json and release 1.4's netlist; edit the template, not this file",
   "start": "release 1.4",
   "spares": [
     {
@@ -6,10 +7,10 @@
       "function": "video reset flag",
       "register": "u_cfg_cdc.status_flag$_SDFFE_PP1P_",
       "pins": {
-        "CLK": "clknet_leaf_130_vclk",
+        "CLK": "clknet_leaf_86_vclk",
         "D": "status_flag_next",
-        "SE": "net2551",
-        "SI": "_00249_",
+        "SE": "net2395",
+        "SI": "_07484_",
         "QN": "status_flag_n"
       }
     },
@@ -27,9 +28,17 @@
       "pins": {
         "A1": "status_bits5_n",
         "A2": "status_flag",
-        "B1": "eco_n_133",
-        "B2": "eco_n_133",
+        "B1": "eco_n_116",
+        "B2": "eco_n_116",
         "Y": "status_take"
+      }
+    },
+    {
+      "instance": "spare_4_6_INVx1_0",
+      "function": "status write takes effect, inverted",
+      "pins": {
+        "A": "status_take",
+        "Y": "status_take_n"
       }
     },
     {
@@ -38,25 +47,25 @@
       "pins": {
         "A1": "status_flag_n",
         "A2": "status_take",
-        "B1": "_07345_",
-        "B2": "_07345_",
+        "B1": "net1084",
+        "B2": "net1084",
         "Y": "status_flag_next"
       }
     },
     {
-      "instance": "spare_6_6_SDFHx1_0",
+      "instance": "spare_3_6_SDFHx1_0",
       "function": "sixth held bit",
       "register": "u_cfg_node.status_bits[5]$_SDFFE_PP0P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07873_",
+        "CLK": "clknet_leaf_4__07873_",
         "D": "status_bits5_next",
-        "SE": "net2381",
-        "SI": "_00142_",
+        "SE": "net1829",
+        "SI": "eco_n_14",
         "QN": "status_bits5_n"
       }
     },
     {
-      "instance": "spare_6_6_INVx1_1",
+      "instance": "spare_3_6_INVx1_1",
       "function": "held bit, true polarity",
       "pins": {
         "A": "status_bits5_n",
@@ -64,21 +73,21 @@
       }
     },
     {
-      "instance": "spare_6_6_OAI22xp5_0",
+      "instance": "spare_3_6_OAI22xp5_0",
       "function": "held bit load, inverted",
       "pins": {
         "A1": "eco_n_58",
         "A2": "status_bits5",
         "B1": "eco_n_56",
-        "B2": "net634",
+        "B2": "net573",
         "Y": "status_bits5_load_n"
       }
     },
     {
-      "instance": "spare_6_6_NOR2xp33_0",
+      "instance": "spare_3_6_NOR2xp33_0",
       "function": "held bit next state, cleared in ring reset",
       "pins": {
-        "A": "eco_n_63",
+        "A": "net2847",
         "B": "status_bits5_load_n",
         "Y": "status_bits5_next"
       }
@@ -88,10 +97,10 @@
       "function": "flag synchronizer, first stage",
       "register": "u_cfg_node.u_status_sync.capture[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07873_",
+        "CLK": "clknet_leaf_4__07873_",
         "D": "status_flag",
-        "SE": "net2552",
-        "SI": "_00148_",
+        "SE": "net1829",
+        "SI": "_00216_",
         "QN": "flag_capture_n"
       }
     },
@@ -108,15 +117,15 @@
       "function": "flag synchronizer, second stage",
       "register": "u_cfg_node.u_status_sync.q[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07873_",
+        "CLK": "clknet_leaf_4__07873_",
         "D": "flag_capture",
-        "SE": "net2380",
-        "SI": "_00242_",
+        "SE": "net1829",
+        "SI": "eco_n_5",
         "QN": "flag_sync_n"
       }
     },
     {
-      "instance": "spare_6_6_INVx1_0",
+      "instance": "spare_3_6_INVx1_0",
       "function": "delay stage link",
       "pins": {
         "A": "flag_sync_n",
@@ -124,28 +133,19 @@
       }
     },
     {
-      "instance": "spare_6_6_SDFHx1_1",
+      "instance": "spare_3_6_SDFHx1_1",
       "function": "flag delay stage",
       "register": "u_cfg_node.flag_delayed$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07873_",
+        "CLK": "clknet_leaf_4__07873_",
         "D": "flag_sync",
-        "SE": "net2381",
-        "SI": "_07338_",
+        "SE": "net1854",
+        "SI": "_00054_",
         "QN": "flag_delayed_n"
       }
     },
     {
-      "instance": "spare_6_6_NAND2xp5_0",
-      "function": "read access below 0x10, inverted",
-      "pins": {
-        "A": "_08583_",
-        "B": "net2620",
-        "Y": "read_low_n"
-      }
-    },
-    {
-      "instance": "spare_6_6_XNOR2xp5_0",
+      "instance": "spare_3_6_XNOR2xp5_0",
       "function": "flag copies agree",
       "pins": {
         "A": "flag_sync_n",
@@ -154,7 +154,7 @@
       }
     },
     {
-      "instance": "spare_ring_0_NAND2xp5_1",
+      "instance": "spare_3_6_NAND2xp5_0",
       "function": "count and error masked while a status write is in progress or the flag changes",
       "pins": {
         "A": "eco_n_10",
@@ -163,25 +163,34 @@
       }
     },
     {
-      "instance": "spare_6_6_NOR2xp33_1",
+      "instance": "spare_ring_0_NAND2xp5_0",
+      "function": "read access below 0x10, inverted",
+      "pins": {
+        "A": "_08509_",
+        "B": "net2824",
+        "Y": "read_low_n"
+      }
+    },
+    {
+      "instance": "spare_ring_0_NOR2xp33_0",
       "function": "read access at 0x08 to 0x0B",
       "pins": {
         "A": "read_low_n",
-        "B": "eco_n_141",
+        "B": "eco_n_131",
         "Y": "read_status"
       }
     },
     {
-      "instance": "spare_ring_3_NOR2xp33_0",
+      "instance": "spare_2_6_NOR2xp33_0",
       "function": "delayed flag at address bits 1:0 = 2",
       "pins": {
-        "A": "_08479_",
+        "A": "_08436_",
         "B": "flag_delayed_n",
         "Y": "flag_read"
       }
     },
     {
-      "instance": "spare_6_6_NAND2xp5_1",
+      "instance": "spare_2_6_NAND2xp5_1",
       "function": "bit 5 of a STREAM_STATUS read, inverted",
       "pins": {
         "A": "read_status",
@@ -190,10 +199,10 @@
       }
     },
     {
-      "instance": "spare_ring_2_NAND2xp5_0",
+      "instance": "spare_2_6_NAND2xp5_0",
       "function": "ring output bit 5 next state",
       "pins": {
-        "A": "_08755_",
+        "A": "_08857_",
         "B": "flag_read_n",
         "Y": "out_data5_next"
       }
@@ -201,105 +210,87 @@
   ],
   "rewired": [
     {
-      "instance": "eco_c_157",
-      "pin": "A",
-      "from": "eco_n_133",
-      "to": "status_take"
+      "instance": "eco_c_37",
+      "pin": "B",
+      "from": "eco_n_116",
+      "to": "status_take_n"
     },
     {
-      "instance": "eco_c_156",
+      "instance": "eco_c_40",
+      "pin": "A",
+      "from": "eco_n_116",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_48",
+      "pin": "A",
+      "from": "eco_n_116",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_62",
       "pin": "C",
-      "from": "eco_n_133",
-      "to": "eco_n_92"
+      "from": "eco_n_116",
+      "to": "status_take_n"
     },
     {
-      "instance": "eco_c_174",
-      "pin": "B",
-      "from": "eco_n_133",
-      "to": "eco_n_92"
+      "instance": "eco_c_67",
+      "pin": "C",
+      "from": "eco_n_116",
+      "to": "status_take_n"
     },
     {
-      "instance": "eco_c_179",
-      "pin": "B",
-      "from": "eco_n_133",
-      "to": "eco_n_92"
+      "instance": "eco_c_82",
+      "pin": "A2",
+      "from": "eco_n_116",
+      "to": "status_take_n"
     },
     {
-      "instance": "eco_c_158",
-      "pin": "B2",
-      "from": "eco_n_92",
-      "to": "status_take"
+      "instance": "eco_c_127",
+      "pin": "D",
+      "from": "eco_n_94",
+      "to": "status_mask"
     },
     {
-      "instance": "eco_c_160",
-      "pin": "B",
-      "from": "eco_n_92",
-      "to": "status_take"
-    },
-    {
-      "instance": "eco_c_164",
-      "pin": "B",
-      "from": "eco_n_92",
-      "to": "status_take"
-    },
-    {
-      "instance": "eco_c_165",
-      "pin": "B",
-      "from": "eco_n_92",
-      "to": "status_take"
-    },
-    {
-      "instance": "eco_c_168",
-      "pin": "A",
-      "from": "eco_n_92",
-      "to": "status_take"
+      "instance": "eco_c_89",
+      "pin": "A2",
+      "from": "eco_n_94",
+      "to": "status_mask"
     },
     {
       "instance": "u_cfg_node.out_data[5]$_DFF_P_",
       "pin": "D",
-      "from": "_08756_",
+      "from": "_08858_",
       "to": "out_data5_next"
     },
     {
-      "instance": "eco_c_64",
-      "pin": "D",
-      "from": "eco_n_99",
-      "to": "status_mask"
-    },
-    {
-      "instance": "eco_c_37",
-      "pin": "B",
-      "from": "eco_n_99",
-      "to": "status_mask"
-    },
-    {
-      "instance": "u_cfg_cdc.dropped_gray[0]$_SDFFE_PP0P_",
+      "instance": "u_cfg_cdc.pending_w8_m1[9]$_DFFE_PP_",
       "pin": "SI",
-      "from": "_00249_",
+      "from": "_07484_",
       "to": "status_flag_n"
     },
     {
-      "instance": "u_cfg_node.slot_ctrl[0][0]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.status_req$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_00142_",
+      "from": "eco_n_14",
       "to": "status_bits5_n"
     },
     {
-      "instance": "u_cfg_node.u_status_sync.capture[6]$_DFF_P_",
+      "instance": "u_cfg_node.frame_w8_m1[1]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_00148_",
+      "from": "_00216_",
       "to": "flag_capture_n"
     },
     {
-      "instance": "u_cfg_node.u_status_sync.capture[3]$_DFF_P_",
+      "instance": "u_cfg_node.frame_h8_m1[8]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_00242_",
+      "from": "eco_n_5",
       "to": "flag_sync_n"
     },
     {
-      "instance": "u_cfg_node.slot_ctrl[2][0]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.ref_dist[0][4][0]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_07338_",
+      "from": "_00054_",
       "to": "flag_delayed_n"
     }
   ]

@@ -48,14 +48,54 @@ $(RESETFLAG_BASE)/mfp.gds: FORCE
 RESETFLAG_HOPS_RUN = MFP_RESETFLAG_SHIFT_SDC=$(CURDIR)/$(CONSTRAINTS)/mfp_shift.sdc \
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/resetflag/hop_timing.tcl RUN_LOG_NAME_STEM=6_0_resetflag_hops
 
+# The mapping onto release 1.4's spares is derived from the template for the release 1.4 at hand: each existing
+# signal by its function of named registers, each new flop's leaf and chain link by its neighbours. It is written
+# back into the checkout when it differs, so that a rebuilt release 1.4 gets its own, which is then committed.
+RESETFLAG_MAPPING = eco/resetflag/mapping.json
+RESETFLAG_DERIVE = $(RESETFLAG_BUILD)/mapping
+$(RESETFLAG_DERIVE)/inputs.sha256: STAGE_INPUTS = $(RESETFLAG_BASE)/6_final.v $(RESETFLAG_BASE)/6_final.def \
+	$(SYNTH_NETLIST) eco/resetflag/mapping_template.json eco/resetflag/derive_mapping.py eco/status/netlist_patch.py
+$(RESETFLAG_DERIVE)/inputs.sha256: STAGE_SETTINGS =
+$(RESETFLAG_DERIVE)/inputs.sha256: $(RESETFLAG_BASE)/mfp.gds $(SYNTH_NETLIST)
+$(RESETFLAG_DERIVE)/derived: $(RESETFLAG_DERIVE)/inputs.sha256
+	python3 eco/resetflag/derive_mapping.py --template eco/resetflag/mapping_template.json \
+	  --base $(RESETFLAG_BASE)/6_final.v --def $(RESETFLAG_BASE)/6_final.def --reference $(SYNTH_NETLIST) \
+	  --out $(@D)/mapping.json --report $(@D)/report.txt > $(@D)/derive.log 2>&1 || { tail -n 20 $(@D)/derive.log; exit 1; }
+	grep -h "^check:\|^chain spread\|^used" $(@D)/report.txt
+	cmp -s $(@D)/mapping.json $(RESETFLAG_MAPPING) || { cp $(@D)/mapping.json $(RESETFLAG_MAPPING); \
+	  echo "$(RESETFLAG_MAPPING) rewritten for this release 1.4"; }
+	touch $@
+.PHONY: resetflag-mapping resetflag-mapping-negative
+resetflag-mapping: $(RESETFLAG_DERIVE)/derived
+
+# each edited template must fail for its reason: the take gate reading the held bit uninverted, and the flag's
+# clock taken from a window register, whose leaf is behind a clock gate
+RESETFLAG_MAPPING_CASES = \
+	take_bit5_uninverted:'[s for s in t["spares"] if s["pins"].get("Y") == "status_take"][0]["pins"].update(A1="status_bits5")':differ.from.the.synthesized.patched.RTL \
+	flag_clock_gated:'[s for s in t["spares"] if s.get("register") == "u_cfg_cdc.status_flag"][0].update(clock_of="u_window.position[0].reference[0].block[0].entry[0].value[0]")':comes.from.gate
+resetflag-mapping-negative: $(RESETFLAG_DERIVE)/derived
+	@mkdir -p $(RESETFLAG_DERIVE)/check
+	@for case in $(RESETFLAG_MAPPING_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; edit=$${rest%:*}; reason=$${rest##*:}; out=$(RESETFLAG_DERIVE)/check/$$name; \
+	  python3 -c "import json, sys; t = json.load(open(sys.argv[1])); $$edit; json.dump(t, open(sys.argv[2], 'w'), indent=1)" \
+	    eco/resetflag/mapping_template.json $$out.json || exit 1; \
+	  if cmp -s $$out.json eco/resetflag/mapping_template.json; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	  if python3 eco/resetflag/derive_mapping.py --template $$out.json --base $(RESETFLAG_BASE)/6_final.v \
+	      --def $(RESETFLAG_BASE)/6_final.def --reference $(SYNTH_NETLIST) --out $$out.mapping.json > $$out.log 2>&1; then \
+	    echo "$$name: the mapping was derived from a bad template"; exit 1; fi; \
+	  if ! grep -m 1 "^derive_mapping: error: .*$$reason" $$out.log; then \
+	    echo "$$name: the derivation failed without its reason"; tail -n 5 $$out.log; exit 1; fi; \
+	  echo "$$name: failed as expected"; \
+	done
+
 # the change on release 1.4's database, then the flow's final report and GDS merge
 export MFP_RESETFLAG_DB = $(CURDIR)/$(RESETFLAG_BASE)/6_final.odb
-export MFP_RESETFLAG_MAPPING = $(CURDIR)/eco/resetflag/mapping.json
-ECO_INPUTS = $(RESETFLAG_BASE)/6_final.def eco/resetflag/mapping.json eco/resetflag/resetflag.mk \
+export MFP_RESETFLAG_MAPPING = $(CURDIR)/$(RESETFLAG_MAPPING)
+ECO_INPUTS = $(RESETFLAG_BASE)/6_final.def $(RESETFLAG_MAPPING) eco/resetflag/resetflag.mk \
 	eco/resetflag/apply_mapping.tcl eco/resetflag/connect_mapping.tcl eco/resetflag/hop_timing.tcl \
 	$(CONSTRAINTS)/mfp.sdc $(CONSTRAINTS)/mfp_func.sdc $(CONSTRAINTS)/mfp_shift.sdc
 $(ECO_BUILD)/inputs.sha256: STAGE_INPUTS = $(ECO_INPUTS)
-$(ECO_BUILD)/inputs.sha256: $(RESETFLAG_BASE)/mfp.gds $(RESETFLAG_SRC)/patched
+$(ECO_BUILD)/inputs.sha256: $(RESETFLAG_BASE)/mfp.gds $(RESETFLAG_SRC)/patched $(RESETFLAG_DERIVE)/derived
 
 $(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256
 	rm -rf $(ECO_RESULTS)
@@ -77,7 +117,7 @@ MEASURE_ECO_ENV = MFP_GRADE=mfp_resetflag MFP_MEASURE_SDC=$(CURDIR)/$(CONSTRAINT
 # the spare map of release 1.5, a hand-off view rebuilt from the final layout before sign-off compares it
 RESETFLAG_MAP = $(RESETFLAG_BUILD)/views/spare_map.csv
 RESETFLAG_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-RESETFLAG_MAP_ARGS = --plan $(SPARE_PLAN) --lef $(RESETFLAG_LEFS) --mapping eco/resetflag/mapping.json \
+RESETFLAG_MAP_ARGS = --plan $(SPARE_PLAN) --lef $(RESETFLAG_LEFS) --mapping $(RESETFLAG_MAPPING) \
 	--start-def $(RESETFLAG_BASE)/6_final.def
 .PHONY: resetflag-map resetflag-map-negative resetflag-goal resetflag-goal-negative
 resetflag-map: $(ECO_BUILD)/mfp.gds $(SPARE_PLAN)
@@ -105,7 +145,7 @@ resetflag-map-negative: $(ECO_BUILD)/mfp.gds $(SPARE_PLAN)
 # the leakage ceiling from the sign-off run's power table, which the configuration's goal must equal; it must fail
 # on a configuration whose goal is 1e-7 mW looser
 RESETFLAG_RELEASE_LEAKAGE_MW = 0.8555915853510314
-RESETFLAG_GOAL_ARGS = --plan $(SPARE_PLAN) --mapping eco/resetflag/mapping.json \
+RESETFLAG_GOAL_ARGS = --plan $(SPARE_PLAN) --mapping $(RESETFLAG_MAPPING) \
 	--power $(SIGNOFF_BUILD)/eco/power/instances.tsv --release-mw $(RESETFLAG_RELEASE_LEAKAGE_MW)
 resetflag-goal: $(SPARE_PLAN)
 	python3 eco/resetflag/leakage_goal.py $(RESETFLAG_GOAL_ARGS) --signoff-config signoff/mfp_resetflag_eco.toml
@@ -123,11 +163,11 @@ resetflag-goal-negative: $(SPARE_PLAN)
 
 # worst paths through the used spares, the renamed flops and the rewired cells, on the level's sign-off run, and
 # each new scan hop by the scan input that ends it
-RESETFLAG_HOPS = $(shell python3 -c 'import json; mapping = json.load(open("eco/resetflag/mapping.json")); \
+RESETFLAG_HOPS = $(shell python3 -c 'import json; mapping = json.load(open("$(RESETFLAG_MAPPING)")); \
 	names = [spare["register"] + "/SI" for spare in mapping["spares"] if "register" in spare] \
 	+ [change["instance"] + "/SI" for change in mapping["rewired"] if change["pin"] == "SI"]; \
 	print(" ".join(name.replace("[", "\\[").replace("]", "\\]") for name in names))')
-RESETFLAG_NEW_CELLS = $(shell python3 -c 'import json; mapping = json.load(open("eco/resetflag/mapping.json")); \
+RESETFLAG_NEW_CELLS = $(shell python3 -c 'import json; mapping = json.load(open("$(RESETFLAG_MAPPING)")); \
 	print(" ".join(sorted({spare.get("register", spare["instance"]).replace("[", "\\[").replace("]", "\\]") for spare in mapping["spares"]} \
 	| {change["instance"].replace("[", "\\[").replace("]", "\\]") for change in mapping["rewired"]})))')
 .PHONY: resetflag-paths
@@ -145,9 +185,9 @@ resetflag-paths:
 # the project's checks that take a spare flop by its name must still fail on release 1.4's cases
 include eco/spare/checks.mk
 
-SIGNOFF_STEPS = signoff-eco-run resetflag-goal resetflag-goal-negative signoff-eco-drc equiv-eco equiv-eco-negative \
-	equiv-eco-synth equiv-eco-synth-negative extra-bench resetflag-bench-negative resetflag-random-start resetflag-unit \
-	resetflag-unit-negative \
+SIGNOFF_STEPS = resetflag-mapping-negative signoff-eco-run resetflag-goal resetflag-goal-negative signoff-eco-drc \
+	equiv-eco equiv-eco-negative equiv-eco-synth equiv-eco-synth-negative extra-bench resetflag-bench-negative \
+	resetflag-random-start resetflag-unit resetflag-unit-negative \
 	scan-shift-eco fourstate \
 	fourstate-flag-negative fourstate-netlist-eco measure-eco vt-mix vt-mix-negative views-sdc-negative \
 	views-check-negative resetflag-map-negative spare-floorplan spare-floorplan-negative spare-scan-negative \

@@ -215,10 +215,11 @@ current frame, and the signed distances ``REF_DIST[1..7]`` from the slot's
 reference to each of its own reference frames. These are the standard's
 ``dstSign``, ``dstOffset`` and ``refOffset`` of section 7.9.2.
 
-A source entry at unit row ``y`` and unit column ``x`` of slot ``s``, with
-reference frame ``f`` and components ``(mvr, mvc)``, is projected when it is
-saved (see above) and ``1 <= REF_DIST[f] <= 31``. Then, with ``d =
-REF_DIST[f]`` and ``n = Clip3(-31, 31, CUR_DIST)``:
+A slot is projected only when ``CUR_DIST`` lies in -31 to 31, the standard's
+``MAX_FRAME_DISTANCE``. A source entry of such a slot at unit row ``y`` and
+unit column ``x``, with reference frame ``f`` and components ``(mvr, mvc)``, is
+projected when it is saved (see above) and ``1 <= REF_DIST[f] <= 31``. Then,
+with ``d = REF_DIST[f]`` and ``n = CUR_DIST``:
 
 * ``p = Clip3(-16383, 16383, Round2Signed(mv * n * Div_Mult[d], 14))`` for
   each component, with ``Div_Mult`` the reciprocal table of section 7.9.3;
@@ -298,8 +299,9 @@ window holds every needed record or the search ends:
    search ends with status 4. In a legal record order such a record arrives
    only after the needed one.
 #. If a needed record that is not in the window is held in the ring, its
-   latest held copy is loaded into the window, in place of a window record that the request does
-   not need. Loading takes ``192/LANES + LOAD_DEPTH`` cycles.
+   latest held copy is loaded into the window, in place of a window record
+   that the request does not need. Loading takes ``192/LANES + LOAD_DEPTH``
+   cycles.
 #. Otherwise the record at the head of the ring (the oldest held) is retired
    when any of these holds:
 
@@ -307,11 +309,12 @@ window holds every needed record or the search ends:
    * it is not needed and not kept (below), and a needed record has arrived
      after it;
    * it is not needed and not kept, lies in the request's band (band pair),
-     and lies left of the needed and kept columns;
-   * it is not needed and not kept, and all eight places hold complete
-     records.
+     and lies left of the needed and kept columns.
 
-#. Otherwise, if all eight places hold complete records, the search ends with
+#. Otherwise, if all eight places hold complete records, the oldest held
+   record that the request neither needs nor keeps, or whose band and column a
+   later-arrived record of the active frame has, is retired wherever it stands
+   in the ring. If every held record is needed or kept, the search ends with
    status 4.
 #. Otherwise the block waits for the next record to arrive.
 
@@ -319,6 +322,11 @@ A record counts as held, and as arrived, once its last beat has been written.
 A place counts as taken from its record's first beat (section Ring capacity),
 but steps 4 and 5 wait for complete records, so a record still being written
 is never passed over.
+In a legal record order a needed record that has not arrived yet comes before
+every record that only later requests need, so a held record that the request
+neither needs nor keeps is read by no later request, and step 5 passes it.
+Such records are the later bands of a tile whose requests have ended, or a
+region that gets no request.
 Records of an earlier frame, and records ahead of a frame's first record, are
 retired at the frame start (section Frame setup and frame start), so a search
 never meets them. An error-marked or mismatched record is never loaded into
@@ -326,10 +334,11 @@ the window, so every request that needs it searches again and gets status 3.
 
 A request that goes back to a band that the stream has left breaks the record
 order. It is answered with status 4 once the first record of a later frame is
-held, and the records
-retired on the way are lost to the rest of the frame, whose requests may then
-get status 4 as well. A request that goes back within its band meets rule 2
-and leaves the ring as it is.
+held, and the records retired on the way are lost to the rest of the frame,
+whose requests may then get status 4 as well. A needed record that the stream
+never sends is met the same way, unless a record right of it in its band is
+held first. A request that goes back within its band meets rule 2 and leaves
+the ring as it is.
 
 With 128 x 128 superblocks (``FRAME_CTRL`` bit 0), the records of the
 request's superblock region are kept: both bands of the superblock pair, and
@@ -607,7 +616,7 @@ Each reset is synchronized into its own domain and then acts synchronously.
 ========== ============================= ==============================================
 Reset      Minimum low time              Effect
 ========== ============================= ==============================================
-vrst_n     4 ``vclk`` cycles             empties the window, the ring, the input buffer and the response queue; drops the pending and active setups; clears ``STREAM_STATUS``
+vrst_n     4 ``vclk`` cycles             empties the window, the ring, the input buffer and the response queue; drops the active setup, and the pending setup unless its commit is in progress; clears ``STREAM_STATUS``
 ring_rst_n 4 ``ring_clk`` cycles         clears the ring node: setup, ``RING_STATUS``, the commit request and the status write
 ========== ============================= ==============================================
 
@@ -620,8 +629,13 @@ falls to the third rising edge after the pin rises. ``req_ready`` and
 transfer can take place at the fifth. The ring node takes a packet's first
 byte from the fourth ``ring_clk`` cycle after ``ring_rst_n`` rises.
 
-A ``vrst_n`` reset alone leaves the ring node's registers as they are. A
-commit in progress completes after the reset, and its setup becomes pending.
+A ``vrst_n`` reset alone leaves the ring node's registers and the commit
+handshake as they are. A commit in progress, with ``RING_STATUS`` bit 0 high
+when ``vrst_n`` falls, completes and its setup becomes or stays pending, also
+when it completes during the reset. The pending setup of a commit that had
+completed when ``vrst_n`` fell is dropped. Bit 0 reaches the ``vclk`` domain
+through a synchronizer of its own, so a commit whose bit 0 falls within two
+``vclk`` cycles of the fall of ``vrst_n`` can end either way.
 A request or stream beat that was accepted before the reset is lost, as is the
 record in progress; the rest of a cut record that arrives afterwards is
 checked like any record (see the record check). The stream may go on where it
@@ -633,10 +647,13 @@ A ``ring_rst_n`` reset alone clears the ring node. A commit whose capture has
 not been acknowledged is lost completely; one that was acknowledged stands, and
 the frame in progress continues. ``RING_STATUS`` does not show which, so a
 host that resets the ring during a commit resets ``vrst_n`` with it and
-commits again. The ``vclk`` side takes ``ring_rst_n`` through
-a two-stage synchronizer of its own and ignores the commit request while the
-pin is low and for two ``vclk`` cycles after it rises, because the ring node's
-request register is unknown until the ring reset has reached it.
+commits again. A ``ring_rst_n`` reset that falls while ``vrst_n`` is low, or
+before a commit that a ``vrst_n`` reset met has completed, drops the pending
+setup, as both resets together would. The ``vclk`` side takes ``ring_rst_n``
+through a two-stage synchronizer of its own. While the synchronized pin is low
+it returns the commit handshake to idle, and it ignores the commit request
+until two ``vclk`` cycles after the pin rises, because the ring node's request
+register is unknown until the ring reset has reached it.
 
 Both resets together clear everything. Their low times must overlap, and no
 order between them is required. The ``vclk`` domain can then leave reset

@@ -154,6 +154,11 @@ cycles, so a capture that overlapped the reset is discarded and a confirmed
 one holds the whole setup. The setup bits themselves are captured without a
 synchronizer, since they are stable from at least three ``vclk`` cycles before
 the capture until the acknowledge has been seen in the ring domain.
+``RING_STATUS`` bit 0 (``commit_busy``) enters the ``vclk`` domain through a
+synchronizer of its own, which tells a ``vrst_n`` reset whether the pending
+setup's commit has completed. It falls only after the ring node has seen the
+acknowledge fall, some ring cycles after the ``vclk`` side has returned to
+idle, and a flag (``completing``) holds the commit in progress until then.
 
 The dropped-record count crosses to the ring domain in Gray code, one
 synchronizer for each bit, and the request order error is a sticky bit with its
@@ -171,12 +176,18 @@ seen by the synchronizer whatever the phase of the pin, and four cycles clear
 every pipeline stage, because every register of the domain takes its reset
 value on the first active edge.
 
-Neither reset needs cycles of the other clock. A ``vrst_n`` reset clears the
-``vclk`` half of the commit handshake, and the ring node sees the acknowledge
-fall through its own synchronizer: a commit that was in progress is captured
-again after the reset. A ``ring_rst_n`` reset clears the request, which the
-``vclk`` side sees fall within three ``vclk`` cycles, well inside the four
-``ring_clk`` cycles of the shortest ring reset.
+Neither reset needs cycles of the other clock. The ``vclk`` half of the commit
+handshake takes its clear from the synchronized ``ring_rst_n`` alone, so a
+commit runs on through a ``vrst_n`` reset, and ``vrst_n`` drops the pending
+setup only when no commit is in progress. A register (``commit_met``) holds a
+commit that the reset met until the reset has ended, so its setup stays
+pending even if the commit completes during the reset. A second register
+(``reset_seen``) marks a ``vrst_n`` reset until it has ended and its commit has
+completed, and a ring reset in that time drops the pending setup, as both
+resets together do. It also clears the setup that the power-up state leaves
+when the two resets do not overlap. A ``ring_rst_n`` reset clears the request,
+which the ``vclk`` side sees fall within three ``vclk`` cycles, well inside
+the four ``ring_clk`` cycles of the shortest ring reset.
 
 Test
 ~~~~

@@ -726,11 +726,18 @@ set timing_patched [timing_table "after the patch, global routes"]
 
 # Repair touches new cells and nets alone: every released instance and net is dont_touch
 # until routing, and the check below fails on any that was sized, removed or buffered.
+# Released instances are locked in place as well, since the hold repair slides dont_touch
+# neighbours by a site to make room for a buffer.
 set marked_insts {}
+set locked_insts {}
 foreach inst [$block getInsts] {
   if { [dict exists $old_insts [$inst getName]] && ![$inst isDoNotTouch] } {
     $inst setDoNotTouch 1
     lappend marked_insts $inst
+  }
+  if { [dict exists $old_insts [$inst getName]] } {
+    lappend locked_insts $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
   }
 }
 set marked_nets {}
@@ -798,6 +805,9 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 utl::info FLW 1153 "$isolated pins of new cells moved behind a buffer of their own for hold."
 
+foreach {inst status} $locked_insts {
+  $inst setPlacementStatus $status
+}
 foreach inst $marked_insts {
   $inst setDoNotTouch 0
 }

@@ -13,8 +13,9 @@ export MFP_ECO_MODES = func $(CURDIR)/$(CONSTRAINTS)/mfp_func.sdc shift $(CURDIR
 # reads the worst setup path 6 to 10 ps below sign-off and hold up to 1.5 ps above it, and a
 # guard of 10 ps would recover only about 0.1% more leakage
 # the speed grade closes with less setup slack, 19.3 ps by the ECO's reading against sign-off's 24.6 (run R11),
-# so its guard is 15 ps, which keeps about 20 ps at sign-off
-export MFP_ECO_SETUP_GUARD = $(if $(filter mfp_fast,$(GRADE)),15,20)
+# so its guard is 15 ps, which keeps about 20 ps at sign-off; the compact outline's layout of the repaired RTL
+# reads 16.7 ps, so it takes the same guard
+export MFP_ECO_SETUP_GUARD = $(if $(filter mfp_fast mfp_compact,$(GRADE)),15,20)
 export MFP_ECO_HOLD_GUARD = 5
 export MFP_ECO_BATCH = 50
 

@@ -7,10 +7,10 @@
       "function": "video reset flag",
       "register": "u_cfg_cdc.status_flag$_SDFFE_PP1P_",
       "pins": {
-        "CLK": "clknet_leaf_86_vclk",
+        "CLK": "clknet_leaf_73_vclk",
         "D": "status_flag_next",
-        "SE": "net2395",
-        "SI": "_07484_",
+        "SE": "net2038",
+        "SI": "_01434_",
         "QN": "status_flag_n"
       }
     },
@@ -28,8 +28,8 @@
       "pins": {
         "A1": "status_bits5_n",
         "A2": "status_flag",
-        "B1": "eco_n_116",
-        "B2": "eco_n_116",
+        "B1": "eco_n_145",
+        "B2": "eco_n_145",
         "Y": "status_take"
       }
     },
@@ -47,8 +47,8 @@
       "pins": {
         "A1": "status_flag_n",
         "A2": "status_take",
-        "B1": "net1084",
-        "B2": "net1084",
+        "B1": "net1166",
+        "B2": "net1166",
         "Y": "status_flag_next"
       }
     },
@@ -57,10 +57,10 @@
       "function": "sixth held bit",
       "register": "u_cfg_node.status_bits[5]$_SDFFE_PP0P_",
       "pins": {
-        "CLK": "clknet_leaf_4__07873_",
+        "CLK": "clknet_leaf_2__07918_",
         "D": "status_bits5_next",
-        "SE": "net1829",
-        "SI": "eco_n_14",
+        "SE": "net1690",
+        "SI": "_00146_",
         "QN": "status_bits5_n"
       }
     },
@@ -76,10 +76,10 @@
       "instance": "spare_3_6_OAI22xp5_0",
       "function": "held bit load, inverted",
       "pins": {
-        "A1": "eco_n_58",
+        "A1": "eco_n_59",
         "A2": "status_bits5",
-        "B1": "eco_n_56",
-        "B2": "net573",
+        "B1": "eco_n_57",
+        "B2": "net725",
         "Y": "status_bits5_load_n"
       }
     },
@@ -87,7 +87,7 @@
       "instance": "spare_3_6_NOR2xp33_0",
       "function": "held bit next state, cleared in ring reset",
       "pins": {
-        "A": "net2847",
+        "A": "eco_n_118",
         "B": "status_bits5_load_n",
         "Y": "status_bits5_next"
       }
@@ -97,10 +97,10 @@
       "function": "flag synchronizer, first stage",
       "register": "u_cfg_node.u_status_sync.capture[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_4__07873_",
+        "CLK": "clknet_leaf_2__07918_",
         "D": "status_flag",
-        "SE": "net1829",
-        "SI": "_00216_",
+        "SE": "net2038",
+        "SI": "eco_n_6",
         "QN": "flag_capture_n"
       }
     },
@@ -117,10 +117,10 @@
       "function": "flag synchronizer, second stage",
       "register": "u_cfg_node.u_status_sync.q[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_4__07873_",
+        "CLK": "clknet_leaf_2__07918_",
         "D": "flag_capture",
-        "SE": "net1829",
-        "SI": "eco_n_5",
+        "SE": "net1937",
+        "SI": "_07377_",
         "QN": "flag_sync_n"
       }
     },
@@ -137,10 +137,10 @@
       "function": "flag delay stage",
       "register": "u_cfg_node.flag_delayed$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_4__07873_",
+        "CLK": "clknet_leaf_2__07918_",
         "D": "flag_sync",
-        "SE": "net1854",
-        "SI": "_00054_",
+        "SE": "net1690",
+        "SI": "net5588",
         "QN": "flag_delayed_n"
       }
     },
@@ -166,8 +166,8 @@
       "instance": "spare_ring_0_NAND2xp5_0",
       "function": "read access below 0x10, inverted",
       "pins": {
-        "A": "_08509_",
-        "B": "net2824",
+        "A": "_08580_",
+        "B": "_08660_",
         "Y": "read_low_n"
       }
     },
@@ -176,7 +176,7 @@
       "function": "read access at 0x08 to 0x0B",
       "pins": {
         "A": "read_low_n",
-        "B": "eco_n_131",
+        "B": "eco_n_120",
         "Y": "read_status"
       }
     },
@@ -184,7 +184,7 @@
       "instance": "spare_2_6_NOR2xp33_0",
       "function": "delayed flag at address bits 1:0 = 2",
       "pins": {
-        "A": "_08436_",
+        "A": "_08662_",
         "B": "flag_delayed_n",
         "Y": "flag_read"
       }
@@ -202,7 +202,7 @@
       "instance": "spare_2_6_NAND2xp5_0",
       "function": "ring output bit 5 next state",
       "pins": {
-        "A": "_08857_",
+        "A": "_08948_",
         "B": "flag_read_n",
         "Y": "out_data5_next"
       }
@@ -210,87 +210,111 @@
   ],
   "rewired": [
     {
-      "instance": "eco_c_37",
+      "instance": "eco_c_17",
+      "pin": "A",
+      "from": "eco_n_145",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_19",
+      "pin": "A",
+      "from": "eco_n_145",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_24",
       "pin": "B",
-      "from": "eco_n_116",
+      "from": "eco_n_145",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_40",
-      "pin": "A",
-      "from": "eco_n_116",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_48",
-      "pin": "A",
-      "from": "eco_n_116",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_62",
+      "instance": "eco_c_27",
       "pin": "C",
-      "from": "eco_n_116",
+      "from": "eco_n_145",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_67",
-      "pin": "C",
-      "from": "eco_n_116",
+      "instance": "eco_c_49",
+      "pin": "A",
+      "from": "eco_n_145",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_82",
+      "instance": "eco_c_54",
       "pin": "A2",
-      "from": "eco_n_116",
+      "from": "eco_n_145",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_127",
-      "pin": "D",
-      "from": "eco_n_94",
+      "instance": "eco_c_54",
+      "pin": "A3",
+      "from": "eco_n_145",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_64",
+      "pin": "A",
+      "from": "eco_n_145",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_78",
+      "pin": "B",
+      "from": "eco_n_145",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_81",
+      "pin": "A",
+      "from": "eco_n_145",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_137",
+      "pin": "A2",
+      "from": "eco_n_117",
       "to": "status_mask"
     },
     {
-      "instance": "eco_c_89",
-      "pin": "A2",
-      "from": "eco_n_94",
+      "instance": "eco_c_191",
+      "pin": "D",
+      "from": "eco_n_117",
       "to": "status_mask"
     },
     {
       "instance": "u_cfg_node.out_data[5]$_DFF_P_",
       "pin": "D",
-      "from": "_08858_",
+      "from": "_08949_",
       "to": "out_data5_next"
     },
     {
-      "instance": "u_cfg_cdc.pending_w8_m1[9]$_DFFE_PP_",
+      "instance": "u_ring_ctrl.r0_row[7]$_DFFE_PP_",
       "pin": "SI",
-      "from": "_07484_",
+      "from": "_01434_",
       "to": "status_flag_n"
     },
     {
-      "instance": "u_cfg_node.status_req$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.slot_ctrl[0][1]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "eco_n_14",
+      "from": "_00146_",
       "to": "status_bits5_n"
     },
     {
-      "instance": "u_cfg_node.frame_w8_m1[1]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.status_bits[0]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_00216_",
+      "from": "eco_n_6",
       "to": "flag_capture_n"
     },
     {
       "instance": "u_cfg_node.frame_h8_m1[8]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "eco_n_5",
+      "from": "_07377_",
       "to": "flag_sync_n"
     },
     {
-      "instance": "u_cfg_node.ref_dist[0][4][0]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.ref_dist[0][0][5]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_00054_",
+      "from": "net5588",
       "to": "flag_delayed_n"
     }
   ]

@@ -1,6 +1,6 @@
 {
   "start": "release 1.4",
-  "reach_um": 20.0,
+  "reach_um": 32.0,
   "inverters": ["spare_ring_0_INVx1_0", "spare_ring_0_INVx1_1", "spare_ring_3_INVx1_0", "spare_ring_3_INVx1_1",
     "spare_4_6_INVx1_1", "spare_2_6_INVx1_0", "spare_2_6_INVx1_1", "spare_ring_1_INVx1_0", "spare_ring_1_INVx1_1"],
   "roles": {

@@ -14,20 +14,20 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = [
   "spare_ring_2_SDFHx1_2", "u_cfg_cdc.status_flag*",
-  "spare_6_6_SDFHx1_0", "u_cfg_node.status_bits*5*",
+  "spare_3_6_SDFHx1_0", "u_cfg_node.status_bits*5*",
   "spare_ring_2_SDFHx1_0", "u_cfg_node.u_status_sync.capture*7*",
   "spare_ring_2_SDFHx1_1", "u_cfg_node.u_status_sync.q*7*",
-  "spare_6_6_SDFHx1_1", "u_cfg_node.flag_delayed*"
+  "spare_3_6_SDFHx1_1", "u_cfg_node.flag_delayed*"
 ]
 reason = "the five spare flops that the change uses take their registers' names and join the clock tree's leaves, so each counts once as removed under its spare name and once as added under its register's name, in the same place with the same master"
 
-# release 1.4's leakage at full precision (runs R18 and R19, 0.8555915853510314 mW), less the 20 used spares' leakage
-# at their planned tie states (0.000020448867 mW), plus their leakage in this layout's power table (0.000028849037 mW),
+# release 1.4's leakage at full precision (run R23, 0.8557930705024477 mW), less the 21 used spares' leakage
+# at their planned tie states (0.000020902110 mW), plus their leakage in this layout's power table (0.000029429482 mW),
 # rounded up at 1e-7 mW (eco/resetflag/leakage_goal.py, which make GRADE=mfp_resetflag resetflag-goal runs on the
 # level's sign-off)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.8556000
+max = 0.8558016
 
 # hand-off views, written by make GRADE=mfp_resetflag views and spare-map from this layout
 [[rebuilt]]

@@ -27,6 +27,14 @@ abefc5a, run R22); releases 1.4 and 1.5 have spares, and only release 1.5 has
 the flag. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
+Every release above carries three faults at the ports that the design review
+lists as PF-1 to PF-3. The RTL of every level is repaired, and ``make`` now
+builds each level's layout from it, with the committed views written from
+those layouts (record R23). These layouts keep the released outlines, pins
+and pin order, and are not released: their sign-off with ``--release`` fails
+on the locked bench's run ``errors`` (design review, PF-2). The sections below
+give the released layouts' figures.
+
 Views
 -----
 

@@ -30,10 +30,11 @@ the register file's abstract model and are estimates.
 Every release above carries three faults at the ports that the design review
 lists as PF-1 to PF-3. The RTL of every level is repaired, and ``make`` now
 builds each level's layout from it, with the committed views written from
-those layouts (record R23). These layouts keep the released outlines, pins
-and pin order, and are not released: their sign-off with ``--release`` fails
-on the locked bench's run ``errors`` (design review, PF-2). The sections below
-give the released layouts' figures.
+those layouts (record R23). These layouts keep the released outlines but not
+the released pin positions, which release 1.0's placement chose anew, and
+they are not released: their sign-off with ``--release`` fails on the locked
+bench's run ``errors`` (design review, PF-2). The sections below and the pin
+order tables give the released layouts' figures.
 
 Views
 -----

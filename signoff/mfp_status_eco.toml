@@ -17,17 +17,17 @@ layers = ["M8", "V8", "M9"]
 except = [
   "u_cfg_node.status_*", "u_cfg_cdc.status_*", "u_cfg_cdc.u_status_request_sync.*",
   "u_cfg_node.u_status_sync.capture*6*", "u_cfg_node.u_status_sync.q*6*",
-  "_34538_", "_34540_", "_34547_", "_34548_", "_34549_", "_34592_", "_34610_", "_34611_", "_34614_",
-  "_34619_", "_34621_", "_34622_", "_34641_", "_34643_", "_34644_", "_34651_", "_34652_", "_34653_",
-  "_34655_", "_34660_", "_34661_", "_34662_", "_34664_", "_34665_", "_34666_", "_34667_", "_34668_",
-  "_34678_", "_34679_", "_34680_", "_34681_", "_34690_", "_34691_", "_34710_", "_34711_", "_34712_",
-  "_34713_", "_34714_", "_34715_", "_34716_", "_34717_", "_34718_", "_34725_", "_34726_", "_34727_",
-  "_34728_", "_34729_", "_34731_", "_34737_", "_34745_", "_34746_", "_34750_", "_34752_", "_34753_",
-  "_34757_", "_34760_", "_34761_", "_34763_", "_34766_", "_34770_", "_34771_", "_34772_", "_34773_",
-  "_34774_", "_34775_", "_34779_", "_34783_", "_34784_", "_34785_", "_34786_", "_34787_", "_34788_",
-  "_34789_", "_34790_", "_34791_", "_34792_", "_34793_", "_34794_", "_35338_", "_35339_", "_35340_",
-  "_35341_", "_35342_", "_35343_", "_35344_", "_35345_", "_35346_", "_35347_", "_35348_", "_58288_",
-  "_58289_", "_58290_"
+  "_34571_", "_35061_", "_35062_", "_35068_", "_35069_", "_35113_", "_35120_", "_35123_", "_35127_",
+  "_35136_", "_35137_", "_35144_", "_35145_", "_35146_", "_35147_", "_35153_", "_35154_", "_35155_",
+  "_35156_", "_35157_", "_35158_", "_35164_", "_35271_", "_35272_", "_35273_", "_35274_", "_35275_",
+  "_35276_", "_35277_", "_35278_", "_35279_", "_35298_", "_35303_", "_35304_", "_35305_", "_35313_",
+  "_35320_", "_35321_", "_35322_", "_35324_", "_35325_", "_35327_", "_35328_", "_35335_", "_35336_",
+  "_35337_", "_35338_", "_35339_", "_35340_", "_35342_", "_35343_", "_35345_", "_35346_", "_35347_",
+  "_35348_", "_35349_", "_35353_", "_35355_", "_35360_", "_35364_", "_35368_", "_35371_", "_35372_",
+  "_35373_", "_35376_", "_35378_", "_35381_", "_35382_", "_35383_", "_35384_", "_35385_", "_35386_",
+  "_35387_", "_35388_", "_35389_", "_35391_", "_35392_", "_35393_", "_35394_", "_35395_", "_35396_",
+  "_35397_", "_35398_", "_35399_", "_36140_", "_36141_", "_36142_", "_36143_", "_36144_", "_36145_",
+  "_36146_", "_36147_", "_36148_", "_36149_", "_39090_", "_59359_"
 ]
 reason = "the status clear change is copied into release 1.0's ECO'd layout as new cells, with the cells that it leaves dead removed; every other cell keeps its place, the clock tree keeps its buffers and gains only the new registers, and the macros and the power grid above M7 stay as they are"
 

@@ -471,6 +471,15 @@ A commit whose ``RING_STATUS`` bit 0 falls within two ``vclk`` cycles of the
 fall of ``vrst_n`` can keep or lose its setup (PF-3), and a read of bit 0
 cannot tell the host which.
 
+The sign-off's gate-level run ``reset_min`` from one random start state
+(its seed 2) fails on release 1.3's ECO'd netlist in run R23: the first frame
+start is answered from a pending setup that the power-up state left, with
+status 0. The RTL passes the same run from six random start states, and the
+synthesized netlist and release 1.0's ECO'd netlist pass it from three. A
+likely cause, not traced, is a power-up state that looks like a commit in
+progress and completes between the two resets of that run, which do not
+overlap, so that the ring reset no longer drops its setup (PF-3).
+
 On the speed grade's RTL, four mutants survive the locked bench: the register
 file's write clock inverted, the same last-block bit in the grade's lane, a
 load at window position 0 that also drops position 1, and the inside-frame

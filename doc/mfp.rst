@@ -1035,11 +1035,18 @@ fallen.
 Logic and spares
 ~~~~~~~~~~~~~~~~
 
-The change is 5 flops and 15 gates, all spares within 10 um of the ring
-node's and the status logic's register centroids, and the rewiring of 12
-existing pins and 5 scan links. ``eco/resetflag/mapping.json`` names each
-used spare, its function, the register name that a flop takes and the net
-of every pin, and each existing pin that moves with its old and new net:
+On the layout of record R20 the change was 5 flops and 15 gates, all spares
+within 10 um of the ring node's and the status logic's register centroids,
+and the rewiring of 12 existing pins and 5 scan links. The mapping is now
+derived for the release 1.4 at hand (``eco/resetflag/derive_mapping.py``
+from ``eco/resetflag/mapping_template.json``): each existing signal is found
+by its function of named registers, each new flop's leaf and chain link by
+its neighbours, and the result is checked against the synthesized patched
+RTL. On the layout of record R23 it uses 21 spares within 32 um of what they
+join and moves 18 pins. ``eco/resetflag/mapping.json``, which make writes,
+names each used spare, its function, the register name that a flop takes
+and the net of every pin, and each existing pin that moves with its old and
+new net. On the layout of record R20:
 
 ============================ ============================================================================
 Function                     Cells

@@ -42,6 +42,7 @@ R19    2e41f9b     make signoff  0 (+26.6) 0       +8.2     not run      0      
 R20    ee54235     ECO sign-off  0 (+26.6) 0       +6.8     not run      0         41,284 cells     7,667
 R21    ee54235     make signoff  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
 R22    abefc5a     ECO release   0 (+26.6) 0       +6.8     not run      0         41,284 cells     7,667
+R23    4ae1252     ECO release   0 (+26.1) 0       +3.5     not run      0         41,212 cells     7,680
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -78,6 +79,9 @@ clean checkout, stopped after six of its nine sign-offs had passed and release
 1.5's had failed on a missing dependency; its row gives the spare level
 (``r21-release.rst``). R22 is release 1.5's level alone from a clean checkout,
 with ``--release`` (``r22-resetflag.rst``).
+R23 lays out every level again with the three repairs of the design review
+(PF-1 to PF-3); its row gives release 1.5, whose sign-off with ``--release``
+fails on the locked run ``errors`` (``r23-repairs.rst``).
 
 Closure from R01 to R04
 -----------------------

@@ -1,5 +1,5 @@
 R23: every level laid out again with the three repairs
-=====================================================
+======================================================
 
 Three faults at the ports were mended in the RTL of every level (design
 review, PF-1 to PF-3): the lanes project nothing from a slot whose
@@ -61,7 +61,19 @@ the power-up state left (design review, Known weaknesses)::
 
     fail final/test=reset_min,seed=11: fails from seed2: BENCH FAIL, after: ERROR 159.0 ns edge 159 [reset-min-start] request row 7 col 7 first 1 accepted at edge 144: expected cbeba0a5, got 0c000000
 
-@PARTIAL@
+The speed grade's and the compact outline's ECO'd layouts ran every check
+but the RTL bench's three and ``record`` (``--only``), beside the others::
+
+    SIGNOFF FAIL mfp_fast-eco (not signed off): 25 passed; failed: gatesim, goals; not applicable: antenna, levels, faults; not run: bench, coverage, mutants, record
+    SIGNOFF FAIL mfp_compact-eco (not signed off): 25 passed; failed: gatesim, goals; not applicable: antenna, levels, faults; not run: bench, coverage, mutants, record
+
+Their gate-level runs fail on ``errors`` alone, and their goals on the two
+bench figures that such a run does not measure. The speed grade reads
++22.8 ps of setup at SS and +14.4 and +11.2 ps of hold at FF, and
+0.8670 mW; the compact outline +20.1 ps, +17.2 and +10.6 ps,
+and 0.8637 mW against its 0.879 mW ceiling. Release 1.4's run of the same
+checks had passed every check it reached when it was stopped at the end of
+the session, before its gate-level runs and DRC.
 
 ============================ ================ ================ ================
 Figure                       Release 1.0      Release 1.3      Release 1.5

@@ -72,8 +72,9 @@ bench figures that such a run does not measure. The speed grade reads
 +22.8 ps of setup at SS and +14.4 and +11.2 ps of hold at FF, and
 0.8670 mW; the compact outline +20.1 ps, +17.2 and +10.6 ps,
 and 0.8637 mW against its 0.879 mW ceiling. Release 1.4's run of the same
-checks had passed every check it reached when it was stopped at the end of
-the session, before its gate-level runs and DRC.
+checks had passed lock, rebuilt, placement, grid, size, structure, design,
+frozen, lvs, macros and crossings when it was stopped at the end of the
+session; its other checks did not finish.
 
 ============================ ================ ================ ================
 Figure                       Release 1.0      Release 1.3      Release 1.5

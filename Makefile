@@ -32,9 +32,13 @@ endif
 ifneq ($(filter mfp mfp_status mfp_spare mfp_resetflag,$(GRADE)),)
 ifeq ($(GRADE),mfp)
 GRADE_DESIGN = design.json
-endif
+# release 1.0's pins stay where its released layout put them, as the pin order table lists them
+RELEASE_PINS = build/flow/release_pins.tcl
+export MFP_PINS = $(CURDIR)/$(RELEASE_PINS)
+else
 override MFP_PINS =
 unexport MFP_PINS
+endif
 override MFP_PIN_ORDER =
 unexport MFP_PIN_ORDER
 override MFP_LAYOUT_SHIFT_RING_PORTS =
@@ -109,6 +113,10 @@ $(FLOW_BUILD)/place/inputs.sha256: $(FLOW_BUILD)/floorplan/inputs.sha256 $(RELEA
 ifneq ($(GRADE),mfp)
 $(RELEASE_PINS): FORCE
 	$(MAKE) --no-print-directory GRADE=mfp place
+else
+$(RELEASE_PINS): doc/pin_order.rst scripts/release_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/release_pins.py --table doc/pin_order.rst --output $@
 endif
 
 floorplan: $(FLOW_BUILD)/floorplan/mfp_floorplan.odb
@@ -215,6 +223,18 @@ check-floorplan: place
 	MFP_FLOORPLAN_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/mfp_floorplan.def \
 	MFP_PLACED_DEF=$(CURDIR)/$(FLOW_BUILD)/place/mfp_placed.def \
 	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan
+
+# release 1.0's placed pins against the released pin order table, and a table with a pin left out
+.PHONY: release-pins release-pins-negative
+release-pins: place
+	python3 scripts/pin_table.py --def $(FLOW_BUILD)/place/mfp_placed.def --level mfp --output $(FLOW_BUILD)/place/pin_order.rst
+	diff doc/pin_order.rst $(FLOW_BUILD)/place/pin_order.rst
+
+release-pins-negative:
+	@mkdir -p build/check
+	sed -f tests/cases/pin_order_short.sed doc/pin_order.rst > build/check/pin_order_short.rst
+	@if python3 scripts/release_pins.py --table build/check/pin_order_short.rst --output build/check/pins_short.tcl; then \
+	  echo "a table without ms_tdata[5] was read"; exit 1; fi
 
 # each case edits one layout and must fail for its reason: a macro turned to face east,
 # every x1 scan flop of the RVT library taken at x4, and a core one site narrow; a case
@@ -465,8 +485,8 @@ endif
 # every check of a landing: the levels side by side, each step in the order given and
 # each list with its own log folder; a failed step does not stop the others
 CI_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare mfp_resetflag
-CI_STEPS.mfp = unit unit-negative function extra-bench synth release-synth release-synth-negative equiv place equiv-placed early check-floorplan \
-	check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
+CI_STEPS.mfp = unit unit-negative function extra-bench synth release-synth release-synth-negative equiv place release-pins \
+	release-pins-negative equiv-placed early check-floorplan check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
 	fourstate fourstate-negative fourstate-netlist
 CI_STEPS.mfp_fast = function extra-bench synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative scan-shift scan-shift-negative fourstate fourstate-netlist

@@ -432,23 +432,24 @@ PF-1  high     A slot with ``CUR_DIST`` outside -31 to 31 (-51, 40, 127, -128)  
                was projected with the numerator clipped to 31, where the        to 31 and takes ``n = CUR_DIST``. The reference model skips such a slot  ``values``; lane unit benches (directed cases at
                standard's projection test lands nothing                                                                                                  31, -31, 32, -32, 40, -51, 127, -128)
 PF-2  high     Legal tiled orders with a one-column tile and four bands, a      With a needed record absent and all eight places complete, the search     ``tile_search`` (47 errors before: inputs of both
-               128 x 128 frame whose superblocks get no request, and a stream   retires the oldest record that the request neither needs nor keeps,       orders, beside a mismatched record and a split
-               error beside them ended with status 4: the head was needed or    wherever it stands; the choice is registered in the evaluation step, so   record)
-               kept, and the unread records behind it filled the ring           search and retire times are unchanged
+               128 x 128 frame whose superblocks get no request, and a stream   retires the oldest record that the request neither needs nor keeps and    orders, beside a mismatched record and a split
+               error beside them ended with status 4: the head was needed or    that no later request of a legal stream reads, wherever it stands: an     record); the locked run ``errors``
+               kept, and the unread records behind it filled the ring           earlier band, left in the request's band, or passed by the stream's
+                                                                                return to a lower band. With none, status 4 waits for an offered record.
+                                                                                The choice is registered in the evaluation step, so search and retire
+                                                                                times are unchanged
 PF-3  high     A ``vrst_n`` reset in the two to three ring cycles between the   The ``vclk`` half of the handshake is cleared by the ring reset alone;   ``commit_window`` (27 errors before: ``vrst_n``
                ring node dropping its request and the commit completing cleared ``RING_STATUS`` bit 0 crosses to ``vclk`` and ``vrst_n`` drops the       swept in ring cycles at two low times, three read
                the pending setup while the host saw the commit complete; the    pending setup only when no commit is in progress; a ring reset during    phases); the locked runs ``commit_reset``,
                frame start then waited for ever                                 ``vrst_n`` or before a met commit completes drops it                     ``resets`` and ``reset_min``; four-state runs
 ===== ======== ================================================================ ======================================================================== ====================================================
 
-The mend of PF-2 cannot be told from a stream that never sends a band's last
-record. The locked run ``errors`` sends a frame without record (0, 7), expects
-status 4 for the requests of band 0 that need it and the next band's answers
-for the rest. At the moment the ring fills, the stream looks exactly like a
-legal order with a tile of columns 6 and 7, whose first tile's later bands get
-no request, so the search now retires the next band's records and waits for
-the next frame, which that case never sends. The run fails on the mended RTL
-(Known weaknesses).
+The stream's return to a lower band tells the end of a tile from a record
+that is never sent. The locked run ``errors`` sends a frame without record
+(0, 7) and expects status 4 for the requests of band 0 that need it and the
+next band's answers for the rest. No return passes band 1's records, so the
+search for column 7 retires none of them and ends with status 4 once they
+fill the ring and the stream offers (1, 7).
 
 Known weaknesses
 ----------------
@@ -460,12 +461,6 @@ the requests that follow, as the interface specification allows. Two mutants
 of release 1.0's last draw survive: the register file's write clock inverted, and one
 bit of a lane's last-block compare held at 1, which no source position of the
 bench's frames reaches.
-
-The locked run ``errors`` fails on the mended record search in its case
-``errors-order-missing`` (PF-2): a record never sent at the end of a band
-makes the search retire the next band's records, which that case expects to
-be served. The case and the repair ask for opposite outcomes of one input, so
-the run stays failed until the locked bench changes.
 
 A commit whose ``RING_STATUS`` bit 0 falls within two ``vclk`` cycles of the
 fall of ``vrst_n`` can keep or lose its setup (PF-3), and a read of bit 0

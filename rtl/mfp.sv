@@ -166,6 +166,8 @@ module mfp #(
   logic [2:0]   done_mask;
   logic [7:0]   slot_busy;
   logic [7:0]   slot_release;
+  logic [7:0]   return_mark;
+  logic         offer_held;
   logic [5:0]   sram_wen;
   logic [6:0]   sram_waddr;
   logic [127:0] sram_wdata;
@@ -192,6 +194,8 @@ module mfp #(
     .done_frame   (done_frame),
     .done_error   (done_error),
     .done_mask    (done_mask),
+    .return_mark  (return_mark),
+    .offer_held   (offer_held),
     .write_en     (sram_wen),
     .write_addr   (sram_waddr),
     .write_data   (sram_wdata)
@@ -258,6 +262,8 @@ module mfp #(
     .done_frame    (done_frame),
     .done_error    (done_error),
     .done_mask     (done_mask),
+    .return_mark   (return_mark),
+    .offer_held    (offer_held),
     .slot_busy     (slot_busy),
     .slot_release  (slot_release),
     .tgt_en        (tgt_en),

@@ -24,6 +24,8 @@ module mfp_ingest (
   output logic [2:0]   done_frame,
   output logic         done_error,
   output logic [2:0]   done_mask,
+  output logic [7:0]   return_mark,
+  output logic         offer_held,
 
   // sram write port, shared by the six macros
   output logic [5:0]   write_en,
@@ -82,6 +84,24 @@ module mfp_ingest (
       record_start <= start_next;
       ms_tready <= ~reset_next & ~(ms_tready ? ms_tlast & hold_taken : hold_idle);
       s1_valid <= accept;
+    end
+  end
+
+  // a first beat in a lower band than the record before it marks every taken place as passed, since a
+  // legal stream goes back only to start the next tile column, after that tile's requests have ended
+  logic [6:0] start_band;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_band <= 7'd0;
+      return_mark <= 8'd0;
+      offer_held <= 1'b0;
+    end else begin
+      if (accept & record_start) begin
+        start_band <= ms_tuser[15:9];
+      end
+      return_mark <= (ms_tvalid & record_start & ~ms_tuser[16] & (ms_tuser[15:9] < start_band)) ? slot_busy : 8'd0;
+      offer_held <= ms_tvalid & record_start & ~ms_tready;
     end
   end
 

@@ -154,7 +154,7 @@ $(FLOW_BUILD)/place/mfp_placed.def: $(FLOW_BUILD)/place/inputs.sha256 $(FLOW_BUI
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_8_report
 	cp $(FLOW_RESULTS)/3_place.odb $(@D)/mfp_placed.odb
 	cp $(FLOW_RESULTS)/3_place.v $(@D)/mfp_placed.v
-	cp $(FLOW_RESULTS)/3_2_place_iop.tcl $(@D)/mfp_pins.tcl
+	cp $(if $(MFP_PINS),$(MFP_PINS),$(FLOW_RESULTS)/3_2_place_iop.tcl) $(@D)/mfp_pins.tcl
 	cp $(FLOW_RESULTS)/3_place.def $@
 
 # clock tree, routing and finishing; each stage keeps its database, DEF and netlist

@@ -12,8 +12,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MFP_SDC = $(MFP_ROOT)/constraints/mfp.sdc
 
 # repair: hold is judged at FF with minimum RC in sign-off, which the flow's estimate
-# does not reproduce exactly, so hold is repaired with 20 ps to spare (ps, the kit's unit)
-export HOLD_SLACK_MARGIN = 20
+# does not reproduce exactly, so hold is repaired with 20 ps to spare (ps, the kit's unit).
+# The speed grade takes 30 ps: its routed layout read 3.3 ps at FF on an input path to a
+# register behind the stream's clock gate, under the 5 ps that its leakage ECO needs
+export HOLD_SLACK_MARGIN = $(if $(filter mfp_fast,$(GRADE)),30,20)
 
 # finishing: filler and decap cells close the rows; the platform has no metal fill rules,
 # so USE_FILL stays off, and the register files have no layout of their own in the kit

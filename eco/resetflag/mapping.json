@@ -3,14 +3,31 @@
   "start": "release 1.4",
   "spares": [
     {
+      "instance": "spare_4_6_NOR2xp33_1",
+      "function": "eco_c_116 (OR2x2_ASAP7_75t_R) with status_mask in place of status_busy, inverted",
+      "pins": {
+        "A": "_08994_",
+        "B": "status_mask",
+        "Y": "eco_n_137_status_mask_n"
+      }
+    },
+    {
+      "instance": "spare_4_6_INVx1_1",
+      "function": "eco_c_116 (OR2x2_ASAP7_75t_R) with status_mask in place of status_busy",
+      "pins": {
+        "A": "eco_n_137_status_mask_n",
+        "Y": "eco_n_137_status_mask"
+      }
+    },
+    {
       "instance": "spare_ring_2_SDFHx1_2",
       "function": "video reset flag",
       "register": "u_cfg_cdc.status_flag$_SDFFE_PP1P_",
       "pins": {
-        "CLK": "clknet_leaf_73_vclk",
+        "CLK": "clknet_leaf_75_vclk",
         "D": "status_flag_next",
-        "SE": "net2038",
-        "SI": "_01434_",
+        "SE": "net2557",
+        "SI": "eco_n_4",
         "QN": "status_flag_n"
       }
     },
@@ -28,8 +45,8 @@
       "pins": {
         "A1": "status_bits5_n",
         "A2": "status_flag",
-        "B1": "eco_n_145",
-        "B2": "eco_n_145",
+        "B1": "eco_n_128",
+        "B2": "eco_n_128",
         "Y": "status_take"
       }
     },
@@ -47,8 +64,8 @@
       "pins": {
         "A1": "status_flag_n",
         "A2": "status_take",
-        "B1": "net1166",
-        "B2": "net1166",
+        "B1": "_11623_",
+        "B2": "_11623_",
         "Y": "status_flag_next"
       }
     },
@@ -57,10 +74,10 @@
       "function": "sixth held bit",
       "register": "u_cfg_node.status_bits[5]$_SDFFE_PP0P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07918_",
+        "CLK": "clknet_leaf_0__07959_",
         "D": "status_bits5_next",
-        "SE": "net1690",
-        "SI": "_00146_",
+        "SE": "net1795",
+        "SI": "_08757_",
         "QN": "status_bits5_n"
       }
     },
@@ -76,10 +93,10 @@
       "instance": "spare_3_6_OAI22xp5_0",
       "function": "held bit load, inverted",
       "pins": {
-        "A1": "eco_n_59",
+        "A1": "eco_n_55",
         "A2": "status_bits5",
-        "B1": "eco_n_57",
-        "B2": "net725",
+        "B1": "eco_n_53",
+        "B2": "net731",
         "Y": "status_bits5_load_n"
       }
     },
@@ -87,7 +104,7 @@
       "instance": "spare_3_6_NOR2xp33_0",
       "function": "held bit next state, cleared in ring reset",
       "pins": {
-        "A": "eco_n_118",
+        "A": "net2818",
         "B": "status_bits5_load_n",
         "Y": "status_bits5_next"
       }
@@ -97,10 +114,10 @@
       "function": "flag synchronizer, first stage",
       "register": "u_cfg_node.u_status_sync.capture[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07918_",
+        "CLK": "clknet_leaf_0__07959_",
         "D": "status_flag",
-        "SE": "net2038",
-        "SI": "eco_n_6",
+        "SE": "net2557",
+        "SI": "eco_n_8",
         "QN": "flag_capture_n"
       }
     },
@@ -117,10 +134,10 @@
       "function": "flag synchronizer, second stage",
       "register": "u_cfg_node.u_status_sync.q[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07918_",
+        "CLK": "clknet_leaf_0__07959_",
         "D": "flag_capture",
-        "SE": "net1937",
-        "SI": "_07377_",
+        "SE": "net2618",
+        "SI": "eco_n_10",
         "QN": "flag_sync_n"
       }
     },
@@ -137,10 +154,10 @@
       "function": "flag delay stage",
       "register": "u_cfg_node.flag_delayed$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_2__07918_",
+        "CLK": "clknet_leaf_0__07959_",
         "D": "flag_sync",
-        "SE": "net1690",
-        "SI": "net5588",
+        "SE": "net2618",
+        "SI": "_00236_",
         "QN": "flag_delayed_n"
       }
     },
@@ -163,46 +180,28 @@
       }
     },
     {
-      "instance": "spare_ring_0_NAND2xp5_0",
-      "function": "read access below 0x10, inverted",
+      "instance": "spare_ring_1_NOR2xp33_0",
+      "function": "delayed flag at address 0x0A",
       "pins": {
-        "A": "_08580_",
-        "B": "_08660_",
-        "Y": "read_low_n"
-      }
-    },
-    {
-      "instance": "spare_ring_0_NOR2xp33_0",
-      "function": "read access at 0x08 to 0x0B",
-      "pins": {
-        "A": "read_low_n",
-        "B": "eco_n_120",
-        "Y": "read_status"
-      }
-    },
-    {
-      "instance": "spare_2_6_NOR2xp33_0",
-      "function": "delayed flag at address bits 1:0 = 2",
-      "pins": {
-        "A": "_08662_",
+        "A": "_08994_",
         "B": "flag_delayed_n",
         "Y": "flag_read"
       }
     },
     {
-      "instance": "spare_2_6_NAND2xp5_1",
+      "instance": "spare_ring_1_NAND2xp5_0",
       "function": "bit 5 of a STREAM_STATUS read, inverted",
       "pins": {
-        "A": "read_status",
+        "A": "_08753_",
         "B": "flag_read",
         "Y": "flag_read_n"
       }
     },
     {
-      "instance": "spare_2_6_NAND2xp5_0",
+      "instance": "spare_ring_3_NAND2xp5_0",
       "function": "ring output bit 5 next state",
       "pins": {
-        "A": "_08948_",
+        "A": "_09046_",
         "B": "flag_read_n",
         "Y": "out_data5_next"
       }
@@ -210,111 +209,105 @@
   ],
   "rewired": [
     {
-      "instance": "eco_c_17",
+      "instance": "eco_c_56",
       "pin": "A",
-      "from": "eco_n_145",
+      "from": "eco_n_128",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_19",
-      "pin": "A",
-      "from": "eco_n_145",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_24",
+      "instance": "eco_c_57",
       "pin": "B",
-      "from": "eco_n_145",
+      "from": "eco_n_128",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_27",
-      "pin": "C",
-      "from": "eco_n_145",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_49",
+      "instance": "eco_c_60",
       "pin": "A",
-      "from": "eco_n_145",
+      "from": "eco_n_128",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_54",
-      "pin": "A2",
-      "from": "eco_n_145",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_54",
-      "pin": "A3",
-      "from": "eco_n_145",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_64",
-      "pin": "A",
-      "from": "eco_n_145",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_78",
+      "instance": "eco_c_63",
       "pin": "B",
-      "from": "eco_n_145",
+      "from": "eco_n_128",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_81",
+      "instance": "eco_c_71",
+      "pin": "B",
+      "from": "eco_n_128",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_72",
       "pin": "A",
-      "from": "eco_n_145",
+      "from": "eco_n_128",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_137",
-      "pin": "A2",
-      "from": "eco_n_117",
-      "to": "status_mask"
+      "instance": "eco_c_139",
+      "pin": "A1",
+      "from": "eco_n_137",
+      "to": "eco_n_137_status_mask"
     },
     {
-      "instance": "eco_c_191",
-      "pin": "D",
-      "from": "eco_n_117",
+      "instance": "eco_c_140",
+      "pin": "C2",
+      "from": "eco_n_137",
+      "to": "eco_n_137_status_mask"
+    },
+    {
+      "instance": "eco_c_143",
+      "pin": "A2",
+      "from": "eco_n_137",
+      "to": "eco_n_137_status_mask"
+    },
+    {
+      "instance": "eco_c_162",
+      "pin": "B2",
+      "from": "eco_n_93",
+      "to": "eco_n_137_status_mask_n"
+    },
+    {
+      "instance": "eco_c_35",
+      "pin": "B",
+      "from": "eco_n_177",
       "to": "status_mask"
     },
     {
       "instance": "u_cfg_node.out_data[5]$_DFF_P_",
       "pin": "D",
-      "from": "_08949_",
+      "from": "_09047_",
       "to": "out_data5_next"
     },
     {
-      "instance": "u_ring_ctrl.r0_row[7]$_DFFE_PP_",
+      "instance": "u_cfg_cdc.status_seen$_SDFF_PP0_",
       "pin": "SI",
-      "from": "_01434_",
+      "from": "eco_n_4",
       "to": "status_flag_n"
     },
     {
-      "instance": "u_cfg_node.slot_ctrl[0][1]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.write_ignored$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_00146_",
+      "from": "_08757_",
       "to": "status_bits5_n"
     },
     {
-      "instance": "u_cfg_node.status_bits[0]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.status_bits[2]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "eco_n_6",
+      "from": "eco_n_8",
       "to": "flag_capture_n"
     },
     {
-      "instance": "u_cfg_node.frame_h8_m1[8]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.frame_h8_m1[9]$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "_07377_",
+      "from": "eco_n_10",
       "to": "flag_sync_n"
     },
     {
-      "instance": "u_cfg_node.ref_dist[0][0][5]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.status_refused$_SDFFE_PP0P_",
       "pin": "SI",
-      "from": "net5588",
+      "from": "_00236_",
       "to": "flag_delayed_n"
     }
   ]

@@ -14,6 +14,7 @@
     "address_below_10": "!{u_cfg_node.address[7]} & !{u_cfg_node.address[6]} & !{u_cfg_node.address[5]} & !{u_cfg_node.address[4]}",
     "address_08_to_0b": "{u_cfg_node.address[3]} & !{u_cfg_node.address[2]}",
     "address_low_2": "{u_cfg_node.address[1]} & !{u_cfg_node.address[0]}",
+    "address_0a": "!{u_cfg_node.address[7]} & !{u_cfg_node.address[6]} & !{u_cfg_node.address[5]} & !{u_cfg_node.address[4]} & {u_cfg_node.address[3]} & !{u_cfg_node.address[2]} & {u_cfg_node.address[1]} & !{u_cfg_node.address[0]}",
     "stream_status_read": "{port:ring_in_valid} & {u_cfg_node.byte_index[1]} & !{u_cfg_node.byte_index[0]} & {u_cfg_node.packet_hit} & !{u_cfg_node.packet_write} & !{u_cfg_node.address[7]} & !{u_cfg_node.address[6]} & !{u_cfg_node.address[5]} & !{u_cfg_node.address[4]} & {u_cfg_node.address[3]} & !{u_cfg_node.address[2]} & {u_cfg_node.address[1]} & !{u_cfg_node.address[0]}",
     "out_data5_data": {"data_of": "u_cfg_node.out_data[5]"}
   },
@@ -115,29 +116,50 @@
       "pins": {"A": "@!status_busy", "B": "flag_steady", "Y": "status_mask"}
     },
     {
-      "instance": "spare_ring_0_NAND2xp5_0",
-      "function": "read access below 0x10, inverted",
-      "pins": {"A": "@read_access", "B": "@address_below_10", "Y": "read_low_n"}
-    },
-    {
-      "instance": "spare_ring_0_NOR2xp33_0",
-      "function": "read access at 0x08 to 0x0B",
-      "pins": {"A": "read_low_n", "B": "@!address_08_to_0b", "Y": "read_status"}
-    },
-    {
-      "instance": "spare_2_6_NOR2xp33_0",
-      "function": "delayed flag at address bits 1:0 = 2",
-      "pins": {"A": "@!address_low_2", "B": "flag_delayed_n", "Y": "flag_read"}
-    },
-    {
-      "instance": "spare_2_6_NAND2xp5_1",
-      "function": "bit 5 of a STREAM_STATUS read, inverted",
-      "pins": {"A": "read_status", "B": "flag_read", "Y": "flag_read_n"}
-    },
-    {
-      "instance": "spare_2_6_NAND2xp5_0",
+      "instance": "spare_ring_3_NAND2xp5_0",
       "function": "ring output bit 5 next state",
       "pins": {"A": "@!out_data5_data", "B": "flag_read_n", "Y": "out_data5_next"}
+    }
+  ],
+  "choices": [
+    {
+      "function": "bit 5 of a STREAM_STATUS read, inverted, from the address decode at hand",
+      "options": [
+        [
+          {
+            "instance": "spare_ring_1_NOR2xp33_0",
+            "function": "delayed flag at address 0x0A",
+            "pins": {"A": "@!address_0a", "B": "flag_delayed_n", "Y": "flag_read"}
+          },
+          {
+            "instance": "spare_ring_1_NAND2xp5_0",
+            "function": "bit 5 of a STREAM_STATUS read, inverted",
+            "pins": {"A": "@read_access", "B": "flag_read", "Y": "flag_read_n"}
+          }
+        ],
+        [
+          {
+            "instance": "spare_ring_0_NAND2xp5_0",
+            "function": "read access below 0x10, inverted",
+            "pins": {"A": "@read_access", "B": "@address_below_10", "Y": "read_low_n"}
+          },
+          {
+            "instance": "spare_ring_0_NOR2xp33_0",
+            "function": "read access at 0x08 to 0x0B",
+            "pins": {"A": "read_low_n", "B": "@!address_08_to_0b", "Y": "read_status"}
+          },
+          {
+            "instance": "spare_ring_1_NOR2xp33_0",
+            "function": "delayed flag at address bits 1:0 = 2",
+            "pins": {"A": "@!address_low_2", "B": "flag_delayed_n", "Y": "flag_read"}
+          },
+          {
+            "instance": "spare_ring_1_NAND2xp5_0",
+            "function": "bit 5 of a STREAM_STATUS read, inverted",
+            "pins": {"A": "read_status", "B": "flag_read", "Y": "flag_read_n"}
+          }
+        ]
+      ]
     }
   ],
   "moves": [

@@ -68,11 +68,15 @@ $(RESETFLAG_DERIVE)/derived: $(RESETFLAG_DERIVE)/inputs.sha256
 .PHONY: resetflag-mapping resetflag-mapping-negative
 resetflag-mapping: $(RESETFLAG_DERIVE)/derived
 
-# each edited template must fail for its reason: the take gate reading the held bit uninverted, and the flag's
-# clock taken from a window register, whose leaf is behind a clock gate
+# each edited template must fail for its reason: the take gate reading the held bit uninverted, the flag's clock
+# taken from a window register, whose leaf is behind a clock gate, no spare inverter for the split of the gate that
+# the busy term shares with the status write, whose loads on the read side need both polarities, and both ways of
+# reading bit 5 given an address decode that no net computes
 RESETFLAG_MAPPING_CASES = \
 	take_bit5_uninverted:'[s for s in t["spares"] if s["pins"].get("Y") == "status_take"][0]["pins"].update(A1="status_bits5")':differ.from.the.synthesized.patched.RTL \
-	flag_clock_gated:'[s for s in t["spares"] if s.get("register") == "u_cfg_cdc.status_flag"][0].update(clock_of="u_window.position[0].reference[0].block[0].entry[0].value[0]")':comes.from.gate
+	flag_clock_gated:'[s for s in t["spares"] if s.get("register") == "u_cfg_cdc.status_flag"][0].update(clock_of="u_window.position[0].reference[0].block[0].entry[0].value[0]")':comes.from.gate \
+	split_without_inverter:'t.update(inverters=[])':need.both.polarities,.and.no.spare.inverter \
+	read_decode_missing:'t["roles"].update(address_0a="{u_cfg_node.address[7]} ^ {u_cfg_cdc.status_seen}", address_08_to_0b="{u_cfg_node.address[7]} ^ {u_cfg_cdc.status_seen}")':serves.any.option
 resetflag-mapping-negative: $(RESETFLAG_DERIVE)/derived
 	@mkdir -p $(RESETFLAG_DERIVE)/check
 	@for case in $(RESETFLAG_MAPPING_CASES); do \

@@ -17,26 +17,26 @@ layers = ["M8", "V8", "M9"]
 except = [
   "u_cfg_node.status_*", "u_cfg_cdc.status_*", "u_cfg_cdc.u_status_request_sync.*",
   "u_cfg_node.u_status_sync.capture*6*", "u_cfg_node.u_status_sync.q*6*",
-  "_34571_", "_35061_", "_35062_", "_35068_", "_35069_", "_35113_", "_35120_", "_35123_", "_35127_",
-  "_35136_", "_35137_", "_35144_", "_35145_", "_35146_", "_35147_", "_35153_", "_35154_", "_35155_",
-  "_35156_", "_35157_", "_35158_", "_35164_", "_35271_", "_35272_", "_35273_", "_35274_", "_35275_",
-  "_35276_", "_35277_", "_35278_", "_35279_", "_35298_", "_35303_", "_35304_", "_35305_", "_35313_",
-  "_35320_", "_35321_", "_35322_", "_35324_", "_35325_", "_35327_", "_35328_", "_35335_", "_35336_",
-  "_35337_", "_35338_", "_35339_", "_35340_", "_35342_", "_35343_", "_35345_", "_35346_", "_35347_",
-  "_35348_", "_35349_", "_35353_", "_35355_", "_35360_", "_35364_", "_35368_", "_35371_", "_35372_",
-  "_35373_", "_35376_", "_35378_", "_35381_", "_35382_", "_35383_", "_35384_", "_35385_", "_35386_",
-  "_35387_", "_35388_", "_35389_", "_35391_", "_35392_", "_35393_", "_35394_", "_35395_", "_35396_",
-  "_35397_", "_35398_", "_35399_", "_36140_", "_36141_", "_36142_", "_36143_", "_36144_", "_36145_",
-  "_36146_", "_36147_", "_36148_", "_36149_", "_39090_", "_59359_"
+  "_35043_", "_35672_", "_35673_", "_35678_", "_35679_", "_35684_", "_35685_", "_35710_", "_35711_", "_35715_",
+  "_35716_", "_35723_", "_35725_", "_35727_", "_35729_", "_35736_", "_35738_", "_35739_", "_35740_", "_35774_",
+  "_35775_", "_35776_", "_35778_", "_35779_", "_35784_", "_35785_", "_35790_", "_35791_", "_35819_", "_35820_",
+  "_35821_", "_35822_", "_35823_", "_35838_", "_35839_", "_35840_", "_35841_", "_35846_", "_35847_", "_35851_",
+  "_35855_", "_35856_", "_35857_", "_35858_", "_35859_", "_35862_", "_35863_", "_35864_", "_35865_", "_35870_",
+  "_35871_", "_35872_", "_35873_", "_35874_", "_35875_", "_35879_", "_35880_", "_35881_", "_35891_", "_35895_",
+  "_35899_", "_35903_", "_35905_", "_35907_", "_35910_", "_35912_", "_35914_", "_35915_", "_35916_", "_35917_",
+  "_35918_", "_35919_", "_35920_", "_35921_", "_35922_", "_35923_", "_35924_", "_35925_", "_35926_", "_35927_",
+  "_35929_", "_36490_", "_36491_", "_36492_", "_36493_", "_36494_", "_36495_", "_36545_", "_36546_", "_36547_",
+  "_36548_", "_36549_", "_53771_", "_60381_", "remap3014", "remap3015", "remap3016", "remap3017", "remap3031",
+  "remap3032"
 ]
 reason = "the status clear change is copied into release 1.0's ECO'd layout as new cells, with the cells that it leaves dead removed; every other cell keeps its place, the clock tree keeps its buffers and gains only the new registers, and the macros and the power grid above M7 stay as they are"
 
-# release 1.0's ECO'd leakage at full precision from its sign-off (run R23, 0.8545967544270735 mW), plus the added
+# release 1.0's ECO'd leakage at full precision from its sign-off (run R24, 0.8577867077974568 mW), plus the added
 # cells' less the removed cells', counting the registers whose pins the ECO connected anew as removed and added
-# again (eco/status/leakage_goal.py on the power tables of run R23: 0.8550308824266225 mW), rounded up at 1e-7 mW
+# again (eco/status/leakage_goal.py on the power tables of run R24: 0.8581829935699594 mW), rounded up at 1e-7 mW
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.8550309
+max = 0.8581830
 
 # hand-off views, written by make GRADE=mfp_status views from this layout
 [[rebuilt]]

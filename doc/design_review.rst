@@ -442,6 +442,11 @@ PF-3  high     A ``vrst_n`` reset in the two to three ring cycles between the   
                ring node dropping its request and the commit completing cleared ``RING_STATUS`` bit 0 crosses to ``vclk`` and ``vrst_n`` drops the       swept in ring cycles at two low times, three read
                the pending setup while the host saw the commit complete; the    pending setup only when no commit is in progress; a ring reset during    phases); the locked runs ``commit_reset``,
                frame start then waited for ever                                 ``vrst_n`` or before a met commit completes drops it                     ``resets`` and ``reset_min``; four-state runs
+PF-4  medium   From a power-up state that looks like a commit that ``vrst_n``   A ring reset that reaches the ``vclk`` domain within 16 cycles after     ``make reset-min-starts`` (the locked run
+               met, a ring reset that falls after ``vrst_n`` has risen (the     ``vrst_n``'s reset ends still drops the pending setup, as both resets    ``reset_min`` from 40 random start states: 1 failed
+               locked run ``reset_min`` lets it fall up to 15 ns after          together would                                                           before on releases 1.0, 1.3 and 1.5, none after);
+               ``vrst_n``) no longer dropped the setup that the power-up state                                                                           sign-off's gate-level ``reset_min`` (run R24)
+               left, and the first frame start took it (run R23, gate level)
 ===== ======== ================================================================ ======================================================================== ====================================================
 
 The stream's return to a lower band tells the end of a tile from a record
@@ -466,14 +471,21 @@ A commit whose ``RING_STATUS`` bit 0 falls within two ``vclk`` cycles of the
 fall of ``vrst_n`` can keep or lose its setup (PF-3), and a read of bit 0
 cannot tell the host which.
 
-The sign-off's gate-level run ``reset_min`` from one random start state
-(its seed 2) fails on release 1.3's ECO'd netlist in run R23: the first frame
-start is answered from a pending setup that the power-up state left, with
-status 0. The RTL passes the same run from six random start states, and the
-synthesized netlist and release 1.0's ECO'd netlist pass it from three. A
-likely cause, not traced, is a power-up state that looks like a commit in
-progress and completes between the two resets of that run, which do not
-overlap, so that the ring reset no longer drops its setup (PF-3).
+The full-ring rule of the record search (PF-2) cannot tell a band's record
+that the stream never sends from a legal tiled order in which a tile's
+unread later bands fill all eight places before the stream goes back to
+band 0 for the next tile. In both, the request lacks a record, the held
+records lie in later bands that no return has passed, and the stream offers
+a record of the same band. The locked run ``errors`` asks for status 4 in
+the first case, so the second gets status 4 as well: the ``tile_search``
+frame with tile columns {0} and {1, 2} answers (2, 12) and (5, 9) with
+status 4 at ``H8`` = 48, where tile 0's bands 1 to 5 hold ten records. A
+source that stops for more than 2,047 search steps at a tile switch with
+the ring full gets status 4 too. Sign-off's draw of mutants on the current
+RTL (run R24) leaves one survivor in the rule, a bit of ``match`` inverted
+in ``retirable``, which the locked runs never reach. The extra run
+``tile_search`` catches it (12 errors), but a release counts the locked runs
+alone.
 
 On the speed grade's RTL, four mutants survive the locked bench: the register
 file's write clock inverted, the same last-block bit in the grade's lane, a

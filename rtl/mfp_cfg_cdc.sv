@@ -121,14 +121,24 @@ module mfp_cfg_cdc (
   end
 
   // vrst_n drops the pending setup of a commit that had completed when it fell, and keeps one that it met, even
-  // if that commit completes during the reset. A ring reset during vrst_n, or before a commit that vrst_n met has
-  // completed, drops the pending setup as both resets together would; this also clears the setup that the
-  // power-up state leaves when the two resets do not overlap
+  // if that commit completes during the reset. A ring reset during vrst_n, within 16 cycles after it, or before a
+  // commit that vrst_n met has completed, drops the pending setup as both resets together would
   logic in_commit;
   logic commit_met;
   logic reset_seen;
+  logic [3:0] reset_trail;
 
   assign in_commit = (state != IDLE) | completing;
+
+  // the two pins of a power-up reset need not overlap, and a power-up state can look like a commit that vrst_n
+  // met and that completes before the ring reset arrives, so the ring reset still counts for 16 cycles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_trail <= 4'd15;
+    end else if (reset_trail != 4'd0) begin
+      reset_trail <= reset_trail - 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if ((state == CONFIRM) & (confirm_count == 2'd0) & request) begin
@@ -145,7 +155,7 @@ module mfp_cfg_cdc (
 
     if (reset) begin
       reset_seen <= 1'b1;
-    end else if (~in_commit) begin
+    end else if (~in_commit & (reset_trail == 4'd0)) begin
       reset_seen <= 1'b0;
     end
   end

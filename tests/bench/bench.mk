@@ -32,6 +32,23 @@ EXTRA_BENCH_FILES = $(addprefix $(BENCH_SRC)/tb/,mfp_model_pkg.sv mfp_tb_pkg.sv 
 EXTRA_BENCH_RUNS = $(BENCH_RUNS)
 endif
 
-# the locked run errors fails on the repaired record search (design review, PF-2), and coverage and mutants stop
-# unless every run of the bench passes, so the status clear level's function step in CI checks its bench alone
-CI_CHECKS.mfp_status = lock,design,bench
+# the locked run reset_min from random start states of every register, one run for each start and four at a time.
+# A power-up state can hold a pending setup that only the two resets clear, and they need not overlap in this run
+RESET_MIN_STARTS = $(shell seq 1 40)
+RESET_MIN_JOBS = 4
+
+.PHONY: reset-min-starts
+reset-min-starts:
+	@$(MAKE) -s --no-print-directory $(EXTRA_BENCH_FILES) $(RTL_FILES)
+	@$(MAKE) --no-print-directory -k -j $(RESET_MIN_JOBS) $(addprefix reset-min-start-,$(RESET_MIN_STARTS)) \
+	  || { echo "reset_min failed from $$(ls $(SIM_BUILD)/reset_min_starts/*/failed | wc -l) of $(words $(RESET_MIN_STARTS)) start states"; exit 1; }
+	@echo "reset_min passed from $(words $(RESET_MIN_STARTS)) start states"
+
+reset-min-start-%:
+	@rm -rf $(SIM_BUILD)/reset_min_starts/$*
+	@mkdir -p $(SIM_BUILD)/reset_min_starts/$*
+	@$(MAKE) --no-print-directory extra-bench SIM_BUILD=$(SIM_BUILD)/reset_min_starts/$* SIM_THREADS=1 \
+	  EXTRA_BENCH_RUNS=reset_min:11 START_STATE_SEED=$* > $(SIM_BUILD)/reset_min_starts/$*/make.log 2>&1 \
+	  || { touch $(SIM_BUILD)/reset_min_starts/$*/failed; echo "FAIL start state $*:"; \
+	       grep -m 1 "^ERROR" $(SIM_BUILD)/reset_min_starts/$*/extra_bench/reset_min.log \
+	       || tail -n 5 $(SIM_BUILD)/reset_min_starts/$*/make.log; exit 1; }

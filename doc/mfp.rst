@@ -112,6 +112,16 @@ A request that needs a load waits in R0 until R1 to R4 are empty, because a
 load rewrites window codes that R1 compares and a retire frees record places
 whose words R3 may still read.
 
+The search registers, for each place, whether its record may be retired when
+all eight places are complete: a superseded copy, or a record neither needed
+nor kept that lies in an earlier band, left in the request's band, or behind
+the stream's return to a lower band. The ingest finds that return on the
+first beat on offer, whether or not it can enter, and marks every place
+taken at that moment; a place loses its mark when a new record claims it.
+A full ring with nothing to retire ends the search once a first beat has
+been on offer for two cycles, or after 2,047 search steps, counted by an
+11-bit register (interface specification, Window and record search).
+
 Memories
 --------
 
@@ -1042,8 +1052,16 @@ derived for the release 1.4 at hand (``eco/resetflag/derive_mapping.py``
 from ``eco/resetflag/mapping_template.json``): each existing signal is found
 by its function of named registers, each new flop's leaf and chain link by
 its neighbours, and the result is checked against the synthesized patched
-RTL. On the layout of record R23 it uses 21 spares within 32 um of what they
-join and moves 18 pins. ``eco/resetflag/mapping.json``, which make writes,
+RTL. A pin moves only if the registers outside the change keep their values
+when it carries the new net. Where release 1.3's ECO lets one gate serve both
+the change's registers and others, a free spare within reach that computes
+the gate's function on the new net takes the change's loads, and the gate
+keeps the others. The template offers two forms of the read of bit 5 and
+takes the first whose nets the layout has. On the layout of record R24 the
+mapping uses 21 spares within 32 um of what they join, one of them splitting
+the gate that release 1.3's ECO shares between the ``STREAM_STATUS`` read's
+busy term and the write's load term, and moves 17 pins.
+``eco/resetflag/mapping.json``, which make writes,
 names each used spare, its function, the register name that a flop takes
 and the net of every pin, and each existing pin that moves with its old and
 new net. On the layout of record R20:

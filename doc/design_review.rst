@@ -467,6 +467,12 @@ of release 1.0's last draw survive: the register file's write clock inverted, an
 bit of a lane's last-block compare held at 1, which no source position of the
 bench's frames reaches.
 
+From a power-up state, a request with ``req_first`` set that arrives after
+the ``vrst_n`` reset and before a ring reset that follows it can still take
+the setup that the power-up state left (PF-4); the locked runs send none
+there. The ring reset also drops a commit that was acknowledged in that
+gap, which the host cannot have seen complete.
+
 A commit whose ``RING_STATUS`` bit 0 falls within two ``vclk`` cycles of the
 fall of ``vrst_n`` can keep or lose its setup (PF-3), and a read of bit 0
 cannot tell the host which.

@@ -665,7 +665,7 @@ not been acknowledged is lost completely; one that was acknowledged stands, and
 the frame in progress continues. ``RING_STATUS`` does not show which, so a
 host that resets the ring during a commit resets ``vrst_n`` with it and
 commits again. A ``ring_rst_n`` reset that falls while ``vrst_n`` is low,
-within 16 ``vclk`` cycles after ``vrst_n`` rises, or before a commit that a
+within 15 ``vclk`` cycles after ``vrst_n`` rises, or before a commit that a
 ``vrst_n`` reset met has completed, drops the pending setup, as both resets
 together would. The ``vclk`` side takes ``ring_rst_n``
 through a two-stage synchronizer of its own. While the synchronized pin is low
@@ -674,8 +674,9 @@ until two ``vclk`` cycles after the pin rises, because the ring node's request
 register is unknown until the ring reset has reached it.
 
 Both resets together clear everything. Their low times must overlap, or
-``ring_rst_n`` must fall within 16 ``vclk`` cycles after ``vrst_n`` rises, and
-no order between them is required. This holds from any power-up state. The ``vclk`` domain can then leave reset
+``ring_rst_n`` must fall within 15 ``vclk`` cycles after ``vrst_n`` rises, and
+no order between them is required. This holds from any power-up state, as
+long as no request with ``req_first`` set arrives between the two resets. The ``vclk`` domain can then leave reset
 before the ring node does without seeing a commit request.
 
 Test mode

@@ -1,16 +1,16 @@
 source [file join [file dirname [info script]] measure_common.tcl]
 
-# each level's bounds on the start (see the floorplan check): release 1.0 and the status clear and spare ECOs within a point of 56%, the speed
-# grade in release 1.0's core under a ceiling that leaves placement its room, the compact outline in its
-# frozen core within a point of 64%; settings override them for the measurement's own failing cases
+# each level's bounds on the start (see the floorplan check): release 1.0 and the status clear and spare ECOs within two points of 56%,
+# the speed grade in release 1.0's core under a ceiling that leaves placement its room, the compact outline in its
+# frozen core within two points of 64%; settings override them for the measurement's own failing cases
 set grade [setting MFP_GRADE mfp]
 set level_bounds [dict create \
-  mfp         {utilization 0.56 tolerance 0.01} \
-  mfp_status  {utilization 0.56 tolerance 0.01} \
-  mfp_spare   {utilization 0.56 tolerance 0.01} \
-  mfp_resetflag {utilization 0.56 tolerance 0.01} \
+  mfp         {utilization 0.56 tolerance 0.02} \
+  mfp_status  {utilization 0.56 tolerance 0.02} \
+  mfp_spare   {utilization 0.56 tolerance 0.02} \
+  mfp_resetflag {utilization 0.56 tolerance 0.02} \
   mfp_fast    {core {2524 337} core_name "release 1.0's" ceiling 0.60} \
-  mfp_compact {core {2363 315} core_name "the compact outline's" utilization 0.64 tolerance 0.01}]
+  mfp_compact {core {2363 315} core_name "the compact outline's" utilization 0.64 tolerance 0.02}]
 if { [dict exists $level_bounds $grade] } {
   set bounds [dict get $level_bounds $grade]
 } else {

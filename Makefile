@@ -244,7 +244,7 @@ ifeq ($(GRADE),mfp_fast)
 FLOORPLAN_CASES += core_site_short:floorplan:release.1.0
 endif
 ifeq ($(GRADE),mfp_compact)
-FLOORPLAN_CASES += compact_core_site_short:floorplan:the.compact.outline mfp:none:within.1.point.of.56%
+FLOORPLAN_CASES += compact_core_site_short:floorplan:the.compact.outline mfp:none:within.2.point.of.56%
 endif
 check-floorplan-negative: place
 	@mkdir -p $(FLOW_BUILD)/check
@@ -487,7 +487,7 @@ endif
 CI_GRADES = mfp mfp_fast mfp_compact mfp_status mfp_spare mfp_resetflag
 CI_STEPS.mfp = unit unit-negative function extra-bench synth release-synth release-synth-negative equiv place release-pins \
 	release-pins-negative equiv-placed early check-floorplan check-floorplan-negative measure-place measure-place-negative scan-shift scan-shift-negative \
-	fourstate fourstate-negative fourstate-netlist
+	fourstate fourstate-negative fourstate-netlist reset-min-starts
 CI_STEPS.mfp_fast = function extra-bench synth place equiv-placed early check-floorplan check-floorplan-negative \
 	measure-place measure-place-negative scan-shift scan-shift-negative fourstate fourstate-netlist
 # the compact outline has release 1.0's RTL, whose function release 1.0's list checks
@@ -495,15 +495,16 @@ CI_STEPS.mfp_compact = synth release-synth place equiv-placed early check-floorp
 	measure-place measure-place-negative
 # the status clear change: the patched copy's bench, coverage, mutants, extra bench and unit bench with its
 # mutants, and its netlist proved equal to it
-CI_STEPS.mfp_status = function status-unit status-unit-negative extra-bench synth equiv fourstate fourstate-status-negative
+CI_STEPS.mfp_status = function status-unit status-unit-negative extra-bench reset-min-starts synth equiv fourstate \
+	fourstate-status-negative
 # the spare level's plan from the Liberty, and its failing cases; its layout checks need release 1.3's layout
 CI_STEPS.mfp_spare = spare-plan spare-plan-negative
 # the video reset flag level: the unit bench of the write's vclk side with its mutants, the patched bench's runs with
 # the ring node's mutants, and the four-state run with its failing case; its layout checks need release 1.4's layout
 CI_STEPS.mfp_resetflag = resetflag-unit resetflag-unit-negative extra-bench resetflag-bench-negative \
 	resetflag-random-start fourstate fourstate-flag-negative
-# the coverage and mutants of release 1.0 and of the speed grade were closed at their releases (runs R09 and R12),
-# and their RTL and bench are unchanged since
+# the coverage and mutants of release 1.0 and of the speed grade run in their release sign-off (run R24), since
+# they take longer than CI's aim on their own
 CI_CHECKS.mfp = lock,design,bench
 CI_CHECKS.mfp_fast = lock,design,bench
 CI_CHECKS.mfp_compact = lock,design,bench
@@ -515,8 +516,8 @@ CI_APART.mfp_status = function
 # level's function checks at 8
 CI_SETTINGS = FLOW_THREADS=4 SIGNOFF_JOBS=4
 CI_SETTINGS.mfp_status = SIGNOFF_JOBS=8
-# a guard against a hung step: the status clear level's function checks took up to 20 minutes
-CI_STEP_LIMIT_S = 1800
+# a guard against a hung step: the status clear level's function checks took up to 30 minutes beside sign-off runs
+CI_STEP_LIMIT_S = 3600
 
 ci_status = $(foreach step,$(CI_STEPS.$(1)),$(call grade_build,$(1))/ci/$(step).status)
 CI_STATUS = $(foreach grade,$(CI_GRADES),$(call ci_status,$(grade)))

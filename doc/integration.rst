@@ -27,14 +27,16 @@ abefc5a, run R22); releases 1.4 and 1.5 have spares, and only release 1.5 has
 the flag. Every figure below names its run. Power, IR drop and every path through a register file rest on
 the register file's abstract model and are estimates.
 
-Every release above carries three faults at the ports that the design review
-lists as PF-1 to PF-3. The RTL of every level is repaired, and ``make`` now
+Every release above carries faults at the ports that the design review
+lists as PF-1 to PF-4. The RTL of every level is repaired, and ``make``
 builds each level's layout from it, with the committed views written from
-those layouts (record R23). These layouts keep the released outlines but not
-the released pin positions, which release 1.0's placement chose anew, and
-they are not released: their sign-off with ``--release`` fails on the locked
-bench's run ``errors`` (design review, PF-2). The sections below and the pin
-order tables give the released layouts' figures.
+those layouts (record R24). These layouts keep the released outlines, pins
+and pin order, since release 1.0's placement reads its released pin order
+table, and they replace the released layouts at the same views' names. Run
+R24 signed them off with ``--release`` as the README lists. The sections
+below and the pin order tables give the released layouts' figures, which
+the repaired layouts' differ from by the few picoseconds and cells that
+record R24 gives.
 
 Views
 -----

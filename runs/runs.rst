@@ -43,6 +43,7 @@ R20    ee54235     ECO sign-off  0 (+26.6) 0       +6.8     not run      0      
 R21    ee54235     make signoff  0 (+26.6) 0       +8.2     not run      0         41,284 cells     7,667
 R22    abefc5a     ECO release   0 (+26.6) 0       +6.8     not run      0         41,284 cells     7,667
 R23    4ae1252     ECO release   0 (+26.1) 0       +3.5     not run      0         41,212 cells     7,680
+R24    118b83b     ECO release   0 (+24.5) 0       +3.0     not run      0         41,464 cells     7,720
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -81,7 +82,10 @@ clean checkout, stopped after six of its nine sign-offs had passed and release
 with ``--release`` (``r22-resetflag.rst``).
 R23 lays out every level again with the three repairs of the design review
 (PF-1 to PF-3); its row gives release 1.5, whose sign-off with ``--release``
-fails on the locked run ``errors`` (``r23-repairs.rst``).
+fails on the locked run ``errors`` (``r23-repairs.rst``). R24 lays out every
+level again with the record search's full-ring rule narrowed and the
+power-up reset mended (PF-4), and signs the levels off with ``--release``
+one at a time; its row gives release 1.5 (``r24-repairs.rst``).
 
 Closure from R01 to R04
 -----------------------

@@ -1608,18 +1608,29 @@ module mfp_tb;
     run_frames(frames);
     frames.delete();
 
-    // records that the stream never sent: status 4 for the columns that need them, and the
-    // rest of the frame unaffected. In band 1 the search ends once a record right of them
-    // is held. The last column of band 0 has none right of it, so there the search ends
-    // when band 1 has filled all eight places behind the needed column 6.
+    // records that the stream never sent: status 4 for the columns that need them. In band 1
+    // the search ends once a record right of them is held. The last column of band 0 has
+    // none right of it, and a full ring behind it cannot be told from a legal tiled order
+    // whose unread later bands fill the ring before the next tile's records come, so from
+    // the first request that needs it the frame's requests may also get status 4. The
+    // next frame's first record ends that search, and the next frame is whole.
     scenario = "errors-order-missing";
     f = new_frame(64, 16, 0, 3'b010, MOTION_RANDOM, DIST_TYPICAL);
+    g = new_frame(32, 16, 0, 3'b011, MOTION_RANDOM, DIST_TYPICAL);
     gap = urange(1, 4);
     f.missing[7] = 1;
     f.missing[128 + gap] = 1;
     f.build_stream();
+    g.build_stream();
     f.plan_sb64(2, 0, 1);
+    foreach (f.requests[i])
+      if (f.requests[i].band == 0 && f.requests[i].col_high == 7) begin
+        f.allow_status(i, 4);
+        break;
+      end
+    g.plan_sb64(3, 0, 1);
     frames.push_back(f);
+    frames.push_back(g);
     run_frames(frames);
     frames.delete();
 

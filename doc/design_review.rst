@@ -431,13 +431,13 @@ No.   Severity Failing case                                                     
 PF-1  high     A slot with ``CUR_DIST`` outside -31 to 31 (-51, 40, 127, -128)  Stage 1 of the lane marks an entry usable only with ``CUR_DIST`` in -31  ``distance`` (686 errors before); the locked run
                was projected with the numerator clipped to 31, where the        to 31 and takes ``n = CUR_DIST``. The reference model skips such a slot  ``values``; lane unit benches (directed cases at
                standard's projection test lands nothing                                                                                                  31, -31, 32, -32, 40, -51, 127, -128)
-PF-2  high     Legal tiled orders with a one-column tile and four bands, a      With a needed record absent and all eight places complete, the search     ``tile_search`` (47 errors before: inputs of both
-               128 x 128 frame whose superblocks get no request, and a stream   retires the oldest record that the request neither needs nor keeps and    orders, beside a mismatched record and a split
-               error beside them ended with status 4: the head was needed or    that no later request of a legal stream reads, wherever it stands: an     record); the locked run ``errors``
-               kept, and the unread records behind it filled the ring           earlier band, left in the request's band, or passed by the stream's
-                                                                                return to a lower band. With none, status 4 waits for an offered record.
-                                                                                The choice is registered in the evaluation step, so search and retire
-                                                                                times are unchanged
+PF-2  high     Legal tiled orders ended with status 4: a one-column tile whose  With a needed record absent and all eight places complete, the search    ``tile_search`` (53 errors on the RTL before: unread
+               unread later bands fill the ring before the next tile's records, retires the oldest record of the active frame that the request neither   later bands of a one-column tile, of a wide tile and
+               a 128 x 128 frame whose superblocks get no request, a stream     needs nor keeps, wherever it stands, and otherwise waits for the stream  of a 128 x 128 superblock row, random tiled frames,
+               error beside them, and a source that pauses at a full ring for   however long it pauses. A full ring whose every record is needed or      a 6,000-cycle pause); the locked run ``errors``
+               more than 2,047 search steps                                     kept, which a legal order never reaches, ends on an offered record. The
+                                                                                choice is registered in the evaluation step, so search and retire times
+                                                                                are unchanged
 PF-3  high     A ``vrst_n`` reset in the two to three ring cycles between the   The ``vclk`` half of the handshake is cleared by the ring reset alone;   ``commit_window`` (27 errors before: ``vrst_n``
                ring node dropping its request and the commit completing cleared ``RING_STATUS`` bit 0 crosses to ``vclk`` and ``vrst_n`` drops the       swept in ring cycles at two low times, three read
                the pending setup while the host saw the commit complete; the    pending setup only when no commit is in progress; a ring reset during    phases); the locked runs ``commit_reset``,
@@ -449,12 +449,11 @@ PF-4  medium   From a power-up state that looks like a commit that ``vrst_n``   
                left, and the first frame start took it (run R23, gate level)
 ===== ======== ================================================================ ======================================================================== ====================================================
 
-The stream's return to a lower band tells the end of a tile from a record
-that is never sent. The locked run ``errors`` sends a frame without record
-(0, 7) and expects status 4 for the requests of band 0 that need it and the
-next band's answers for the rest. No return passes band 1's records, so the
-search for column 7 retires none of them and ends with status 4 once they
-fill the ring and the stream offers (1, 7).
+The locked run ``errors`` sends a frame without record (0, 7), whose band 0
+has no record right of it. The search for column 6 retires band 1's records
+as they fill the ring, as it would a tile's unread later bands, and ends with
+status 4 when the next frame's first record is held; the rest of the frame
+may get status 4 as well, and the next frame is answered in full.
 
 Known weaknesses
 ----------------
@@ -477,21 +476,10 @@ A commit whose ``RING_STATUS`` bit 0 falls within two ``vclk`` cycles of the
 fall of ``vrst_n`` can keep or lose its setup (PF-3), and a read of bit 0
 cannot tell the host which.
 
-The full-ring rule of the record search (PF-2) cannot tell a band's record
-that the stream never sends from a legal tiled order in which a tile's
-unread later bands fill all eight places before the stream goes back to
-band 0 for the next tile. In both, the request lacks a record, the held
-records lie in later bands that no return has passed, and the stream offers
-a record of the same band. The locked run ``errors`` asks for status 4 in
-the first case, so the second gets status 4 as well: the ``tile_search``
-frame with tile columns {0} and {1, 2} answers (2, 12) and (5, 9) with
-status 4 at ``H8`` = 48, where tile 0's bands 1 to 5 hold ten records. A
-source that stops for more than 2,047 search steps at a tile switch with
-the ring full gets status 4 too. Sign-off's draw of mutants on the current
-RTL (run R24) leaves one survivor in the rule, a bit of ``match`` inverted
-in ``retirable``, which the locked runs never reach. The extra run
-``tile_search`` catches it (12 errors), but a release counts the locked runs
-alone.
+A band's last record that the stream never sends cannot be told from a
+tile's unread later bands when the ring is full behind it (PF-2): the search
+retires what follows until the next frame's first record, so the rest of that
+frame's requests may get status 4, as the interface specification states.
 
 On the speed grade's RTL, four mutants survive the locked bench: the register
 file's write clock inverted, the same last-block bit in the grade's lane, a

@@ -315,34 +315,28 @@ window holds every needed record or the search ends:
 
 #. Otherwise, if all eight places hold complete records, the oldest held
    record of the active frame that the request neither needs nor keeps is
-   retired, wherever it stands in the ring, when it lies in an earlier band
-   (band pair) than the request, or in the request's band (band pair) left of
-   the needed and kept columns, or when the stream has gone back to a lower
-   band since the record arrived. A record whose band and column a
-   later-arrived record of the active frame has is retired here as well. If no
-   record qualifies, the search ends with status 4 once the stream offers the
-   first beat of a record that cannot enter, or after 2,047 search steps
-   (4,094 cycles) in which it offers none.
-#. Otherwise the block waits for the next record to arrive.
+   retired, wherever it stands in the ring. A record whose band and column a
+   later-arrived record of the active frame has is retired here as well. If
+   every held record is needed or kept, the search ends with status 4 once
+   the stream offers the first beat of a record that cannot enter.
+#. Otherwise the block waits for the next record to arrive, however long the
+   stream pauses.
 
 A record counts as held, and as arrived, once its last beat has been written.
 A place counts as taken from its record's first beat (section Ring capacity),
 but steps 4 and 5 wait for complete records, so a record still being written
-is never passed over. The stream goes back to a lower band when the first
-beat of a record that is not a frame's first carries a lower band than the
-record before it. This counts from the cycle in which that beat is offered,
-even while it cannot enter.
+is never passed over.
 
 In a legal record order a needed record that has not arrived yet comes before
-every record that only later requests need, so a held record that the request
-neither needs nor keeps is read by no later request. Such records lie in a
-region that gets no request, in an earlier band or left of the request, or
-they are the later bands of a tile whose requests have ended, which the stream
-leaves by going back to band 0 for the next tile. Step 5 takes only these
-records. A band's record that the stream never sends therefore leaves the
-next band's records in place, and the search ends with status 4 once they
-fill the ring. The wait of step 5 lets a source pause at the start of a tile
-with the ring full, and ends a search whose stream has ended.
+every record that only later requests need, so a held record of the active
+frame that the request neither needs nor keeps is read by no later request.
+Such records lie in a region that gets no request: in an earlier band, left
+of the request, or in the later bands of a tile whose requests have ended,
+which the stream sends before the next tile's records. Step 5 retires them
+one at a time while the needed record has not arrived, so a legal stream
+always finds a place, and the source may pause for any number of cycles. A
+full ring in which every record is needed or kept is never reached in a legal
+order.
 Records of an earlier frame, and records ahead of a frame's first record, are
 retired at the frame start (section Frame setup and frame start), so a search
 never meets them. An error-marked or mismatched record is never loaded into
@@ -353,8 +347,11 @@ order. It is answered with status 4 once the first record of a later frame is
 held, and the records retired on the way are lost to the rest of the frame,
 whose requests may then get status 4 as well. A needed record that the stream
 never sends ends its search with status 4 once a record right of it in its
-band is held, or once the ring is full and step 5 finds no record to retire,
-and otherwise once the first record of a later frame is held. A request that
+band is held, and otherwise once the first record of a later frame is held.
+A full ring behind a band's last record that the stream never sends cannot
+be told from a tile's unread later bands: step 5 retires the records that
+follow until the later frame's first record arrives, so the rest of the
+frame's requests may get status 4 as well. A request that
 goes back within its band meets rule 2 and leaves the ring as it is.
 
 With 128 x 128 superblocks (``FRAME_CTRL`` bit 0), the records of the

@@ -113,14 +113,12 @@ load rewrites window codes that R1 compares and a retire frees record places
 whose words R3 may still read.
 
 The search registers, for each place, whether its record may be retired when
-all eight places are complete: a superseded copy, or a record neither needed
-nor kept that lies in an earlier band, left in the request's band, or behind
-the stream's return to a lower band. The ingest finds that return on the
-first beat on offer, whether or not it can enter, and marks every place
-taken at that moment; a place loses its mark when a new record claims it.
-A full ring with nothing to retire ends the search once a first beat has
-been on offer for two cycles, or after 2,047 search steps, counted by an
-11-bit register (interface specification, Window and record search).
+all eight places are complete: a superseded copy, or a record of the active
+frame that the request neither needs nor keeps, wherever it stands. The
+oldest such record goes, so the stream moves on past a tile's unread later
+bands however long the source pauses. A full ring in which every record is
+needed or kept ends the search once a first beat that cannot enter has been
+on offer for two cycles (interface specification, Window and record search).
 
 Memories
 --------

@@ -166,7 +166,6 @@ module mfp #(
   logic [2:0]   done_mask;
   logic [7:0]   slot_busy;
   logic [7:0]   slot_release;
-  logic [7:0]   return_mark;
   logic         offer_held;
   logic [5:0]   sram_wen;
   logic [6:0]   sram_waddr;
@@ -194,7 +193,6 @@ module mfp #(
     .done_frame   (done_frame),
     .done_error   (done_error),
     .done_mask    (done_mask),
-    .return_mark  (return_mark),
     .offer_held   (offer_held),
     .write_en     (sram_wen),
     .write_addr   (sram_waddr),
@@ -262,7 +260,6 @@ module mfp #(
     .done_frame    (done_frame),
     .done_error    (done_error),
     .done_mask     (done_mask),
-    .return_mark   (return_mark),
     .offer_held    (offer_held),
     .slot_busy     (slot_busy),
     .slot_release  (slot_release),

@@ -24,7 +24,6 @@ module mfp_ingest (
   output logic [2:0]   done_frame,
   output logic         done_error,
   output logic [2:0]   done_mask,
-  output logic [7:0]   return_mark,
   output logic         offer_held,
 
   // sram write port, shared by the six macros
@@ -85,20 +84,11 @@ module mfp_ingest (
     end
   end
 
-  // a first beat in a lower band than the record before it marks every taken place as passed, since a
-  // legal stream goes back only to start the next tile column, after that tile's requests have ended
-  logic [6:0] start_band;
-
+  // a first beat that cannot enter, which lets a full ring with every record needed or kept end its search
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_band <= 7'd0;
-      return_mark <= 8'd0;
       offer_held <= 1'b0;
     end else begin
-      if (accept & record_start) begin
-        start_band <= ms_tuser[15:9];
-      end
-      return_mark <= (ms_tvalid & record_start & ~ms_tuser[16] & (ms_tuser[15:9] < start_band)) ? slot_busy : 8'd0;
       offer_held <= ms_tvalid & record_start & ~ms_tready;
     end
   end

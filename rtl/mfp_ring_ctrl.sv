@@ -35,7 +35,6 @@ module mfp_ring_ctrl #(
   input  logic [2:0]   done_frame,
   input  logic         done_error,
   input  logic [2:0]   done_mask,
-  input  logic [7:0]   return_mark,
   input  logic         offer_held,
   output logic [7:0]   slot_busy,
   output logic [7:0]   slot_release,
@@ -96,7 +95,6 @@ module mfp_ring_ctrl #(
   logic [2:0] slot_frame [8];
   logic [7:0] slot_error;
   logic [2:0] slot_mask [8];
-  logic [7:0] slot_passed;
   logic       offer_seen;
 
   // arrival order of complete records, entry 0 is the head
@@ -375,8 +373,6 @@ module mfp_ring_ctrl #(
   logic [7:0] keep_first;
   logic [7:0] keep_last;
   logic [7:0] kept;
-  logic [7:0] earlier;
-  logic [7:0] left_of;
   logic [7:0] retirable;
   logic [7:0] right_limit;
   logic [7:0] left_limit;
@@ -413,11 +409,10 @@ module mfp_ring_ctrl #(
       // the kept columns as equalities, the carry bit of keep_first and keep_last stands for no column
       kept[s] = frame_sb128 & active[s] & in_band[s] & ((slot_col[s][6:1] == keep_pair) | ({1'b0, slot_col[s]} == keep_first) | ({1'b0, slot_col[s]} == keep_last));
 
-      // records that a legal stream lets no later request read: an earlier band, left in the band, or
-      // passed by the stream's return to a lower band
-      earlier[s] = active[s] & (frame_sb128 ? (slot_band[s][6:1] < band[6:1]) : (slot_band[s] < band));
-      left_of[s] = active[s] & in_band[s] & ({1'b0, slot_col[s]} + 8'd1 < left_limit);
-      retirable[s] = slot_ready[s] & (slot_superseded[s] | ((match[s] == 3'd0) & ~kept[s] & (earlier[s] | left_of[s] | (active[s] & slot_passed[s]))));
+      // a record of the active frame that the request neither needs nor keeps: in a legal order a needed
+      // record that has not arrived comes before every record that only later requests read, so no later
+      // request reads it
+      retirable[s] = slot_ready[s] & (slot_superseded[s] | ((match[s] == 3'd0) & ~kept[s] & active[s]));
     end
 
     match_any = 3'd0;
@@ -508,9 +503,8 @@ module mfp_ring_ctrl #(
   // or blocking a full ring; the last case lets the stream pass the unread tail of a band or tile
   assign head_retire = eval_head_valid & (eval_head_superseded | (~eval_head_needed & ~eval_head_kept & ((|eval_held) | eval_head_left | eval_full)));
 
-  // with every place complete, the oldest record that no later request of a legal stream reads goes,
-  // wherever it stands; a legal stream can send a needed record after unread ones, which a needed or kept
-  // head would hold back
+  // with every place complete and a needed record absent, the oldest record that the request neither needs
+  // nor keeps goes, wherever it stands, since a needed or kept head would hold the stream back
   assign full_retire = eval_full & (eval_retirable != 8'd0);
 
   // queue positions from the retired record on: the head, else the oldest retirable record
@@ -532,13 +526,6 @@ module mfp_ring_ctrl #(
       end
     end
   end
-
-  // a full ring with nothing to retire waits for the stream's next record, which may go back to band 0 and
-  // pass a tile's records, and gives up after 2,047 steps without one, when the stream has ended
-  logic [10:0] full_wait;
-  logic        full_wait_over;
-
-  assign full_wait_over = (full_wait == 11'h7FF);
 
   // frame start
   logic head_aligned;
@@ -586,7 +573,7 @@ module mfp_ring_ctrl #(
           state_next = LOAD;
         end else if (head_retire | full_retire) begin
           state_next = RETIRE;
-        end else if (eval_full & (eval_offer | full_wait_over)) begin
+        end else if (eval_full & eval_offer) begin
           state_next = RUN;
         end else begin
           state_next = EVAL;
@@ -647,7 +634,6 @@ module mfp_ring_ctrl #(
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= RUN;
-      full_wait <= 11'd0;
       frame_active <= 1'b0;
       frame_id <= 3'd0;
       r0_started <= 1'b0;
@@ -655,10 +641,6 @@ module mfp_ring_ctrl #(
       win_valid <= 3'd0;
     end else begin
       state <= state_next;
-
-      if (state == DECIDE) begin
-        full_wait <= ((state_next == EVAL) & eval_full) ? full_wait + 11'd1 : 11'd0;
-      end
 
       if (r0_load) begin
         r0_started <= 1'b0;
@@ -725,16 +707,8 @@ module mfp_ring_ctrl #(
       arrival_count <= arrival_count + 4'(done_valid) - 4'(state == RETIRE);
     end
 
-    // a full ring ends a search only once the waiting record's band has been seen
+    // a full ring whose every record is needed or kept ends its search once a record waits to enter
     offer_seen <= offer_held;
-
-    for (int s = 0; s < 8; s++) begin
-      if (alloc_onehot[s]) begin
-        slot_passed[s] <= 1'b0;
-      end else if (return_mark[s]) begin
-        slot_passed[s] <= 1'b1;
-      end
-    end
 
     // a later copy of the same record supersedes the earlier one
     for (int s = 0; s < 8; s++) begin

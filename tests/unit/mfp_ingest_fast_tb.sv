@@ -23,7 +23,6 @@ module mfp_ingest_fast_tb;
   logic [2:0]   done_frame;
   logic         done_error;
   logic [2:0]   done_mask;
-  logic [7:0]   return_mark;
   logic         offer_held;
   logic [5:0]   write_en;
   logic [6:0]   write_addr;

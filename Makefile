@@ -324,14 +324,16 @@ measure-negative: cts
 	MFP_GRADE=$(GRADE) MFP_BUILD=$(CURDIR)/$(GRADE_BUILD) tests/cases/measure_negative.sh
 
 # the routed layout through the whole sign-off and the project's own checks, outside CI;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. make signoff runs the sign-off command on each level's hand-off
+# layout, which for release 1.0 and the two grades is the leakage ECO's (eco/eco.mk); the routed layout before
+# that ECO is signed off alone by make signoff-run
 SIGNOFF_ARGS ?=
 # levels may build and check side by side, but each run of the sign-off command waits for this lock,
 # so that one sign-off runs at a time
 SIGNOFF_LOCK = build/signoff.lock
 SIGNOFF_ALONE = mkdir -p build && flock $(SIGNOFF_LOCK)
 FINAL_NETLIST = $(FLOW_BUILD)/final/6_final.v
-SIGNOFF_STEPS = signoff-run scan-shift-final scan-shift-negative fourstate fourstate-negative fourstate-netlist-final \
+SIGNOFF_STEPS = scan-shift-final scan-shift-negative fourstate fourstate-negative fourstate-netlist-final \
 	measure-final measure-negative
 .PHONY: signoff signoff-grade signoff-run scan-shift-final fourstate-netlist-final
 # a grade's sign-off holds its pins and outline to release 1.0's final layout, from the same checkout

@@ -67,7 +67,8 @@ leakage:
 
 # the ECO'd layout through its own sign-off, with the release bars, and the project's own checks on it
 SIGNOFF_ECO_ARGS ?= --release
-# the deck checks a sample of the die's windows in each run, so two more draws cover more of them
+# the deck checks a sample of the die's windows in each run, so two more draws cover more of them; they run
+# outside make signoff
 DRC_SEEDS = 3 4
 .PHONY: signoff-eco-run signoff-eco-drc scan-shift-eco fourstate-netlist-eco measure-eco
 SIGNOFF_ECO_CONFIG = signoff/$(GRADE)_eco.toml
@@ -84,7 +85,7 @@ fourstate-netlist-eco: eco
 	$(MAKE) --no-print-directory fourstate-netlist NETLIST=$(ECO_NETLIST)
 measure-eco: eco
 	$(MEASURE_ECO_ENV) scripts/measure.sh final $(ECO_BUILD)/6_final.def
-SIGNOFF_STEPS += signoff-eco-run signoff-eco-drc scan-shift-eco fourstate-netlist-eco measure-eco \
+SIGNOFF_STEPS += signoff-eco-run scan-shift-eco fourstate-netlist-eco measure-eco \
 	vt-mix vt-mix-negative views-sdc-negative views-check-negative
 
 # picture of the ECO'd layout

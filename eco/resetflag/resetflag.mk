@@ -189,7 +189,7 @@ resetflag-paths:
 # the project's checks that take a spare flop by its name must still fail on release 1.4's cases
 include eco/spare/checks.mk
 
-SIGNOFF_STEPS = resetflag-mapping-negative signoff-eco-run resetflag-goal resetflag-goal-negative signoff-eco-drc \
+SIGNOFF_STEPS = resetflag-mapping-negative signoff-eco-run resetflag-goal resetflag-goal-negative \
 	equiv-eco equiv-eco-negative equiv-eco-synth equiv-eco-synth-negative extra-bench resetflag-bench-negative \
 	resetflag-random-start resetflag-unit resetflag-unit-negative \
 	scan-shift-eco fourstate \

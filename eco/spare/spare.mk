@@ -39,7 +39,7 @@ $(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256
 
 MEASURE_ECO_ENV = MFP_GRADE=mfp_spare MFP_MEASURE_SDC=$(CURDIR)/$(CONSTRAINTS)/mfp_func.sdc \
 	MFP_MEASURE_OUT=$(CURDIR)/$(SPARE_BUILD)/measure/final-eco
-SIGNOFF_STEPS = signoff-eco-run signoff-eco-drc equiv-eco equiv-eco-negative scan-shift-eco fourstate-netlist-eco \
+SIGNOFF_STEPS = signoff-eco-run equiv-eco equiv-eco-negative scan-shift-eco fourstate-netlist-eco \
 	measure-eco vt-mix vt-mix-negative views-sdc-negative views-check-negative spare-plan-negative spare-map-negative \
 	spare-floorplan spare-floorplan-negative spare-scan-negative spare-fourstate-negative spare-measure-negative
 

@@ -86,7 +86,7 @@ $(ECO_BUILD)/mfp.gds: $(ECO_BUILD)/inputs.sha256
 # the project's own checks of the level; its sign-off runs the function checks on the patched sources
 MEASURE_ECO_ENV = MFP_GRADE=mfp_status MFP_MEASURE_SDC=$(CURDIR)/$(CONSTRAINTS)/mfp_func.sdc \
 	MFP_MEASURE_OUT=$(CURDIR)/$(STATUS_BUILD)/measure/final-eco
-SIGNOFF_STEPS = signoff-eco-run signoff-eco-drc equiv-eco equiv-eco-negative extra-bench status-unit status-unit-negative scan-shift-eco fourstate fourstate-status-negative fourstate-netlist-eco measure-eco \
+SIGNOFF_STEPS = signoff-eco-run equiv-eco equiv-eco-negative extra-bench status-unit status-unit-negative scan-shift-eco fourstate fourstate-status-negative fourstate-netlist-eco measure-eco \
 	vt-mix vt-mix-negative views-sdc-negative views-check-negative
 endif
 

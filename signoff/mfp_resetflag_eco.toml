@@ -14,10 +14,10 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = [
   "spare_ring_2_SDFHx1_2", "u_cfg_cdc.status_flag*",
-  "spare_3_6_SDFHx1_0", "u_cfg_node.status_bits*5*",
+  "spare_6_6_SDFHx1_0", "u_cfg_node.status_bits*5*",
   "spare_ring_2_SDFHx1_0", "u_cfg_node.u_status_sync.capture*7*",
   "spare_ring_2_SDFHx1_1", "u_cfg_node.u_status_sync.q*7*",
-  "spare_3_6_SDFHx1_1", "u_cfg_node.flag_delayed*"
+  "spare_6_6_SDFHx1_1", "u_cfg_node.flag_delayed*"
 ]
 reason = "the five spare flops that the change uses take their registers' names and join the clock tree's leaves, so each counts once as removed under its spare name and once as added under its register's name, in the same place with the same master"
 

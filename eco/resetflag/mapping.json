@@ -3,31 +3,14 @@
   "start": "release 1.4",
   "spares": [
     {
-      "instance": "spare_4_6_NOR2xp33_1",
-      "function": "eco_c_116 (OR2x2_ASAP7_75t_R) with status_mask in place of status_busy, inverted",
-      "pins": {
-        "A": "_08994_",
-        "B": "status_mask",
-        "Y": "eco_n_137_status_mask_n"
-      }
-    },
-    {
-      "instance": "spare_4_6_INVx1_1",
-      "function": "eco_c_116 (OR2x2_ASAP7_75t_R) with status_mask in place of status_busy",
-      "pins": {
-        "A": "eco_n_137_status_mask_n",
-        "Y": "eco_n_137_status_mask"
-      }
-    },
-    {
       "instance": "spare_ring_2_SDFHx1_2",
       "function": "video reset flag",
       "register": "u_cfg_cdc.status_flag$_SDFFE_PP1P_",
       "pins": {
-        "CLK": "clknet_leaf_75_vclk",
+        "CLK": "clknet_leaf_196_vclk",
         "D": "status_flag_next",
-        "SE": "net2557",
-        "SI": "eco_n_4",
+        "SE": "net2628",
+        "SI": "_07505_",
         "QN": "status_flag_n"
       }
     },
@@ -45,13 +28,13 @@
       "pins": {
         "A1": "status_bits5_n",
         "A2": "status_flag",
-        "B1": "eco_n_128",
-        "B2": "eco_n_128",
+        "B1": "eco_n_134",
+        "B2": "eco_n_134",
         "Y": "status_take"
       }
     },
     {
-      "instance": "spare_4_6_INVx1_0",
+      "instance": "spare_5_6_INVx1_0",
       "function": "status write takes effect, inverted",
       "pins": {
         "A": "status_take",
@@ -62,27 +45,27 @@
       "instance": "spare_ring_2_OAI22xp5_0",
       "function": "flag next state: set in reset, cleared by a write that takes effect",
       "pins": {
-        "A1": "status_flag_n",
-        "A2": "status_take",
-        "B1": "_11623_",
-        "B2": "_11623_",
+        "A1": "net1127",
+        "A2": "net1127",
+        "B1": "status_flag_n",
+        "B2": "status_take",
         "Y": "status_flag_next"
       }
     },
     {
-      "instance": "spare_3_6_SDFHx1_0",
+      "instance": "spare_6_6_SDFHx1_0",
       "function": "sixth held bit",
       "register": "u_cfg_node.status_bits[5]$_SDFFE_PP0P_",
       "pins": {
-        "CLK": "clknet_leaf_0__07959_",
+        "CLK": "clknet_leaf_2__07925_",
         "D": "status_bits5_next",
-        "SE": "net1795",
-        "SI": "_08757_",
+        "SE": "net2456",
+        "SI": "_00242_",
         "QN": "status_bits5_n"
       }
     },
     {
-      "instance": "spare_3_6_INVx1_1",
+      "instance": "spare_6_6_INVx1_1",
       "function": "held bit, true polarity",
       "pins": {
         "A": "status_bits5_n",
@@ -90,21 +73,21 @@
       }
     },
     {
-      "instance": "spare_3_6_OAI22xp5_0",
+      "instance": "spare_6_6_OAI22xp5_0",
       "function": "held bit load, inverted",
       "pins": {
-        "A1": "eco_n_55",
+        "A1": "eco_n_60",
         "A2": "status_bits5",
-        "B1": "eco_n_53",
-        "B2": "net731",
+        "B1": "eco_n_58",
+        "B2": "net4125",
         "Y": "status_bits5_load_n"
       }
     },
     {
-      "instance": "spare_3_6_NOR2xp33_0",
+      "instance": "spare_6_6_NOR2xp33_0",
       "function": "held bit next state, cleared in ring reset",
       "pins": {
-        "A": "net2818",
+        "A": "eco_n_117",
         "B": "status_bits5_load_n",
         "Y": "status_bits5_next"
       }
@@ -114,10 +97,10 @@
       "function": "flag synchronizer, first stage",
       "register": "u_cfg_node.u_status_sync.capture[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_0__07959_",
+        "CLK": "clknet_leaf_2__07925_",
         "D": "status_flag",
-        "SE": "net2557",
-        "SI": "eco_n_8",
+        "SE": "net2643",
+        "SI": "_00241_",
         "QN": "flag_capture_n"
       }
     },
@@ -134,15 +117,15 @@
       "function": "flag synchronizer, second stage",
       "register": "u_cfg_node.u_status_sync.q[7]$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_0__07959_",
+        "CLK": "clknet_leaf_2__07925_",
         "D": "flag_capture",
-        "SE": "net2618",
-        "SI": "eco_n_10",
+        "SE": "net2643",
+        "SI": "_00223_",
         "QN": "flag_sync_n"
       }
     },
     {
-      "instance": "spare_3_6_INVx1_0",
+      "instance": "spare_6_6_INVx1_0",
       "function": "delay stage link",
       "pins": {
         "A": "flag_sync_n",
@@ -150,19 +133,19 @@
       }
     },
     {
-      "instance": "spare_3_6_SDFHx1_1",
+      "instance": "spare_6_6_SDFHx1_1",
       "function": "flag delay stage",
       "register": "u_cfg_node.flag_delayed$_DFF_P_",
       "pins": {
-        "CLK": "clknet_leaf_0__07959_",
+        "CLK": "clknet_leaf_2__07925_",
         "D": "flag_sync",
-        "SE": "net2618",
-        "SI": "_00236_",
+        "SE": "net2643",
+        "SI": "_00246_",
         "QN": "flag_delayed_n"
       }
     },
     {
-      "instance": "spare_3_6_XNOR2xp5_0",
+      "instance": "spare_6_6_XNOR2xp5_0",
       "function": "flag copies agree",
       "pins": {
         "A": "flag_sync_n",
@@ -171,7 +154,7 @@
       }
     },
     {
-      "instance": "spare_3_6_NAND2xp5_0",
+      "instance": "spare_6_6_NAND2xp5_0",
       "function": "count and error masked while a status write is in progress or the flag changes",
       "pins": {
         "A": "eco_n_10",
@@ -180,10 +163,28 @@
       }
     },
     {
-      "instance": "spare_ring_1_NOR2xp33_0",
-      "function": "delayed flag at address 0x0A",
+      "instance": "spare_ring_0_NAND2xp5_0",
+      "function": "read access below 0x10, inverted",
       "pins": {
-        "A": "_08994_",
+        "A": "_08591_",
+        "B": "_08409_",
+        "Y": "read_low_n"
+      }
+    },
+    {
+      "instance": "spare_ring_0_NOR2xp33_0",
+      "function": "read access at 0x08 to 0x0B",
+      "pins": {
+        "A": "read_low_n",
+        "B": "eco_n_172",
+        "Y": "read_status"
+      }
+    },
+    {
+      "instance": "spare_ring_1_NOR2xp33_0",
+      "function": "delayed flag at address bits 1:0 = 2",
+      "pins": {
+        "A": "_08675_",
         "B": "flag_delayed_n",
         "Y": "flag_read"
       }
@@ -192,7 +193,7 @@
       "instance": "spare_ring_1_NAND2xp5_0",
       "function": "bit 5 of a STREAM_STATUS read, inverted",
       "pins": {
-        "A": "_08753_",
+        "A": "read_status",
         "B": "flag_read",
         "Y": "flag_read_n"
       }
@@ -201,7 +202,7 @@
       "instance": "spare_ring_3_NAND2xp5_0",
       "function": "ring output bit 5 next state",
       "pins": {
-        "A": "_09046_",
+        "A": "_09015_",
         "B": "flag_read_n",
         "Y": "out_data5_next"
       }
@@ -209,105 +210,105 @@
   ],
   "rewired": [
     {
-      "instance": "eco_c_56",
+      "instance": "eco_c_45",
       "pin": "A",
-      "from": "eco_n_128",
+      "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_57",
+      "instance": "eco_c_48",
+      "pin": "A1",
+      "from": "eco_n_134",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_50",
+      "pin": "C",
+      "from": "eco_n_134",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_51",
+      "pin": "A",
+      "from": "eco_n_134",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_58",
+      "pin": "A",
+      "from": "eco_n_134",
+      "to": "status_take_n"
+    },
+    {
+      "instance": "eco_c_61",
       "pin": "B",
-      "from": "eco_n_128",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_60",
-      "pin": "A",
-      "from": "eco_n_128",
+      "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
       "instance": "eco_c_63",
-      "pin": "B",
-      "from": "eco_n_128",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_71",
-      "pin": "B",
-      "from": "eco_n_128",
-      "to": "status_take_n"
-    },
-    {
-      "instance": "eco_c_72",
       "pin": "A",
-      "from": "eco_n_128",
+      "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_139",
-      "pin": "A1",
-      "from": "eco_n_137",
-      "to": "eco_n_137_status_mask"
+      "instance": "eco_c_78",
+      "pin": "C",
+      "from": "eco_n_134",
+      "to": "status_take_n"
     },
     {
-      "instance": "eco_c_140",
-      "pin": "C2",
-      "from": "eco_n_137",
-      "to": "eco_n_137_status_mask"
+      "instance": "eco_c_81",
+      "pin": "A",
+      "from": "eco_n_134",
+      "to": "status_take_n"
     },
     {
-      "instance": "eco_c_143",
-      "pin": "A2",
-      "from": "eco_n_137",
-      "to": "eco_n_137_status_mask"
+      "instance": "eco_c_206",
+      "pin": "D",
+      "from": "eco_n_116",
+      "to": "status_mask"
     },
     {
-      "instance": "eco_c_162",
-      "pin": "B2",
-      "from": "eco_n_93",
-      "to": "eco_n_137_status_mask_n"
-    },
-    {
-      "instance": "eco_c_35",
+      "instance": "eco_c_40",
       "pin": "B",
-      "from": "eco_n_177",
+      "from": "eco_n_116",
       "to": "status_mask"
     },
     {
       "instance": "u_cfg_node.out_data[5]$_DFF_P_",
       "pin": "D",
-      "from": "_09047_",
+      "from": "_09016_",
       "to": "out_data5_next"
     },
     {
-      "instance": "u_cfg_cdc.status_seen$_SDFF_PP0_",
+      "instance": "u_ingest.w1_valid$_SDFF_PP0_",
       "pin": "SI",
-      "from": "eco_n_4",
+      "from": "_07505_",
       "to": "status_flag_n"
     },
     {
-      "instance": "u_cfg_node.write_ignored$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.u_status_sync.capture[2]$_DFF_P_",
       "pin": "SI",
-      "from": "_08757_",
+      "from": "_00242_",
       "to": "status_bits5_n"
     },
     {
-      "instance": "u_cfg_node.status_bits[2]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.u_status_sync.q[2]$_DFF_P_",
       "pin": "SI",
-      "from": "eco_n_8",
+      "from": "_00241_",
       "to": "flag_capture_n"
     },
     {
-      "instance": "u_cfg_node.frame_h8_m1[9]$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.u_status_sync.q[3]$_DFF_P_",
       "pin": "SI",
-      "from": "eco_n_10",
+      "from": "_00223_",
       "to": "flag_sync_n"
     },
     {
-      "instance": "u_cfg_node.status_refused$_SDFFE_PP0P_",
+      "instance": "u_cfg_node.u_status_sync.q[1]$_DFF_P_",
       "pin": "SI",
-      "from": "_00236_",
+      "from": "_00246_",
       "to": "flag_delayed_n"
     }
   ]

@@ -38,7 +38,7 @@
       "pins": {"A1": "status_bits5_n", "A2": "status_flag", "B1": "@!status_apply", "B2": "@!status_apply", "Y": "status_take"}
     },
     {
-      "instance": "spare_4_6_INVx1_0",
+      "instance": "spare_5_6_INVx1_0",
       "function": "status write takes effect, inverted",
       "optional": true,
       "pins": {"A": "status_take", "Y": "status_take_n"}
@@ -46,10 +46,10 @@
     {
       "instance": "spare_ring_2_OAI22xp5_0",
       "function": "flag next state: set in reset, cleared by a write that takes effect",
-      "pins": {"A1": "status_flag_n", "A2": "status_take", "B1": "@!vclk_reset", "B2": "@!vclk_reset", "Y": "status_flag_next"}
+      "pins": {"A1": "@!vclk_reset", "A2": "@!vclk_reset", "B1": "status_flag_n", "B2": "status_take", "Y": "status_flag_next"}
     },
     {
-      "instance": "spare_3_6_SDFHx1_0",
+      "instance": "spare_6_6_SDFHx1_0",
       "function": "sixth held bit",
       "register": "u_cfg_node.status_bits[5]",
       "clock_of": "u_cfg_node.status_bits[4]",
@@ -57,17 +57,17 @@
       "pins": {"D": "status_bits5_next", "QN": "status_bits5_n"}
     },
     {
-      "instance": "spare_3_6_INVx1_1",
+      "instance": "spare_6_6_INVx1_1",
       "function": "held bit, true polarity",
       "pins": {"A": "status_bits5_n", "Y": "status_bits5"}
     },
     {
-      "instance": "spare_3_6_OAI22xp5_0",
+      "instance": "spare_6_6_OAI22xp5_0",
       "function": "held bit load, inverted",
       "pins": {"A1": "@status_load", "A2": "status_bits5", "B1": "@!status_load", "B2": "@in_data5", "Y": "status_bits5_load_n"}
     },
     {
-      "instance": "spare_3_6_NOR2xp33_0",
+      "instance": "spare_6_6_NOR2xp33_0",
       "function": "held bit next state, cleared in ring reset",
       "pins": {"A": "@ring_reset", "B": "status_bits5_load_n", "Y": "status_bits5_next"}
     },
@@ -93,12 +93,12 @@
       "pins": {"D": "flag_capture", "QN": "flag_sync_n"}
     },
     {
-      "instance": "spare_3_6_INVx1_0",
+      "instance": "spare_6_6_INVx1_0",
       "function": "delay stage link",
       "pins": {"A": "flag_sync_n", "Y": "flag_sync"}
     },
     {
-      "instance": "spare_3_6_SDFHx1_1",
+      "instance": "spare_6_6_SDFHx1_1",
       "function": "flag delay stage",
       "register": "u_cfg_node.flag_delayed",
       "clock_of": "u_cfg_node.u_status_sync.q[6]",
@@ -106,12 +106,12 @@
       "pins": {"D": "flag_sync", "QN": "flag_delayed_n"}
     },
     {
-      "instance": "spare_3_6_XNOR2xp5_0",
+      "instance": "spare_6_6_XNOR2xp5_0",
       "function": "flag copies agree",
       "pins": {"A": "flag_sync_n", "B": "flag_delayed_n", "Y": "flag_steady"}
     },
     {
-      "instance": "spare_3_6_NAND2xp5_0",
+      "instance": "spare_6_6_NAND2xp5_0",
       "function": "count and error masked while a status write is in progress or the flag changes",
       "pins": {"A": "@!status_busy", "B": "flag_steady", "Y": "status_mask"}
     },

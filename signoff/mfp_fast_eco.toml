@@ -15,10 +15,10 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 # netlist and base_layers are left out because every swapped cell changes its master, and so its implant layers
 reason = "an ECO on the grade's routed database that only swaps LVT and SLVT cells to RVT of the same footprint, so ports, logic, the clock tree, placement, pins and every metal and via layer stay as they are"
 
-# the closed grade's leakage at SS, 0.933 mW (run R24, 0.9320473 mW), is the ceiling
+# the closed grade's leakage at SS, 0.908 mW (run R25, 0.9072499 mW), is the ceiling
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.933
+max = 0.908
 
 # hand-off views, written by make GRADE=mfp_fast views from this layout
 [[rebuilt]]

@@ -4,7 +4,12 @@ set -u
 usage="usage: scripts/measure.sh floorplan|place|cts|grt|route|final [DEF]"
 stage=${1:?$usage}
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${MFP_BUILD:-$root/build}
+# the level's own flow build: the grades have their own, and the ECO levels stand on release 1.0's floorplan
+grade=${MFP_GRADE:-${MFP_LEVEL:-mfp}}
+case $grade in
+  mfp_fast|mfp_compact) build=${MFP_BUILD:-$root/build/${grade#mfp_}} ;;
+  *) build=${MFP_BUILD:-$root/build} ;;
+esac
 flow_build=${MFP_FLOW_BUILD:-$build/flow}
 flow_results=$flow_build/results/asap7/mfp/base
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -68,7 +73,7 @@ for name in $settings; do
   export "$name=$value"
 done
 export MFP_MACRO_MASTER=${MFP_MACRO_MASTER:-fakeregfile_128x64}
-export MFP_GRADE=${MFP_GRADE:-mfp}
+export MFP_GRADE=$grade
 export MFP_MEASURE_SDC=${MFP_MEASURE_SDC:-$root/constraints/mfp_func.sdc}
 
 # scripts by stage: chains exist from placement on, the clock tree from cts on

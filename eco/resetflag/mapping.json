@@ -73,13 +73,21 @@
       }
     },
     {
+      "instance": "spare_6_6_BUFx2_0",
+      "function": "held bit's ring data, one buffer later, for hold in shift",
+      "pins": {
+        "A": "net4125",
+        "Y": "in_data5_late"
+      }
+    },
+    {
       "instance": "spare_6_6_OAI22xp5_0",
       "function": "held bit load, inverted",
       "pins": {
         "A1": "eco_n_60",
         "A2": "status_bits5",
         "B1": "eco_n_58",
-        "B2": "net4125",
+        "B2": "in_data5_late",
         "Y": "status_bits5_load_n"
       }
     },

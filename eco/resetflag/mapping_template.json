@@ -62,9 +62,14 @@
       "pins": {"A": "status_bits5_n", "Y": "status_bits5"}
     },
     {
+      "instance": "spare_6_6_BUFx2_0",
+      "function": "held bit's ring data, one buffer later, for hold in shift",
+      "pins": {"A": "@in_data5", "Y": "in_data5_late"}
+    },
+    {
       "instance": "spare_6_6_OAI22xp5_0",
       "function": "held bit load, inverted",
-      "pins": {"A1": "@status_load", "A2": "status_bits5", "B1": "@!status_load", "B2": "@in_data5", "Y": "status_bits5_load_n"}
+      "pins": {"A1": "@status_load", "A2": "status_bits5", "B1": "@!status_load", "B2": "in_data5_late", "Y": "status_bits5_load_n"}
     },
     {
       "instance": "spare_6_6_NOR2xp33_0",

@@ -18,67 +18,67 @@ mfp,wire_length_um,213829
 mfp-eco,bench_load_cycles,110
 mfp-eco,bench_request_rate_pct,100
 mfp-eco,bench_worst_latency_cycles,5
-mfp-eco,cell_area_um2,5911.69
+mfp-eco,cell_area_um2,5876.43
 mfp-eco,core_area_um2,12401.6
 mfp-eco,die_area_um2,12897.2
 mfp-eco,excepted_endpoints,466
 mfp-eco,exceptions,18
-mfp-eco,hold_slack_ns,0.006009
+mfp-eco,hold_slack_ns,0.004789
 mfp-eco,max_delays_ns,13
 mfp-eco,period_ns,1
-mfp-eco,power_mw,16.205
-mfp-eco,setup_slack_ns,0.020872
-mfp-eco,synth_cells,34632
-mfp-eco,timed_endpoints,31658
-mfp-eco,wire_length_um,217143
+mfp-eco,power_mw,16.1565
+mfp-eco,setup_slack_ns,0.022004
+mfp-eco,synth_cells,34356
+mfp-eco,timed_endpoints,31522
+mfp-eco,wire_length_um,216472
 mfp-resetflag,bench_load_cycles,110
 mfp-resetflag,bench_request_rate_pct,100
 mfp-resetflag,bench_worst_latency_cycles,5
-mfp-resetflag,cell_area_um2,6034.2
+mfp-resetflag,cell_area_um2,6001.45
 mfp-resetflag,core_area_um2,12401.6
 mfp-resetflag,die_area_um2,12897.2
 mfp-resetflag,excepted_endpoints,484
 mfp-resetflag,exceptions,22
-mfp-resetflag,hold_slack_ns,0.002956
+mfp-resetflag,hold_slack_ns,0.003933
 mfp-resetflag,max_delays_ns,13
 mfp-resetflag,period_ns,1
-mfp-resetflag,power_mw,16.2161
-mfp-resetflag,setup_slack_ns,0.024507
-mfp-resetflag,synth_cells,34671
-mfp-resetflag,timed_endpoints,31734
-mfp-resetflag,wire_length_um,219491
+mfp-resetflag,power_mw,16.1677
+mfp-resetflag,setup_slack_ns,0.022001
+mfp-resetflag,synth_cells,34360
+mfp-resetflag,timed_endpoints,31598
+mfp-resetflag,wire_length_um,218861
 mfp-spare,bench_load_cycles,110
 mfp-spare,bench_request_rate_pct,100
 mfp-spare,bench_worst_latency_cycles,5
-mfp-spare,cell_area_um2,6034.2
+mfp-spare,cell_area_um2,6001.45
 mfp-spare,core_area_um2,12401.6
 mfp-spare,die_area_um2,12897.2
 mfp-spare,excepted_endpoints,480
 mfp-spare,exceptions,22
-mfp-spare,hold_slack_ns,0.006578
+mfp-spare,hold_slack_ns,0.002945
 mfp-spare,max_delays_ns,13
 mfp-spare,period_ns,1
-mfp-spare,power_mw,16.2135
-mfp-spare,setup_slack_ns,0.020966
-mfp-spare,synth_cells,34576
-mfp-spare,timed_endpoints,31714
-mfp-spare,wire_length_um,219099
+mfp-spare,power_mw,16.1652
+mfp-spare,setup_slack_ns,0.024207
+mfp-spare,synth_cells,34380
+mfp-spare,timed_endpoints,31578
+mfp-spare,wire_length_um,218564
 mfp-status,bench_load_cycles,110
 mfp-status,bench_request_rate_pct,100
 mfp-status,bench_worst_latency_cycles,5
-mfp-status,cell_area_um2,5930.33
+mfp-status,cell_area_um2,5897.58
 mfp-status,core_area_um2,12401.6
 mfp-status,die_area_um2,12897.2
 mfp-status,excepted_endpoints,480
 mfp-status,exceptions,22
-mfp-status,hold_slack_ns,0.006584
+mfp-status,hold_slack_ns,0.002659
 mfp-status,max_delays_ns,13
 mfp-status,period_ns,1
-mfp-status,power_mw,16.2119
-mfp-status,setup_slack_ns,0.023043
-mfp-status,synth_cells,34576
-mfp-status,timed_endpoints,31714
-mfp-status,wire_length_um,218402
+mfp-status,power_mw,16.1636
+mfp-status,setup_slack_ns,0.022313
+mfp-status,synth_cells,34380
+mfp-status,timed_endpoints,31578
+mfp-status,wire_length_um,217847
 mfp_compact,bench_load_cycles,110
 mfp_compact,bench_request_rate_pct,100
 mfp_compact,bench_worst_latency_cycles,5
@@ -98,19 +98,19 @@ mfp_compact,wire_length_um,200781
 mfp_compact-eco,bench_load_cycles,110
 mfp_compact-eco,bench_request_rate_pct,100
 mfp_compact-eco,bench_worst_latency_cycles,5
-mfp_compact-eco,cell_area_um2,5891.72
+mfp_compact-eco,cell_area_um2,5905.13
 mfp_compact-eco,core_area_um2,10852.6
 mfp_compact-eco,die_area_um2,11316.5
 mfp_compact-eco,excepted_endpoints,466
 mfp_compact-eco,exceptions,18
-mfp_compact-eco,hold_slack_ns,0.011798
+mfp_compact-eco,hold_slack_ns,0.012236
 mfp_compact-eco,max_delays_ns,13
 mfp_compact-eco,period_ns,1
-mfp_compact-eco,power_mw,15.955
-mfp_compact-eco,setup_slack_ns,0.013891
-mfp_compact-eco,synth_cells,34632
-mfp_compact-eco,timed_endpoints,31658
-mfp_compact-eco,wire_length_um,205512
+mfp_compact-eco,power_mw,16.1637
+mfp_compact-eco,setup_slack_ns,0.017173
+mfp_compact-eco,synth_cells,34356
+mfp_compact-eco,timed_endpoints,31522
+mfp_compact-eco,wire_length_um,202866
 mfp_fast,bench_load_cycles,111
 mfp_fast,bench_request_rate_pct,100
 mfp_fast,bench_worst_latency_cycles,5
@@ -130,16 +130,16 @@ mfp_fast,wire_length_um,217746
 mfp_fast-eco,bench_load_cycles,111
 mfp_fast-eco,bench_request_rate_pct,100
 mfp_fast-eco,bench_worst_latency_cycles,5
-mfp_fast-eco,cell_area_um2,6632.86
+mfp_fast-eco,cell_area_um2,6558.17
 mfp_fast-eco,core_area_um2,12401.6
 mfp_fast-eco,die_area_um2,12897.2
-mfp_fast-eco,excepted_endpoints,702
+mfp_fast-eco,excepted_endpoints,650
 mfp_fast-eco,exceptions,22
-mfp_fast-eco,hold_slack_ns,0.00894
+mfp_fast-eco,hold_slack_ns,0.013333
 mfp_fast-eco,max_delays_ns,12.727
 mfp_fast-eco,period_ns,0.909
-mfp_fast-eco,power_mw,17.9937
-mfp_fast-eco,setup_slack_ns,0.015828
-mfp_fast-eco,synth_cells,35757
-mfp_fast-eco,timed_endpoints,33100
-mfp_fast-eco,wire_length_um,221164
+mfp_fast-eco,power_mw,17.9804
+mfp_fast-eco,setup_slack_ns,0.021464
+mfp_fast-eco,synth_cells,35413
+mfp_fast-eco,timed_endpoints,32964
+mfp_fast-eco,wire_length_um,220741

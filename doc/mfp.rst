@@ -1056,13 +1056,15 @@ the change's registers and others, a free spare within reach that computes
 the gate's function on the new net takes the change's loads, and the gate
 keeps the others. The template offers two forms of the read of bit 5 and
 takes the first whose nets the layout has. On the layout of record R25 the
-mapping uses 21 spares within 32 um of what they join, in the clusters
+mapping uses 22 spares within 32 um of what they join, in the clusters
 ``ring_0`` to ``ring_3``, ``5_6`` and ``6_6``, one of them splitting the gate
 that release 1.3's ECO shares between the ``STREAM_STATUS`` read's busy term
 and the write's load term, and moves 17 pins. The flag's next-state
 ``OAI22xp5`` takes the flag and the write on its B pins and the reset on
 both A pins, since the other way round the router leaves end-of-line
-violations between the two new nets at the A pins.
+violations between the two new nets at the A pins. The held bit's ring data
+passes a spare ``BUFx2`` before its load gate, which holds the path from
+``ring_in_data[5]`` in ``shift`` at FF.
 ``eco/resetflag/mapping.json``, which make writes,
 names each used spare, its function, the register name that a flop takes
 and the net of every pin, and each existing pin that moves with its old and

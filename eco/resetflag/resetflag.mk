@@ -69,18 +69,22 @@ $(RESETFLAG_DERIVE)/derived: $(RESETFLAG_DERIVE)/inputs.sha256
 resetflag-mapping: $(RESETFLAG_DERIVE)/derived
 
 # each edited template must fail for its reason: the take gate reading the held bit uninverted, the flag's clock
-# taken from a window register, whose leaf is behind a clock gate, no spare inverter for the split of the gate that
-# the busy term shares with the status write, whose loads on the read side need both polarities, and both ways of
-# reading bit 5 given an address decode that no net computes
+# taken from a window register, whose leaf is behind a clock gate, no spare inverter for the split of a gate that
+# the change shares with other registers, whose loads need both polarities, a reach shorter than the spares' wires,
+# and both ways of reading bit 5 given an address decode that no net computes. The split case applies only where
+# the mapping derived for the release 1.4 at hand splits a gate, and says so where it does not
 RESETFLAG_MAPPING_CASES = \
 	take_bit5_uninverted:'[s for s in t["spares"] if s["pins"].get("Y") == "status_take"][0]["pins"].update(A1="status_bits5")':differ.from.the.synthesized.patched.RTL \
 	flag_clock_gated:'[s for s in t["spares"] if s.get("register") == "u_cfg_cdc.status_flag"][0].update(clock_of="u_window.position[0].reference[0].block[0].entry[0].value[0]")':comes.from.gate \
 	split_without_inverter:'t.update(inverters=[])':need.both.polarities,.and.no.spare.inverter \
+	reach_too_short:'t.update(reach_um=8.0)':farther.than.8.0.um \
 	read_decode_missing:'t["roles"].update(address_0a="{u_cfg_node.address[7]} ^ {u_cfg_cdc.status_seen}", address_08_to_0b="{u_cfg_node.address[7]} ^ {u_cfg_cdc.status_seen}")':serves.any.option
 resetflag-mapping-negative: $(RESETFLAG_DERIVE)/derived
 	@mkdir -p $(RESETFLAG_DERIVE)/check
 	@for case in $(RESETFLAG_MAPPING_CASES); do \
 	  name=$${case%%:*}; rest=$${case#*:}; edit=$${rest%:*}; reason=$${rest##*:}; out=$(RESETFLAG_DERIVE)/check/$$name; \
+	  if [ $$name = split_without_inverter ] && ! grep -q " split onto " $(RESETFLAG_DERIVE)/derive.log; then \
+	    echo "$$name: not applicable, the mapping derived for this release 1.4 splits no gate"; continue; fi; \
 	  python3 -c "import json, sys; t = json.load(open(sys.argv[1])); $$edit; json.dump(t, open(sys.argv[2], 'w'), indent=1)" \
 	    eco/resetflag/mapping_template.json $$out.json || exit 1; \
 	  if cmp -s $$out.json eco/resetflag/mapping_template.json; then echo "$$name: the edit changed nothing"; exit 1; fi; \

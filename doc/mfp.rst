@@ -327,9 +327,15 @@ M5. The ring domain's registers hang below the test clock mux, so the tree
 from ``vclk`` also reaches them in ``shift``. The register files' twelve
 clock pins leave ``vclk`` before the tree, because the tree builder would give
 them a separate tree, clocked apart from the flops. After the tree each pin
-gets a BUFx12f of its own in front of the macro, fed from one level above the
-nearest leaf buffers, so the pins arrive within 30 ps of the flops' mean
-arrival at both corners. The constraints are then read again, so that port
+gets a BUFx12f of its own in front of the macro, fed from two levels above
+the nearest leaf buffer (a leaf drives registers and no tree cell). That tap
+alone brings a pin up to a stage ahead of the registers' mean arrival, so
+the BUFx12f may get a BUFx2, BUFx3 or BUFx4f in front of it: of these and no
+stage, the one whose arrival at the pin, estimated on the placed tree, lies
+nearest the mean arrival at the registers of ``vclk``. The small stage also
+loads the tap less than the BUFx12f would, so the tap's other branches keep
+their arrival. The pins then arrive within 30 ps of the registers' mean at
+both corners. The constraints are then read again, so that port
 budgets count from the built tree, and timing is repaired at both corners
 with 20 ps of hold margin.
 

@@ -1,6 +1,7 @@
-# After the tree: register-file clock pins onto the nearest ungated leaf of the vclk
-# register tree, then the constraints again so that port budgets follow the tree,
-# then timing repair at both corners and legalization
+# After the tree: register-file clock pins onto the free vclk tree above their nearest leaf, each
+# through a buffer of its own and, where that brings it nearer the registers' mean arrival, a smaller
+# stage in front of it; then the constraints again so that port budgets follow the tree, then timing
+# repair at both corners and legalization
 set block [ord::get_db_block]
 
 proc mfp_driver { net } {
@@ -63,8 +64,15 @@ foreach net [$block getNets] {
       incr flops
     }
   }
+  # a leaf drives registers and no further tree cell
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+      incr tree_loads
+    }
+  }
   set buffer [regexp {^BUF} [[[$driver getInst] getMaster] getName]]
-  if { $flops > 0 && $buffer && [mfp_free_vclk_net $net] } {
+  if { $flops > 0 && $tree_loads == 0 && $buffer && [mfp_free_vclk_net $net] } {
     lappend leaves [list $net [$driver getInst]]
   }
 }
@@ -97,7 +105,8 @@ foreach entry $::mfp_sram_clock_pins {
       set best_distance $distance
     }
   }
-  # one level above the leaves, since the buffer and its pin arrive about a buffer later than a leaf's flops
+  # two levels above the leaf (the net into the buffer that drives the leaf's buffer), since the
+  # register-file buffer and its pin come a stage later than the leaf's flops would
   set parent [[$best findITerm A] getNet]
   set upper [[mfp_driver $parent] getInst]
   if { [regexp {^BUF} [[$upper getMaster] getName]] } {
@@ -124,46 +133,84 @@ set ::clock_tree_built 1
 source $::env(MFP_SDC)
 estimate_parasitics -placement
 
-# a level may choose each buffer's tap by timing instead: of the leaf's own net and the two nets above
-# it, the one whose clock arrives at the register-file pin nearest the mean of the free tree's flops
-if { [info exists ::env(MFP_SRAM_CLOCK_BALANCE)] && $::env(MFP_SRAM_CLOCK_BALANCE) } {
-  set total 0.0
-  set count 0
-  foreach leaf $leaves {
-    foreach iterm [[lindex $leaf 0] getITerms] {
-      if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
-        set total [expr { $total + [get_property [get_pins [$iterm getName]] arrival_max_rise] }]
-        incr count
-      }
-    }
+# the tap two levels above the leaves brings a pin ahead of the registers' mean arrival, by up to about
+# a buffer stage, so each buffer may get a smaller one in front of it: of no stage and the sizes in
+# MFP_SRAM_CLOCK_STAGES, the one whose clock arrives at the register-file pin nearest the mean
+# arrival at the registers of vclk. The small stage also loads the tap less than the buffer itself
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if { [get_property [get_property [get_cells -of_objects $pin] liberty_cell] name] == $::env(MFP_MACRO_MASTER) } {
+    continue
   }
-  set flop_mean [expr { $total / $count }]
-  foreach entry $sram_buffers {
-    lassign $entry buffer leaf pin_name
-    set taps [list [[$leaf findITerm Y] getNet] [[$leaf findITerm A] getNet]]
-    set upper [[mfp_driver [lindex $taps end]] getInst]
-    if { [regexp {^BUF} [[$upper getMaster] getName]] } {
-      lappend taps [[$upper findITerm A] getNet]
-    }
-    set input [$buffer findITerm A]
-    set best_tap ""
-    foreach tap $taps {
-      $input disconnect
-      $input connect $tap
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] != 1 || [get_name [lindex $clocks 0]] != "vclk" } {
+    continue
+  }
+  set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  incr count
+}
+if { $count == 0 } {
+  utl::error FLW 966 "No register of vclk was found for the register-file clock pins."
+}
+set flop_mean [expr { $total / $count }]
+set stages {}
+foreach name $::env(MFP_SRAM_CLOCK_STAGES) {
+  set stage_master [[ord::get_db] findMaster $name]
+  if { $stage_master == "NULL" } {
+    utl::error FLW 968 "The register-file clock stage $name is not in the libraries."
+  }
+  lappend stages $stage_master
+}
+set index 0
+foreach entry $sram_buffers {
+  lassign $entry buffer leaf pin_name
+  set input [$buffer findITerm A]
+  set tap [$input getNet]
+  # no stage
+  estimate_parasitics -placement
+  set best_offset [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $flop_mean }]
+  set best_master ""
+  set offsets [list [format "none %+.1f" $best_offset]]
+  if { [llength $stages] > 0 } {
+    set stage [odb::dbInst_create $block [lindex $stages 0] "mfp_sram_clkstage_$index"]
+    set stage_net [odb::dbNet_create $block "mfp_sram_clkin_$index"]
+    $stage_net setSigType CLOCK
+    lassign [$buffer getLocation] bx by
+    $stage setLocation $bx $by
+    $stage setPlacementStatus PLACED
+    $input disconnect
+    [$stage findITerm A] connect $tap
+    [$stage findITerm Y] connect $stage_net
+    $input connect $stage_net
+    foreach stage_master $stages {
+      $stage swapMaster $stage_master
       estimate_parasitics -placement
       set offset [expr { [get_property [get_pins $pin_name] arrival_max_rise] - $flop_mean }]
-      if { $best_tap == "" || abs($offset) < abs($best_offset) } {
-        set best_tap $tap
+      lappend offsets [format "%s %+.1f" [$stage_master getName] $offset]
+      if { abs($offset) < abs($best_offset) } {
         set best_offset $offset
+        set best_master $stage_master
       }
     }
-    $input disconnect
-    $input connect $best_tap
-    utl::info FLW 965 [format "%s tapped from %s, %+.1f ps from the flops' mean of %.1f ps." $pin_name [$best_tap getName] \
-      $best_offset $flop_mean]
+    if { $best_master == "" } {
+      # no stage: the buffer takes the tap again
+      $input disconnect
+      [$stage findITerm A] disconnect
+      [$stage findITerm Y] disconnect
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $stage_net
+      $input connect $tap
+    } else {
+      $stage swapMaster $best_master
+    }
   }
-  estimate_parasitics -placement
+  utl::info FLW 965 [format "%s from %s through %s, %+.1f ps from the registers' mean of %.1f ps (%s)." $pin_name \
+    [$tap getName] [expr { $best_master == "" ? "no stage" : [$best_master getName] }] $best_offset $flop_mean [join $offsets ", "]]
+  incr index
 }
+global_connect
+estimate_parasitics -placement
 
 report_clock_skew
 report_worst_slack -max

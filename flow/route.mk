@@ -8,6 +8,9 @@ export PRE_CTS_TCL = $(MFP_FLOW)/cts_pre.tcl
 # and timing is repaired at both corners there instead of in the stock step
 export POST_CTS_TCL = $(MFP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# a register-file clock buffer may get one of these smaller buffers in front of it, the one whose
+# delay brings its pin nearest the registers' mean arrival
+export MFP_SRAM_CLOCK_STAGES = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 # the flow unsets SDC_FILE by then, so the hook reads the constraints under this name
 export MFP_SDC = $(MFP_ROOT)/constraints/mfp.sdc
 

@@ -9,7 +9,3 @@ export MFP_CORE_ROWS = 315
 # the macro columns, channels and halos take 2,652 um2 of the rows, so the cells stand at about 0.65 of
 # what is left before the tree and repair; placement's target leaves them room to spread
 export PLACE_DENSITY = 0.70
-
-# clock tree: each register-file clock buffer taps the net whose arrival lies nearest the flops' mean,
-# since the fixed tap one level above the leaves put a pin 55.8 ps early on this outline's tree
-export MFP_SRAM_CLOCK_BALANCE = 1

@@ -21,7 +21,7 @@ except = [
 ]
 reason = "the five spare flops that the change uses take their registers' names and join the clock tree's leaves, so each counts once as removed under its spare name and once as added under its register's name, in the same place with the same master"
 
-# release 1.4's leakage at full precision (run R25, 0.8550863813855144 mW), less the 22 used spares' leakage
+# release 1.4's leakage at full precision (run R26, 0.8482753424868569 mW), less the 22 used spares' leakage
 # at their planned tie states (0.000022449430 mW), plus their leakage in this layout's power table (0.000030360802 mW),
 # rounded up at 1e-7 mW (eco/resetflag/leakage_goal.py, which make GRADE=mfp_resetflag resetflag-goal runs on the
 # level's sign-off)

@@ -15,12 +15,12 @@ layers = ["M8", "V8", "M9"]
 except = ["spare_*"]
 reason = "the spare cells, their tie cells and tie nets are added to release 1.3's routed layout, all named spare_*, with every existing cell, net and wire held; M1 to M7 gain only the tie wires and the base layers only the spares and the fill around them"
 
-# release 1.3's ECO'd leakage at full precision from its sign-off (run R25, 0.8543241933096892 mW), plus
+# release 1.3's ECO'd leakage at full precision from its sign-off (run R26, 0.8475131544110317 mW), plus
 # the spares' and tie cells' leakage at their planned tie states from the Liberty at SS, the spare flops at QN = 1
 # (scripts/spare_map.py on the final layout: 940 cells, 0.000762188094 mW), rounded up at 1e-7 mW
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.8550864
+max = 0.8482754
 
 # hand-off views, written by make GRADE=mfp_spare views and spare-map from this layout
 [[rebuilt]]

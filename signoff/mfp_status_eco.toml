@@ -31,12 +31,12 @@ except = [
 ]
 reason = "the status clear change is copied into release 1.0's ECO'd layout as new cells, with the cells that it leaves dead removed; every other cell keeps its place, the clock tree keeps its buffers and gains only the new registers, and the macros and the power grid above M7 stay as they are"
 
-# release 1.0's ECO'd leakage at full precision from its sign-off (run R25, 0.8539252625478341 mW), plus the added
+# release 1.0's ECO'd leakage at full precision from its sign-off (run R26, 0.8469830363787408 mW), plus the added
 # cells' less the removed cells', counting the registers whose pins the ECO connected anew as removed and added
-# again (eco/status/leakage_goal.py on the power tables of run R25: 0.8543241933096892 mW), rounded up at 1e-7 mW
+# again (eco/status/leakage_goal.py on the power tables of run R26: 0.8475131544110317 mW), rounded up at 1e-7 mW
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.8543242
+max = 0.8475132
 
 # hand-off views, written by make GRADE=mfp_status views from this layout
 [[rebuilt]]

@@ -9,7 +9,7 @@
       "pins": {
         "CLK": "clknet_leaf_196_vclk",
         "D": "status_flag_next",
-        "SE": "net2628",
+        "SE": "net3024",
         "SI": "_07505_",
         "QN": "status_flag_n"
       }
@@ -45,8 +45,8 @@
       "instance": "spare_ring_2_OAI22xp5_0",
       "function": "flag next state: set in reset, cleared by a write that takes effect",
       "pins": {
-        "A1": "net1127",
-        "A2": "net1127",
+        "A1": "net1123",
+        "A2": "net1123",
         "B1": "status_flag_n",
         "B2": "status_take",
         "Y": "status_flag_next"
@@ -59,7 +59,7 @@
       "pins": {
         "CLK": "clknet_leaf_2__07925_",
         "D": "status_bits5_next",
-        "SE": "net2456",
+        "SE": "net3024",
         "SI": "_00242_",
         "QN": "status_bits5_n"
       }
@@ -76,7 +76,7 @@
       "instance": "spare_6_6_BUFx2_0",
       "function": "held bit's ring data, one buffer later, for hold in shift",
       "pins": {
-        "A": "net4125",
+        "A": "net4409",
         "Y": "in_data5_late"
       }
     },
@@ -107,7 +107,7 @@
       "pins": {
         "CLK": "clknet_leaf_2__07925_",
         "D": "status_flag",
-        "SE": "net2643",
+        "SE": "net3024",
         "SI": "_00241_",
         "QN": "flag_capture_n"
       }
@@ -127,7 +127,7 @@
       "pins": {
         "CLK": "clknet_leaf_2__07925_",
         "D": "flag_capture",
-        "SE": "net2643",
+        "SE": "net3024",
         "SI": "_00223_",
         "QN": "flag_sync_n"
       }
@@ -147,7 +147,7 @@
       "pins": {
         "CLK": "clknet_leaf_2__07925_",
         "D": "flag_sync",
-        "SE": "net2643",
+        "SE": "net2683",
         "SI": "_00246_",
         "QN": "flag_delayed_n"
       }
@@ -218,67 +218,67 @@
   ],
   "rewired": [
     {
-      "instance": "eco_c_45",
+      "instance": "eco_c_44",
       "pin": "A",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_48",
+      "instance": "eco_c_47",
       "pin": "A1",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_50",
+      "instance": "eco_c_49",
       "pin": "C",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_51",
+      "instance": "eco_c_50",
       "pin": "A",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_58",
+      "instance": "eco_c_57",
       "pin": "A",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_61",
+      "instance": "eco_c_60",
       "pin": "B",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_63",
+      "instance": "eco_c_62",
       "pin": "A",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_78",
+      "instance": "eco_c_77",
       "pin": "C",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_81",
+      "instance": "eco_c_80",
       "pin": "A",
       "from": "eco_n_134",
       "to": "status_take_n"
     },
     {
-      "instance": "eco_c_206",
+      "instance": "eco_c_204",
       "pin": "D",
       "from": "eco_n_116",
       "to": "status_mask"
     },
     {
-      "instance": "eco_c_40",
+      "instance": "eco_c_39",
       "pin": "B",
       "from": "eco_n_116",
       "to": "status_mask"

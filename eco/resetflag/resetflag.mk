@@ -152,7 +152,7 @@ resetflag-map-negative: $(ECO_BUILD)/mfp.gds $(SPARE_PLAN)
 
 # the leakage ceiling from the sign-off run's power table, which the configuration's goal must equal; it must fail
 # on a configuration whose goal is 1e-7 mW looser
-RESETFLAG_RELEASE_LEAKAGE_MW = 0.8550863813855144
+RESETFLAG_RELEASE_LEAKAGE_MW = 0.8482753424868569
 RESETFLAG_GOAL_ARGS = --plan $(SPARE_PLAN) --mapping $(RESETFLAG_MAPPING) \
 	--power $(SIGNOFF_BUILD)/eco/power/instances.tsv --release-mw $(RESETFLAG_RELEASE_LEAKAGE_MW)
 resetflag-goal: $(SPARE_PLAN)

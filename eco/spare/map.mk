@@ -3,7 +3,7 @@ SPARE_DEF = $(SPARE_BUILD)/eco/6_final.def
 SPARE_MAP = $(SPARE_BUILD)/views/spare_map.csv
 SPARE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 # release 1.3's ECO'd leakage at full precision from its sign-off, the base of this level's leakage goal
-SPARE_BASE_LEAKAGE_MW = 0.8543241933096892
+SPARE_BASE_LEAKAGE_MW = 0.8475131544110317
 SPARE_MAP_ARGS = --plan $(SPARE_PLAN) --lef $(SPARE_LEFS) --base-leakage-mw $(SPARE_BASE_LEAKAGE_MW)
 
 .PHONY: spare-map spare-map-negative

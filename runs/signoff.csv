@@ -18,19 +18,19 @@ mfp,wire_length_um,213829
 mfp-eco,bench_load_cycles,110
 mfp-eco,bench_request_rate_pct,100
 mfp-eco,bench_worst_latency_cycles,5
-mfp-eco,cell_area_um2,5876.43
+mfp-eco,cell_area_um2,5881.25
 mfp-eco,core_area_um2,12401.6
 mfp-eco,die_area_um2,12897.2
 mfp-eco,excepted_endpoints,466
 mfp-eco,exceptions,18
-mfp-eco,hold_slack_ns,0.004789
+mfp-eco,hold_slack_ns,0.006754
 mfp-eco,max_delays_ns,13
 mfp-eco,period_ns,1
-mfp-eco,power_mw,16.1565
-mfp-eco,setup_slack_ns,0.022004
+mfp-eco,power_mw,16.1522
+mfp-eco,setup_slack_ns,0.02592
 mfp-eco,synth_cells,34356
 mfp-eco,timed_endpoints,31522
-mfp-eco,wire_length_um,216472
+mfp-eco,wire_length_um,215143
 mfp-resetflag,bench_load_cycles,110
 mfp-resetflag,bench_request_rate_pct,100
 mfp-resetflag,bench_worst_latency_cycles,5
@@ -50,35 +50,35 @@ mfp-resetflag,wire_length_um,218861
 mfp-spare,bench_load_cycles,110
 mfp-spare,bench_request_rate_pct,100
 mfp-spare,bench_worst_latency_cycles,5
-mfp-spare,cell_area_um2,6001.45
+mfp-spare,cell_area_um2,6007.38
 mfp-spare,core_area_um2,12401.6
 mfp-spare,die_area_um2,12897.2
 mfp-spare,excepted_endpoints,480
 mfp-spare,exceptions,22
-mfp-spare,hold_slack_ns,0.002945
+mfp-spare,hold_slack_ns,0.004443
 mfp-spare,max_delays_ns,13
 mfp-spare,period_ns,1
-mfp-spare,power_mw,16.1652
-mfp-spare,setup_slack_ns,0.024207
+mfp-spare,power_mw,16.1612
+mfp-spare,setup_slack_ns,0.025835
 mfp-spare,synth_cells,34380
 mfp-spare,timed_endpoints,31578
-mfp-spare,wire_length_um,218564
+mfp-spare,wire_length_um,217316
 mfp-status,bench_load_cycles,110
 mfp-status,bench_request_rate_pct,100
 mfp-status,bench_worst_latency_cycles,5
-mfp-status,cell_area_um2,5897.58
+mfp-status,cell_area_um2,5903.51
 mfp-status,core_area_um2,12401.6
 mfp-status,die_area_um2,12897.2
 mfp-status,excepted_endpoints,480
 mfp-status,exceptions,22
-mfp-status,hold_slack_ns,0.002659
+mfp-status,hold_slack_ns,0.004249
 mfp-status,max_delays_ns,13
 mfp-status,period_ns,1
-mfp-status,power_mw,16.1636
-mfp-status,setup_slack_ns,0.022313
+mfp-status,power_mw,16.1595
+mfp-status,setup_slack_ns,0.02592
 mfp-status,synth_cells,34380
 mfp-status,timed_endpoints,31578
-mfp-status,wire_length_um,217847
+mfp-status,wire_length_um,216572
 mfp_compact,bench_load_cycles,110
 mfp_compact,bench_request_rate_pct,100
 mfp_compact,bench_worst_latency_cycles,5
@@ -98,19 +98,19 @@ mfp_compact,wire_length_um,200781
 mfp_compact-eco,bench_load_cycles,110
 mfp_compact-eco,bench_request_rate_pct,100
 mfp_compact-eco,bench_worst_latency_cycles,5
-mfp_compact-eco,cell_area_um2,5905.13
+mfp_compact-eco,cell_area_um2,5869.65
 mfp_compact-eco,core_area_um2,10852.6
 mfp_compact-eco,die_area_um2,11316.5
 mfp_compact-eco,excepted_endpoints,466
 mfp_compact-eco,exceptions,18
-mfp_compact-eco,hold_slack_ns,0.012236
+mfp_compact-eco,hold_slack_ns,0.012722
 mfp_compact-eco,max_delays_ns,13
 mfp_compact-eco,period_ns,1
-mfp_compact-eco,power_mw,16.1637
-mfp_compact-eco,setup_slack_ns,0.017173
+mfp_compact-eco,power_mw,16.1524
+mfp_compact-eco,setup_slack_ns,0.020904
 mfp_compact-eco,synth_cells,34356
 mfp_compact-eco,timed_endpoints,31522
-mfp_compact-eco,wire_length_um,202866
+mfp_compact-eco,wire_length_um,201246
 mfp_fast,bench_load_cycles,111
 mfp_fast,bench_request_rate_pct,100
 mfp_fast,bench_worst_latency_cycles,5

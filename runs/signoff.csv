@@ -34,19 +34,19 @@ mfp-eco,wire_length_um,215143
 mfp-resetflag,bench_load_cycles,110
 mfp-resetflag,bench_request_rate_pct,100
 mfp-resetflag,bench_worst_latency_cycles,5
-mfp-resetflag,cell_area_um2,6001.45
+mfp-resetflag,cell_area_um2,6007.38
 mfp-resetflag,core_area_um2,12401.6
 mfp-resetflag,die_area_um2,12897.2
 mfp-resetflag,excepted_endpoints,484
 mfp-resetflag,exceptions,22
-mfp-resetflag,hold_slack_ns,0.003933
+mfp-resetflag,hold_slack_ns,0.004464
 mfp-resetflag,max_delays_ns,13
 mfp-resetflag,period_ns,1
-mfp-resetflag,power_mw,16.1677
-mfp-resetflag,setup_slack_ns,0.022001
+mfp-resetflag,power_mw,16.1635
+mfp-resetflag,setup_slack_ns,0.025835
 mfp-resetflag,synth_cells,34360
 mfp-resetflag,timed_endpoints,31598
-mfp-resetflag,wire_length_um,218861
+mfp-resetflag,wire_length_um,217588
 mfp-spare,bench_load_cycles,110
 mfp-spare,bench_request_rate_pct,100
 mfp-spare,bench_worst_latency_cycles,5

@@ -27,7 +27,7 @@ reason = "the five spare flops that the change uses take their registers' names 
 # level's sign-off)
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.8550943
+max = 0.8482833
 
 # hand-off views, written by make GRADE=mfp_resetflag views and spare-map from this layout
 [[rebuilt]]

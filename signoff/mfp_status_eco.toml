@@ -18,16 +18,16 @@ except = [
   "u_cfg_node.status_*", "u_cfg_cdc.status_*", "u_cfg_cdc.u_status_request_sync.*",
   "u_cfg_node.u_status_sync.capture*6*", "u_cfg_node.u_status_sync.q*6*",
   "_34843_", "_35316_", "_35317_", "_35322_", "_35323_", "_35324_", "_35329_", "_35330_", "_35335_", "_35336_",
-  "_35337_", "_35494_", "_35495_", "_35499_", "_35501_", "_35502_", "_35504_", "_35506_", "_35507_", "_35509_",
-  "_35514_", "_35515_", "_35522_", "_35524_", "_35525_", "_35526_", "_35531_", "_35532_", "_35540_", "_35544_",
-  "_35551_", "_35554_", "_35555_", "_35556_", "_35557_", "_35561_", "_35562_", "_35567_", "_35568_", "_35569_",
-  "_35570_", "_35571_", "_35572_", "_35573_", "_35578_", "_35579_", "_35580_", "_35581_", "_35582_", "_35583_",
-  "_35584_", "_35597_", "_35598_", "_35600_", "_35601_", "_35602_", "_35606_", "_35609_", "_35613_", "_35622_",
-  "_35625_", "_35628_", "_35629_", "_35630_", "_35633_", "_35635_", "_35638_", "_35639_", "_35640_", "_35641_",
-  "_35642_", "_35643_", "_35644_", "_35645_", "_35646_", "_35647_", "_35648_", "_35649_", "_35650_", "_35651_",
-  "_35652_", "_35653_", "_35654_", "_35655_", "_35656_", "_36231_", "_36232_", "_36233_", "_36234_", "_36235_",
-  "_36236_", "_36237_", "_36238_", "_36239_", "_36254_", "_36255_", "_60032_", "_60033_", "rebuffer2754", "rebuffer2775",
-  "remap2897", "remap2898", "remap2921"
+  "_35337_", "_35492_", "_35494_", "_35495_", "_35499_", "_35500_", "_35501_", "_35502_", "_35503_", "_35504_",
+  "_35505_", "_35506_", "_35507_", "_35509_", "_35514_", "_35515_", "_35522_", "_35524_", "_35525_", "_35526_",
+  "_35531_", "_35532_", "_35540_", "_35544_", "_35551_", "_35554_", "_35555_", "_35556_", "_35557_", "_35561_",
+  "_35562_", "_35567_", "_35568_", "_35569_", "_35570_", "_35571_", "_35572_", "_35573_", "_35578_", "_35579_",
+  "_35580_", "_35581_", "_35582_", "_35583_", "_35584_", "_35597_", "_35598_", "_35600_", "_35601_", "_35602_",
+  "_35606_", "_35609_", "_35613_", "_35622_", "_35625_", "_35628_", "_35629_", "_35630_", "_35633_", "_35635_",
+  "_35638_", "_35639_", "_35640_", "_35641_", "_35642_", "_35643_", "_35644_", "_35645_", "_35646_", "_35647_",
+  "_35648_", "_35649_", "_35650_", "_35651_", "_35652_", "_35653_", "_35654_", "_35655_", "_35656_", "_36231_",
+  "_36232_", "_36233_", "_36234_", "_36235_", "_36236_", "_36237_", "_36238_", "_36239_", "_36254_", "_36255_",
+  "_60032_", "_60033_", "rebuffer2753"
 ]
 reason = "the status clear change is copied into release 1.0's ECO'd layout as new cells, with the cells that it leaves dead removed; every other cell keeps its place, the clock tree keeps its buffers and gains only the new registers, and the macros and the power grid above M7 stay as they are"
 

@@ -30,13 +30,16 @@ the register file's abstract model and are estimates.
 Every release above carries faults at the ports that the design review
 lists as PF-1 to PF-4. The RTL of every level is repaired, and ``make``
 builds each level's layout from it, with the committed views written from
-those layouts (record R25). These layouts keep the released outlines, pins
+those layouts (record R26). These layouts keep the released outlines, pins
 and pin order, since release 1.0's placement reads its released pin order
 table, and they replace the released layouts at the same views' names. Run
-R25 signed them off with ``--release`` in one ``make signoff``, as the
-README lists. The sections below and the pin order tables give the released
-layouts' figures, which the repaired layouts' differ from by the few
-picoseconds and cells that record R25 gives.
+R26 signed them off with ``--release``, as the README lists. Their clock
+tree gives each register-file clock buffer a small stage in front of it
+where that brings the pin nearer the registers' mean arrival (specification,
+Clock tree), so their insertion delays and register-file clock arrivals
+differ from the released layouts'. The sections below and the pin order
+tables give the released layouts' figures, which the current layouts'
+differ from by the few picoseconds and cells that records R25 and R26 give.
 
 Views
 -----

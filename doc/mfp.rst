@@ -340,13 +340,17 @@ budgets count from the built tree, and timing is repaired at both corners
 with 20 ps of hold margin.
 
 ============================================= ========== =============================
-Target                                        Limit      Run R04 (SS / FF)
+Target                                        Limit      Run R26 (SS / FF)
 ============================================= ========== =============================
-mean insertion delay of ``vclk``, SS          400 ps     263.9 ps / 140.0 ps
-mean insertion delay of ``ring_clk``, SS      400 ps     141.5 ps / 75.9 ps
-register-file clock pins from the flops' mean 30 ps      -19.7 ps / -9.0 ps
-port registers from their mean                30 ps      23.9 ps / 17.1 ps
+mean insertion delay of ``vclk``, SS          400 ps     263.8 ps / 143.2 ps
+mean insertion delay of ``ring_clk``, SS      400 ps     143.5 ps / 77.7 ps
+register-file clock pins from the flops' mean 30 ps      -17.9 ps / -5.5 ps
+port registers from their mean                30 ps      -11.6 ps / +14.4 ps
 ============================================= ========== =============================
+
+The figures are release 1.0's ECO'd layout's, the worst register-file pin
+and port register of ``vclk`` by the project's measurement
+(``scripts/measure.sh``) in run R26.
 
 The insertion limit keeps the tree short enough for the neighbouring blocks
 to match at the request interface. The port-register limit is the tighter of
@@ -1061,11 +1065,10 @@ when it carries the new net. Where release 1.3's ECO lets one gate serve both
 the change's registers and others, a free spare within reach that computes
 the gate's function on the new net takes the change's loads, and the gate
 keeps the others. The template offers two forms of the read of bit 5 and
-takes the first whose nets the layout has. On the layout of record R25 the
+takes the first whose nets the layout has. On the layout of record R26 the
 mapping uses 22 spares within 32 um of what they join, in the clusters
-``ring_0`` to ``ring_3``, ``5_6`` and ``6_6``, one of them splitting the gate
-that release 1.3's ECO shares between the ``STREAM_STATUS`` read's busy term
-and the write's load term, and moves 17 pins. The flag's next-state
+``ring_0`` to ``ring_3``, ``5_6`` and ``6_6``, splits no gate, and moves 17
+pins. The flag's next-state
 ``OAI22xp5`` takes the flag and the write on its B pins and the reset on
 both A pins, since the other way round the router leaves end-of-line
 violations between the two new nets at the A pins. The held bit's ring data

@@ -44,6 +44,8 @@ R21    ee54235     make signoff  0 (+26.6) 0       +8.2     not run      0      
 R22    abefc5a     ECO release   0 (+26.6) 0       +6.8     not run      0         41,284 cells     7,667
 R23    4ae1252     ECO release   0 (+26.1) 0       +3.5     not run      0         41,212 cells     7,680
 R24    118b83b     ECO release   0 (+24.5) 0       +3.0     not run      0         41,464 cells     7,720
+R25    e4ae3ac     make signoff  0 (+22.0) 0       +4.8     not run      0         40,373 cells     7,562
+R26    906cf78     make signoff  0 (+25.8) 0       +4.5     not run      0         41,430 cells     7,693
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -85,7 +87,13 @@ R23 lays out every level again with the three repairs of the design review
 fails on the locked run ``errors`` (``r23-repairs.rst``). R24 lays out every
 level again with the record search's full-ring rule narrowed and the
 power-up reset mended (PF-4), and signs the levels off with ``--release``
-one at a time; its row gives release 1.5 (``r24-repairs.rst``).
+one at a time; its row gives release 1.5 (``r24-repairs.rst``). R25 mends
+the record search for every legal order and runs ``make signoff`` of the six
+levels from a clean checkout; its row gives release 1.0's ECO'd layout, and
+release 1.5's sign-off failed on its bench's C++ build (``r25-search.rst``).
+R26 mends the register-file clock taps of the clock tree, lays every level
+out again and runs ``make signoff``; its row gives release 1.5
+(``r26-clock.rst``).
 
 Closure from R01 to R04
 -----------------------
@@ -128,4 +136,5 @@ layout and what limits the clock), ``r07-outline-goal.rst``,
 class), ``r12-release.rst`` (release 1.1), ``r13-compact-signoff.rst`` (the
 compact outline signed off), ``r14-release.rst`` (release 1.2),
 ``r15-status-eco.rst`` (the status clear ECO), ``r17-release.rst`` (release
-1.3), ``r18-spare-eco.rst`` (the spare cells), ``r19-release.rst`` (release 1.4).
+1.3), ``r18-spare-eco.rst`` (the spare cells), ``r19-release.rst`` (release 1.4),
+``r20-resetflag-eco.rst`` to ``r26-clock.rst`` (release 1.5 and the repairs).

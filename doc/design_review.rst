@@ -476,10 +476,12 @@ A commit whose ``RING_STATUS`` bit 0 falls within two ``vclk`` cycles of the
 fall of ``vrst_n`` can keep or lose its setup (PF-3), and a read of bit 0
 cannot tell the host which.
 
-A band's last record that the stream never sends cannot be told from a
-tile's unread later bands when the ring is full behind it (PF-2): the search
-retires what follows until the next frame's first record, so the rest of that
-frame's requests may get status 4, as the interface specification states.
+A needed record that the stream never sends, or whose beats a malformed
+record takes in (after a missing or early ``ms_tlast``), cannot be told from
+a tile's unread later bands when no held record lies in its band right of
+the needed and kept columns (PF-2): the search retires what follows until
+the next frame's first record, so the rest of that frame's requests may get
+status 4, as the interface specification states.
 
 On the speed grade's RTL, four mutants survive the locked bench: the register
 file's write clock inverted, the same last-block bit in the grade's lane, a

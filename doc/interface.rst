@@ -144,7 +144,9 @@ already carry the next frame. A record is well formed when all of these hold:
 
 A malformed record still takes a place in the ring, with the tag of its first
 beat and an error mark, so that a request that needs it is answered with
-status 3 and the records around it are unaffected. Each malformed record
+status 3. A record whose beats a malformed record takes in (after a missing or
+early ``ms_tlast``) counts as never sent (section Window and record search).
+Each malformed record
 increments the dropped-record count in the ``STREAM_STATUS`` register. A
 record whose slot set differs from the active setup is not counted there.
 A malformed record that adds or removes a frame's first record (an extra
@@ -346,13 +348,13 @@ A request that goes back to a band that the stream has left breaks the record
 order. It is answered with status 4 once the first record of a later frame is
 held, and the records retired on the way are lost to the rest of the frame,
 whose requests may then get status 4 as well. A needed record that the stream
-never sends ends its search with status 4 once a record right of it in its
-band is held, and otherwise once the first record of a later frame is held.
-A full ring behind a band's last record that the stream never sends cannot
-be told from a tile's unread later bands: step 5 retires the records that
-follow until the later frame's first record arrives, so the rest of the
-frame's requests may get status 4 as well. A request that
-goes back within its band meets rule 2 and leaves the ring as it is.
+never sends ends its search with status 4 once a held record of the active
+frame lies in its band right of the needed and kept columns (step 2), and
+otherwise once the first record of a later frame is held. Until then step 5
+retires the records that follow, which the block cannot tell from a tile's
+unread later bands, so the rest of the frame's requests may get status 4 as
+well. A request that goes back within its band meets rule 2 and leaves the
+ring as it is.
 
 With 128 x 128 superblocks (``FRAME_CTRL`` bit 0), the records of the
 request's superblock region are kept: both bands of the superblock pair, and

@@ -46,6 +46,7 @@ R23    4ae1252     ECO release   0 (+26.1) 0       +3.5     not run      0      
 R24    118b83b     ECO release   0 (+24.5) 0       +3.0     not run      0         41,464 cells     7,720
 R25    e4ae3ac     make signoff  0 (+22.0) 0       +4.8     not run      0         40,373 cells     7,562
 R26    906cf78     make signoff  0 (+25.8) 0       +4.5     not run      0         41,430 cells     7,693
+R27    85a3192     make signoff  0 (+25.8) 0       +4.5     not run      0         41,430 cells     7,693
 ====== =========== ============= ========= ======= ======== ============ ========= ================ ==========================
 
 R01 counts router markers, and its slack is the flow's estimate at global
@@ -93,7 +94,10 @@ levels from a clean checkout; its row gives release 1.0's ECO'd layout, and
 release 1.5's sign-off failed on its bench's C++ build (``r25-search.rst``).
 R26 mends the register-file clock taps of the clock tree, lays every level
 out again and runs ``make signoff``; its row gives release 1.5
-(``r26-clock.rst``).
+(``r26-clock.rst``). R27 runs ``make signoff`` of all six levels in one call
+at one commit, the sign-off of the layouts before their leakage ECOs and
+two further DRC draws of each hand-off layout, on run R26's layouts; its
+row gives release 1.5 (``r27-signoff.rst``).
 
 Closure from R01 to R04
 -----------------------
@@ -137,4 +141,4 @@ class), ``r12-release.rst`` (release 1.1), ``r13-compact-signoff.rst`` (the
 compact outline signed off), ``r14-release.rst`` (release 1.2),
 ``r15-status-eco.rst`` (the status clear ECO), ``r17-release.rst`` (release
 1.3), ``r18-spare-eco.rst`` (the spare cells), ``r19-release.rst`` (release 1.4),
-``r20-resetflag-eco.rst`` to ``r26-clock.rst`` (release 1.5 and the repairs).
+``r20-resetflag-eco.rst`` to ``r27-signoff.rst`` (release 1.5 and the repairs).

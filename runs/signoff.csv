@@ -2,19 +2,19 @@ name,figure,value
 mfp,bench_load_cycles,110
 mfp,bench_request_rate_pct,100
 mfp,bench_worst_latency_cycles,5
-mfp,cell_area_um2,5856.68
+mfp,cell_area_um2,5881.25
 mfp,core_area_um2,12401.6
 mfp,die_area_um2,12897.2
-mfp,excepted_endpoints,464
+mfp,excepted_endpoints,466
 mfp,exceptions,18
-mfp,hold_slack_ns,0.009265
+mfp,hold_slack_ns,0.006754
 mfp,max_delays_ns,13
 mfp,period_ns,1
-mfp,power_mw,16.2291
-mfp,setup_slack_ns,0.03595
-mfp,synth_cells,33704
-mfp,timed_endpoints,31318
-mfp,wire_length_um,213829
+mfp,power_mw,16.1626
+mfp,setup_slack_ns,0.034474
+mfp,synth_cells,34356
+mfp,timed_endpoints,31522
+mfp,wire_length_um,215143
 mfp-eco,bench_load_cycles,110
 mfp-eco,bench_request_rate_pct,100
 mfp-eco,bench_worst_latency_cycles,5
@@ -82,19 +82,19 @@ mfp-status,wire_length_um,216572
 mfp_compact,bench_load_cycles,110
 mfp_compact,bench_request_rate_pct,100
 mfp_compact,bench_worst_latency_cycles,5
-mfp_compact,cell_area_um2,5821.76
+mfp_compact,cell_area_um2,5869.65
 mfp_compact,core_area_um2,10852.6
 mfp_compact,die_area_um2,11316.5
-mfp_compact,excepted_endpoints,464
+mfp_compact,excepted_endpoints,466
 mfp_compact,exceptions,18
-mfp_compact,hold_slack_ns,0.011659
+mfp_compact,hold_slack_ns,0.012426
 mfp_compact,max_delays_ns,13
 mfp_compact,period_ns,1
-mfp_compact,power_mw,15.9949
-mfp_compact,setup_slack_ns,0.064288
-mfp_compact,synth_cells,33704
-mfp_compact,timed_endpoints,31318
-mfp_compact,wire_length_um,200781
+mfp_compact,power_mw,16.2259
+mfp_compact,setup_slack_ns,0.032671
+mfp_compact,synth_cells,34356
+mfp_compact,timed_endpoints,31522
+mfp_compact,wire_length_um,201246
 mfp_compact-eco,bench_load_cycles,110
 mfp_compact-eco,bench_request_rate_pct,100
 mfp_compact-eco,bench_worst_latency_cycles,5
@@ -114,19 +114,19 @@ mfp_compact-eco,wire_length_um,201246
 mfp_fast,bench_load_cycles,111
 mfp_fast,bench_request_rate_pct,100
 mfp_fast,bench_worst_latency_cycles,5
-mfp_fast,cell_area_um2,6031.51
+mfp_fast,cell_area_um2,6558.17
 mfp_fast,core_area_um2,12401.6
 mfp_fast,die_area_um2,12897.2
-mfp_fast,excepted_endpoints,616
+mfp_fast,excepted_endpoints,650
 mfp_fast,exceptions,22
-mfp_fast,hold_slack_ns,0.011408
+mfp_fast,hold_slack_ns,0.013772
 mfp_fast,max_delays_ns,12.727
 mfp_fast,period_ns,0.909
-mfp_fast,power_mw,18.01
-mfp_fast,setup_slack_ns,0.024645
-mfp_fast,synth_cells,34748
-mfp_fast,timed_endpoints,32786
-mfp_fast,wire_length_um,217746
+mfp_fast,power_mw,18.0301
+mfp_fast,setup_slack_ns,0.031083
+mfp_fast,synth_cells,35413
+mfp_fast,timed_endpoints,32964
+mfp_fast,wire_length_um,220741
 mfp_fast-eco,bench_load_cycles,111
 mfp_fast-eco,bench_request_rate_pct,100
 mfp_fast-eco,bench_worst_latency_cycles,5
